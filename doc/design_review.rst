@@ -1,0 +1,158 @@
+============================
+Micro-op cache design review
+============================
+
+Each row gives a failing case that was found by working it through the design by
+hand, its severity, the fix or the reason why none was needed, and the run that
+covers it. Rows 1 to 7 come from the review of the plan, and rows 8 to 12 from
+the review of the pipeline, install and flush rules that the specification adds.
+A ``test=`` entry is a run of the testbench. The others are sign-off runs.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 36 9 33 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Lookups of 0x1000 (set 0) and 0x1020 (set 1), which share a tag, run
+       back to back, and ``op_ready`` is low for one cycle while the first is in
+       T1. The frozen tag stage read again from S0, which held set 1, and
+       returned the ops of 0x1020 as a hit. The bank stage failed the same way.
+     - high
+     - Each macro has its own clock gate, opened only in a cycle that starts an
+       access. A frozen stage gets no edge and ``rd_out`` keeps the pending
+       read.
+     - ``test=stall``
+   * - 2
+     - Sixteen blocks of one group each needed 32 slots for probes and writes
+       in 32 cycles. ``fill_ready`` fell to about 0.53 groups per cycle and
+       ``fetch_ready`` stayed low.
+     - high
+     - A lookup miss leaves a miss record with both tag rows, and a line with a
+       record needs only its write slot. ``fill_ready`` is low only in reset,
+       and a line that closes with the queue full is dropped and counted.
+     - ``test=fill``
+   * - 3
+     - Blocks A (two groups) and B (one group) of set 0, filled back to back,
+       both read the PLRU before A's install and got way 0, and B evicted A. A
+       block filled twice during its first install landed in two ways, and an
+       OR-encoded hit way merged ways 2 and 5 into way 7.
+     - high
+     - Lines of one set wait until the earlier install has passed T2. A line
+       whose address matches a queued or installing line is dropped. The hit
+       way is priority-encoded.
+     - ``test=sameset``
+   * - 4
+     - In a warm idle cache, a ring write of the flush command or of
+       SENSOR_CTRL reached registers behind a closed region gate and was lost.
+       A read of the reading returned a stale value, and a core reset cleared
+       nothing, after which lookups hit old lines.
+     - high
+     - The region gate enables include the synchronized core reset, the flush
+       pulse and a pending ring access. The sensor's registers and the core
+       side of the crossing are on the ungated branch.
+     - ``test=ring``, ``test=idle`` at gate level from random starts
+   * - 5
+     - A ring reset cleared the request word after the core's first
+       synchronizer stage had seen the request, and the core wrote a value that
+       was never issued. A core reset during a ring read corrupted the reading
+       in the same way.
+     - medium
+     - The held words have no reset and load only while their side's request
+       and acknowledge are low. Reset clears only requests, acknowledges and
+       state.
+     - ``test=reset_ring``
+   * - 6
+     - The kit's SRAM views charge 1.345 pJ per clock edge with no enable
+       condition. That is 2.7 mW for each macro clocked every cycle, 65 mW for
+       24 macros against the 48 mW assumed, and sign-off adds the 2 mW per
+       macro on top.
+     - medium
+     - Macros are clocked only when accessed, and sign-off reads build-time
+       copies of the SRAM views without their power groups.
+     - static drop per net on ``VDD``, ``VSS`` and ``VDD_SENSOR``
+   * - 7
+     - With ``READING`` at 250 ps in all views, hold at the capture registers
+       was checked against about 237 ps. An output that changes 20 ps after
+       ``CLK``, with the capture clock 50 ps late, fails hold while timing
+       reported about +170 ps.
+     - medium
+     - The hold time after ``CLK`` is taken as zero. The FF view gives
+       ``READING`` at 0 ps.
+     - hold at FF on the ``READING`` capture registers
+   * - 8
+     - A lookup one slot ahead of an install write of its set missed and
+       recorded rows read before the write. A later line that used the record
+       wrote back the old tag of the installed way, whose valid bit stayed
+       set, and the evicted block then hit on the new line's data.
+     - high
+     - Miss records are patched when the install write is in T2, by which time
+       the record of a lookup one slot ahead is written. A line of the same set
+       takes its rows only after that write has passed T2.
+     - ``test=sameset``
+   * - 9
+     - Lines in the packer or the pipeline when a flush took effect were
+       installed after it, and lookups after the flush hit blocks filled
+       before it.
+     - high
+     - The flush drops open and queued lines, ignores the rest of an open block
+       until the next ``fill_start``, and cancels install writes that have not
+       set their valid bit.
+     - ``test=ring``
+   * - 10
+     - The first lookup or fill group after idle arrived while its region gate
+       was still closed, because the enable came from registers. Its input
+       register got no edge and the transfer was lost.
+     - high
+     - The port input registers are on the ungated trunk behind their own
+       gates, enabled by the transfer of the same cycle.
+     - ``test=idle`` at gate level, ``test=reset`` (first access after reset)
+   * - 11
+     - With the decoders filling without pause, install slots could take every
+       slot and keep lookups out.
+     - medium
+     - No change was needed. A head spends at least one cycle in NEW or
+       PROBING between grants, so grants are never in consecutive cycles and
+       lookups get at least every other slot.
+     - ``test=fill_lookup``
+   * - 12
+     - A miss record of a block outlived the block's install. A second fill of
+       the block matched it, skipped the probe and installed the block in a
+       second way.
+     - medium
+     - An install write in T2 deletes each record with the same address. The
+       second line then probes, hits and is dropped.
+     - ``test=sameset``
+
+Corrected figures
+=================
+
+The review also corrected these figures, and the specification uses the
+corrected values.
+
+* The slot macros' centroid is at the centre of stack position 3, 147 um above
+  the stacks' base, not at mid-height. The sensor is centred there, 23 to 25 um
+  from it.
+* M7 runs vertically, so buses cross pair B eastward on M6 alone, about 3,900
+  tracks for about 730 bits.
+* The longest T2 wire is about 180 um and the longest T5 wire about 320 um.
+  Both fit their stage budgets.
+* The flop count is nearer 10,500 than 9,000, which moves the die to about
+  174 x 278 um.
+* The 2,200 macro inputs with 50 ps of hold may need up to about 10,800 delay
+  cells where skew does not cover them. These come after synthesis and are
+  outside the sizing count.
+* Standard-cell idle power is estimated at about 3% of full load at the typical
+  corner and about 12% with slow-corner leakage. That is close to the limit, and
+  the first full pass must measure it.
+
+The review found no fault in the skid buffer under any ``op_ready`` pattern, the
+ordering of installs and lookups without bypass, the deduplication rules with
+wide immediates and the 33-bit sign boundary, the area and outline, the band
+widths, the pins per edge, stage timing at SS, the port budgets, the seven-cycle
+hit latency, routing over the macros, and the scan plan's gate test enables and
+per-clock chains.

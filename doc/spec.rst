@@ -1,0 +1,957 @@
+============================
+Micro-op cache specification
+============================
+
+The ``uop_cache`` block is the micro-op cache of one core's front end. The die
+has sixteen cores, and each core has one cache. A cache holds 512 lines of
+decoded ops in 64 sets of 8 ways. A line holds up to eight ops as compact 64-bit
+slots and keeps their immediates and displacements apart in a small pool of
+32-bit fields, where equal values share a field. The fetch unit sends one lookup
+per cycle and the decoders fill lines with up to four ops per cycle, both from
+the west. A hit leaves the east edge as eight full 152-bit ops in one cycle,
+which is 7.68 G ops/s at 0.96 GHz.
+
+The block is built flat in ASAP7 at 0.96 GHz. It contains 24 SRAM macros, the
+analog team's thermal and droop sensor as a black box, and about 46,500 standard
+cells (estimate). The top module is ``uop_cache``. Ports, transfers, the ring
+frame and the register map are specified in the Micro-op cache interface.
+
+Line organization
+=================
+
+A lookup address is the byte address of the first instruction of a fetch block.
+Six bits select the set and the other 42 bits form the tag, so a hit is exact
+and no two blocks share a line.
+
+.. list-table:: Address and index fields
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Field
+     - Bits
+     - Use
+   * - set
+     - ``addr[10:5]``
+     - tag bank row, valid bits and PLRU tree
+   * - tag
+     - ``{addr[47:11], addr[4:0]}``
+     - compared in T1 and stored in the tag entry
+   * - line index
+     - ``{way[2:0], set[5:0]}``
+     - one of the 512 lines
+   * - bank row
+     - ``{way[1:0], set}``
+     - row of the op-slot and pool macros
+   * - depth half ``h``
+     - ``way[2]``
+     - selects ``u_slot_bank[s][h]`` and ``u_pool_bank[w][h]``
+
+For example, the blocks at 0x1000 and 0x1020 have the same tag (0x40) and fall
+into sets 0 and 1. If 0x1020 sits in way 5, its line index is 0x141 and its
+slots are in row 0x41 of the ``h = 1`` slot macros.
+
+.. list-table:: Stored and transferred formats
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Layout
+   * - decoded op, 152 bits (fill bus and output)
+     - ``[151:96]`` op (56), ``[95:32]`` immediate (64), ``[31:0]``
+       displacement (32)
+   * - op slot, 64 bits
+     - ``[63:8]`` op, ``[7:5]`` immediate field index (7 for none), ``[4]``
+       wide, ``[3:1]`` displacement field index (7 for none), ``[0]`` zero
+   * - pool field
+     - 32 bits, fields 0 to ``POOL_FIELDS - 1``
+   * - pool word ``w``, 64 bits
+     - ``{field[2w+1], field[2w]}``, stored in pool column ``w``
+   * - tag entry, 64 bits
+     - ``[63:22]`` tag, ``[21:18]`` op count (1 to 8), ``[17:0]`` zero
+   * - tag row, 256 bits
+     - tag bank ``b``, row = set, way ``4b+k`` at ``[64k +: 64]``
+
+The 512 valid bits and the 64 PLRU trees of 7 bits are flip-flops. Reset and
+flush therefore empty the cache in one cycle, and no result depends on SRAM
+contents after power-up.
+
+Packing and deduplication
+=========================
+
+The fill packer builds one line at a time. Each op takes the next slot, and then
+its immediate and its displacement are placed in the pool, in that order. The
+value classes are:
+
+.. list-table:: Value classes
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - Value
+     - Fields used
+     - Slot encoding
+   * - immediate of zero
+     - none
+     - index 7, wide 0
+   * - immediate whose bits [63:31] are all equal, and not zero (narrow)
+     - one, holding ``imm[31:0]``
+     - index k, wide 0
+   * - any other immediate (wide)
+     - two, ``imm[31:0]`` in field k and ``imm[63:32]`` in field k+1
+     - index k, wide 1
+   * - displacement of zero
+     - none
+     - index 7
+   * - any other displacement
+     - one
+     - index k
+
+A 32-bit value reuses the lowest-numbered allocated field that holds the same 32
+bits, which may be either half of a wide pair. A wide value reuses the lowest k
+for which fields k and k+1 are both allocated and hold its low and high halves.
+A value that finds no match takes the next free field, or the next two for a
+wide value. A line with n fields therefore uses fields 0 to n-1. Fields taken by
+earlier ops of the same group count as allocated for the later ones.
+
+A line that needs more than 8 slots or more than ``POOL_FIELDS`` fields
+overflows. It is not installed, and lookups of its block keep missing. Slots at
+or above the line's op count and fields that were not allocated are written as
+zero.
+
+The ops below form one group of a line, with ``POOL_FIELDS`` at 6.
+
+.. list-table:: Packing example
+   :header-rows: 1
+   :widths: 6 26 14 28 26
+
+   * - Op
+     - Immediate
+     - Displacement
+     - New fields
+     - Slot [7:1] (imm, wide, disp)
+   * - 0
+     - 0
+     - 0x10
+     - f0 = 0x10
+     - 7, 0, 0
+   * - 1
+     - 0xFFFF_FFFF_FFFF_FFF0 (narrow)
+     - 0x10
+     - f1 = 0xFFFF_FFF0
+     - 1, 0, 0
+   * - 2
+     - 0x0000_0001_0000_0010 (wide)
+     - 0x1
+     - f2 = 0x10, f3 = 0x1
+     - 2, 1, 3
+   * - 3
+     - 0x0000_0000_8000_0000 (wide)
+     - 0
+     - f4 = 0x8000_0000, f5 = 0
+     - 4, 1, 7
+
+Op 1 shares field 0 with op 0 inside the group. Op 2 needs a pair, and fields 0
+and 1 do not hold (0x10, 0x1), so it takes two new fields even though field 0
+already holds its low half. Its displacement then reuses the upper half of that
+pair. Op 3 shows the sign boundary. Its bit 31 is set and bits [63:32] are
+clear, so bits [63:31] differ and the value is wide. By contrast
+0x0000_0000_7FFF_FFFF and 0xFFFF_FFFF_8000_0000 are both narrow. The line now
+holds six fields. A later group with any value that matches no field, such as an
+immediate of 0x7FFF_FFFF, overflows the pool and the line is dropped. A block of
+nine ops overflows the slots in the same way.
+
+On a hit the ops are rebuilt as below and come back bit for bit as they were
+filled. Lanes at or above the op count are zero.
+
+.. list-table:: Reassembly
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output field
+     - Value
+   * - op
+     - slot ``[63:8]``
+   * - immediate
+     - 0 for index 7, ``{field[k+1], field[k]}`` when wide, otherwise
+       ``field[k]`` sign-extended to 64 bits
+   * - displacement
+     - 0 for index 7, otherwise ``field[k]``
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 26 22 8 44
+
+   * - Group
+     - Macro
+     - Count
+     - Organization
+   * - op-slot banks ``u_slot_bank[s][h]``
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 16
+     - column s holds slot s of all lines, two deep
+   * - pool banks ``u_pool_bank[w][h]``
+     - ``fakeram_256x64``
+     - 6
+     - column w holds pool word w, two deep
+   * - tag banks ``u_tag_bank[b]``
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 2
+     - row = set, bank b holds ways 4b to 4b+3
+
+The macros have one read-write port and no write mask, and their read data
+(``rd_out``) is unknown after a clock edge without ``ce_in``. Each macro sits
+behind a wrapper with its own clock gate, which opens only in a cycle that
+starts an access and drives ``ce_in`` with the same enable. A stalled stage
+gives its macros no edge, so ``rd_out`` keeps the pending read. A lookup reads
+one macro of each column and both tag banks. An install writes the same columns
+with whole words. Each macro is used by one pipeline stage only, and its single
+port is not contended.
+
+The kit has no simulation model of ``fakeram7_64x256``, and its model of
+``fakeram_256x64`` ORs the write data into the row. We wrote models of both. An
+edge with ``ce_in`` writes the row when ``we_in`` is high and puts the old
+contents on ``rd_out``, and an edge without ``ce_in`` makes ``rd_out`` unknown.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Function
+   * - fill packer
+     - ``fill_packer``
+     - takes a group per cycle, allocates slots and fields, closes lines,
+       keeps the line queue, miss records and status counters, and runs the
+       install controller
+   * - tag lookup
+     - ``tag_lookup``
+     - pipeline head and arbitration, tag banks, compare, valid bits, PLRU,
+       victim choice
+   * - bank read
+     - ``bank_array``
+     - op-slot and pool banks, depth select, write data
+   * - field crossbar
+     - ``field_crossbar``
+     - rebuilds eight 152-bit ops with sign extension and the count mask
+   * - output skid buffer
+     - ``output_skid``
+     - output register and one skid entry, registered stall
+   * - ring and sensor
+     - ``ring_node``, ``sensor_if``
+     - ring node, crossing to the core clock, registers, sensor control and
+       reading
+
+Pipeline
+========
+
+Lookups, install probes and install writes share one in-order pipeline of slots.
+Stage Tk is the cycle in which a slot is held in pipeline register Sk (S0 to
+S6), and T7 is the output register. Without stalls a slot spends one cycle in
+each stage. Each action below takes effect at the clock edge that ends its
+stage.
+
+.. list-table:: Pipeline by stage
+   :header-rows: 1
+   :widths: 6 40 24 30
+
+   * - Stage
+     - Lookup
+     - Install probe
+     - Install write
+   * - T0
+     - Address in S0. Both tag banks are read at row ``set``.
+     - As a lookup, with the line's address.
+     - Tag bank ``v[2]`` is written with the held row, in which way v's entry
+       is replaced by the new entry.
+   * - T1
+     - Both rows are compared (below). Hit, way and count go to S2. A miss
+       writes a miss record.
+     - Same compare. A hit drops the line, otherwise the packer holds the rows.
+     - No action.
+   * - T2
+     - A hit touches the PLRU. Line index, hit and count go to S3.
+     - No action.
+     - Unless cancelled, sets ``valid[v][set]``, touches the PLRU, counts
+       ``installed`` and patches or deletes miss records. Line data go to S3
+       and the queue entry is freed.
+   * - T3
+     - Line index beside the banks. A hit reads half ``way[2]`` of each
+       column.
+     -
+     - Slots and pool words are written into half ``v[2]``, row
+       ``{v[1:0], set}``.
+   * - T4
+     - Read data are depth-selected into S5.
+     -
+     -
+   * - T5
+     - The crossbar rebuilds eight ops into S6.
+     -
+     -
+   * - T6
+     - The result moves to the output register.
+     -
+     -
+   * - T7
+     - ``op_valid`` with the result.
+     -
+     -
+
+In T1 way v matches when it is valid and its stored tag equals the slot's tag.
+Valid means ``valid[v][set]``, or an uncancelled install write of way v of the
+same set that is in T2 in the same cycle. No way is valid if a flush takes
+effect at the end of the cycle. The hit way is the lowest matching way. By
+construction at most one way can match, and the priority encoder keeps a fault
+from merging two ways' data.
+
+Tags and banks are written in pipeline order, so no data bypass is needed. A
+lookup behind an install write reads the new row in its T0, gets the valid bit
+by forwarding in its T1 and reads the banks after the write has written them. A
+lookup ahead of the write sees the old contents of the victim way throughout.
+Every lookup gives one response, hit or miss, and responses leave in lookup
+order.
+
+The hit latency is seven cycles. A lookup accepted at edge e is in S0 after e,
+and its result is in the output register after edge e+7 when nothing stalls.
+
+Installing lines
+================
+
+Line closing
+------------
+
+A group accepted at the end of cycle a is held in the fill input register (F1)
+in cycle a+1, where the comparisons inside the group are made. In cycle a+2 (F2)
+it updates the open line. Because the next group of the line can follow one
+cycle later, the F2 update of slot and field occupancy is a one-cycle loop,
+which holds only the compare against stored fields, the allocation and the fit
+check. A group with ``fill_end`` closes the line in F2, and at the edge ending
+that cycle the line is pushed into the line queue or dropped. The first rule in
+the table that applies decides.
+
+.. list-table:: Close decision
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Rule
+     - Condition in the close cycle
+     - Outcome
+   * - 1
+     - a flush in that cycle, or the block was discarded by a flush
+     - dropped, not counted
+   * - 2
+     - the line overflows
+     - dropped, ``drop_overflow``
+   * - 3
+     - its 48-bit address equals that of an occupied queue entry
+     - dropped, ``drop_duplicate``
+   * - 4
+     - both queue entries are occupied
+     - dropped, ``drop_full``
+   * - 5
+     - none of the above
+     - pushed, occupied from the next cycle
+
+The line that is dropped is the one that closes, not a queued line. The decoders
+are not held off, because installing is an optimization and a dropped block only
+misses again.
+
+Line queue and head
+-------------------
+
+The line queue has two entries (``LINE_QUEUE_DEPTH``). Each entry holds a whole
+line, about 760 bits with its address and count, and the queue is kept short for
+area. An entry stays occupied until the end of its install write's T2, or until
+the end of its probe's T1 when the probe hits, or until a flush. The head is the
+oldest occupied entry that has not issued its install write. There is one head
+at a time.
+
+.. list-table:: Head states
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Behaviour
+   * - NEW
+     - Waits while an install write of the same set is in T0, T1 or T2. Then, if
+       a valid miss record holds the line's address, copies its rows and goes
+       to HAVE_ROWS, otherwise goes to WANT_PROBE.
+   * - WANT_PROBE
+     - Requests a slot. When granted, a probe enters S0 and the head goes to
+       PROBING.
+   * - PROBING
+     - At the end of the probe's T1 a hit drops the line (``drop_duplicate``)
+       and frees its entry. Otherwise the rows on ``rd_out`` are held and the
+       head goes to HAVE_ROWS.
+   * - HAVE_ROWS
+     - Requests a slot. When granted in cycle g, the install write enters S0
+       and the next occupied entry becomes head in NEW from cycle g+1.
+
+Probes do not touch the PLRU or write miss records, and they give no response.
+
+Miss records
+------------
+
+There are two miss records (``MISS_RECORDS``), each holding a valid bit, a
+48-bit address and both tag rows as read. Two records cover the block being
+filled and the next miss that the fetch unit sends while that block is decoded.
+A lookup that misses writes a record at the end of its T1 unless a flush takes
+effect at that edge. It rewrites the record that holds the same address, or else
+takes the lowest invalid record, or else replaces the older record. This write
+takes precedence over a patch or deletion of the same record at the same edge.
+Flush and core reset invalidate both records.
+
+At the end of each uncancelled install write's T2, each valid record of the same
+set gets way v's entry replaced by the new entry, and a record with the same
+address is deleted. The patch is made in T2 and not at the tag write in T0. A
+lookup one slot ahead of the write records rows that it read before the write,
+and it writes them at the same edge as the write's tag write. By T2 that record
+exists and receives the patch. The deletion keeps a leftover record from letting
+a second line of the same block skip its probe and land in another way.
+
+Lines of one set
+----------------
+
+A head waits in NEW while a write of its set is in T0 to T2. Its rows then come
+either from a record that the earlier write has patched or from a probe that
+reads after that write, and its victim is chosen after the earlier install has
+updated the valid bits and the PLRU. Two lines therefore cannot share a victim,
+and held rows are always current. A second line of a block that is still queued
+is dropped when it closes, and one that closes later finds no record and is
+dropped by its probe. A block cannot land in two ways.
+
+Victim and PLRU
+---------------
+
+The victim of a write granted in cycle g is the lowest invalid way of the set in
+cycle g, or the PLRU victim if all eight ways are valid. Bank ``v[2]`` is then
+written.
+
+Each set has a tree of seven bits. Node i (1 to 7, heap order) is stored in bit
+i-1. Node 1 covers ways 0 to 7, nodes 2 and 3 cover ways 0 to 3 and 4 to 7, and
+nodes 4 to 7 cover the way pairs (0,1), (2,3), (4,5) and (6,7). A node at 0
+points to its lower half. A touch of way w sets each node on w's path to point
+away from w. The lookup hit and the uncancelled install write both touch in T2.
+Reset clears the trees and flush keeps them.
+
+For example, eight lines installed into an empty set with no hits in between
+take ways 0 to 7 in order as the lowest invalid ways. Those touches leave all
+seven nodes at 0, so the ninth line evicts way 0.
+
+Arbitration
+-----------
+
+Install slots take priority over lookups, because a fill follows a miss and the
+front end then runs from the decoders. The grant is a register. Its value for
+cycle n is computed in cycle n-1 and is high when the head will be in WANT_PROBE
+or HAVE_ROWS in cycle n, the pipeline is not stalled and the core is not in
+reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
+is, and ``fetch_ready`` is low in that cycle. A head spends at least one cycle
+in NEW or PROBING between grants, so grants never fall in two consecutive cycles
+and lookups get at least every other slot.
+
+Install rate
+------------
+
+With a record a line needs one slot, and without one it needs two (probe and
+write). The best rates, with no stalls and lines arriving faster than they can
+be installed, are:
+
+.. list-table:: Install rate
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Lines
+     - Rate
+     - Limited by
+   * - each with a record, sets differ
+     - 1 per 3 cycles
+     - queue occupancy
+   * - each needing a probe, sets differ
+     - 1 per 5 cycles
+     - head
+   * - consecutive lines of one set, with records
+     - 1 per 5 cycles
+     - wait for T2
+   * - consecutive lines of one set, with probes
+     - 1 per 8 cycles
+     - wait for T2 and probe
+
+With records the head takes two cycles per line (NEW, then the grant), but an
+entry stays occupied for five cycles (NEW, grant, and the write's T0 to T2). A
+closing line sees the queue in its close cycle and occupies the entry from the
+next. An entry therefore carries one line per six cycles, and the two entries
+carry two. Without records the head needs five cycles (NEW, probe grant, probe
+T0 and T1, write grant), which is then the limit. A line of the same set as the
+write ahead of it waits three more cycles in NEW.
+
+Single-group blocks close one line per cycle. In a sustained run of them about
+two of three lines are dropped with records and four of five without, all as
+``drop_full``. Lines that close at most once every three cycles with records, or
+once every five cycles without, are all installed.
+
+Status counters
+---------------
+
+Four 8-bit wrapping counters count installs and drops: ``installed`` (an
+uncancelled install write in T2), ``drop_full``, ``drop_overflow`` and
+``drop_duplicate`` (at close or by a probe hit). Lines dropped by a flush are
+not counted. Core reset clears the counters, and flush leaves them. They are
+read over the ring as STATUS.
+
+Stall and skid buffer
+=====================
+
+The output skid buffer has two entries. E0 drives the ``op_*`` outputs and E1
+catches a result that leaves S6 while E0 is not taken. A result is delivered at
+an edge where ``op_valid`` and ``op_ready`` are both high. A result leaving S6
+goes to E0 if E0 is empty or delivered in that cycle, and otherwise to E1. E1
+moves to E0 when E0 is delivered.
+
+The stall is a register that is high while E1 is occupied. ``op_ready``
+therefore drives only the skid buffer's registers and does not reach the
+pipeline enables in the same cycle. In a stalled cycle S0 to S6 keep their
+contents, no slot enters S0, ``fetch_ready`` and the grant are low, and no SRAM
+gets a clock edge. The frozen macros keep their read data, and no write is
+repeated. With ``op_ready`` held high one result leaves per cycle.
+
+For example, if ``op_ready`` is low in cycle n while E0 holds a result, the
+result leaving S6 at the end of n goes into E1 and the pipeline is stalled from
+n+1. When ``op_ready`` is high in cycle m, E0 is delivered, E1 moves up and the
+pipeline moves again at the end of m+1.
+
+Flush
+=====
+
+A ring write of 1 to bit 0 of CACHE_CTRL produces a one-cycle flush pulse from a
+register in ``sensor_if``. The region clock gates are open in that cycle. At the
+edge ending the flush cycle f:
+
+* All 512 valid bits and both miss records are cleared. The PLRU trees are
+  kept.
+* All queue entries are freed, and a line closing in f is dropped without being
+  counted.
+* Each install write that has not set its valid bit is cancelled. This covers
+  the writes in T0 to T2 during f and a write granted in f.
+* A probe in flight, including one granted in f, is ignored.
+* The open block is discarded, also one whose ``fill_start`` group is in F2
+  during f, and groups are ignored until the next ``fill_start``.
+
+A cancelled write still writes its tag row and banks, which is harmless because
+its valid bit stays clear. A lookup whose T1 is in f or later misses unless a
+later install sets its way valid again. A lookup already past T1 keeps its hit
+and its data.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each passes a
+two-flop synchronizer on its domain's clock and becomes a synchronous reset. A
+domain is in reset from the second rising edge of its clock that samples the pin
+low until the second rising edge that samples it high. All other flip-flops have
+a synchronous reset or none, because ASAP7 scan flops have no asynchronous
+reset.
+
+A core reset clears the valid bits, the PLRU trees, the miss records, the line
+queue, the open line, the pipeline's valid bits, the skid buffer, the status
+counters, SENSOR_CTRL and the core side of the crossing (acknowledge,
+synchronizer stages and request decode). The region clock gates are open during
+reset, and all of this happens at the first clock edge in reset. A ring reset
+clears ``ring_out`` to zero, the frame state, the ring-side request, the
+read-data valid flag and the acknowledge synchronizer. One domain can be reset
+alone while the other runs.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Minimum low
+     - What it covers
+   * - ``core_rst_n``
+     - 8 core_clk cycles
+     - the synchronizer and the clearing edge, and an acknowledge held low for
+       8.3 ns, longer than one ring_clk period, which the ring side is sure to
+       sample
+   * - ``ring_rst_n``
+     - 4 ring_clk cycles
+     - the synchronizer and the clearing edge, and a request held low for
+       20 ns, long enough for the core side to see it and drop its
+       acknowledge before the ring side leaves reset
+
+Ring crossing
+-------------
+
+Register accesses cross between the clocks by a four-phase request and
+acknowledge, each through a two-flop synchronizer. The ring side holds a 41-bit
+word (``{is_write, addr[7:0], wdata[31:0]}``) and the core side a 32-bit read
+word. Neither word has a reset, and each loads only while its side's request and
+acknowledge are both low. A word is therefore stable whenever the other side may
+read it. The ring side raises the request after loading its word. The core side
+performs the access when it sees the request with its acknowledge low, loading
+the read word for a read, and raises the acknowledge. The ring side then takes
+the read word, sets its valid flag and drops the request, and the core side
+drops the acknowledge when it sees that.
+
+Reset clears only the requests, acknowledges and state, not the words. A request
+caught by a ring reset is therefore performed once or not at all, with the word
+as issued. A request caught by a core reset is performed after the core reset
+ends, a second time if it had already been performed. Register writes are
+idempotent, and the outcome is the word written. The outcomes at the ports are
+listed in the interface document.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core
+     - ``core_clk``
+     - 1041.667 ps (0.96 GHz)
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+
+The core clock is 6/5 of the 800 MHz LPDDR5 clock, so the die's clocks stay
+ratio-locked. The ring clock is asynchronous to it. The modes are functional
+(``func``) and scan shift (``shift``), with ``scan_en`` at 0 and 1. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and hold are
+signed off in both modes at SS (0.63 V, 100 C) and at FF, with 5% early and late
+derates on cells and nets and 10% on the SRAMs, whose views are typical only.
+Paths between the two clocks and from the reset pins are bounded by a maximum
+delay without clock latency and have no hold check. The clocks are not declared
+as exclusive groups.
+
+Clock gating
+============
+
+All gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
+with the test enable on ``scan_en``.
+
+* Three region gates near the root feed the packer, the lookup with the banks,
+  and the crossbar with the output. Each enable is computed from registers in
+  the same cycle (the valid bits of the stages behind the gate, busy bits, the
+  synchronized core reset, the flush pulse and a pending ring access). The edge
+  that ends the cycle then reaches all registers that must change. Reset,
+  flush and ring requests therefore take effect in idle.
+* The port input registers (the S0 payload and the F1 group) hang off the
+  ungated trunk behind their own gates, enabled by the transfer of the same
+  cycle (a lookup taken or a grant for S0, a group taken for F1). Their valid
+  flops are on the ungated trunk. The first transfer after idle or reset
+  therefore finds its register clocked.
+* Each wide register bank has a gate enabled by its load condition.
+* Each SRAM has a gate inside its wrapper.
+
+The ungated branch of ``core_clk`` feeds the sensor and ``sensor_if`` with the
+sensor's CTRL and READING registers, the core side of the ring crossing, the
+activity logic that computes the region enables, and the port input gates. Idle
+means no lookups or fills while the ring runs. In idle only the trunk to the
+gates and the ungated branch toggle on the core clock. Standard-cell idle power
+is estimated at about 3% of full load at the typical corner and about 12% with
+slow-corner leakage (estimates), against the limit of 15%. Full load is the
+sustained hit workload.
+
+Scan
+====
+
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to
+``scan_out[i]`` with ``scan_en`` as the shift enable. Chain 15 holds the ring
+domain alone and chains 0 to 14 hold the core domain. No chain mixes clocks. No
+chain ends on the first stage of a synchronizer. At the planned 10,500 flops a
+core chain is about 700 flops long (estimate). The clock gates pass the clock
+while ``scan_en`` is high. Chains are stitched by location in the layout flow,
+and until then the RTL ties ``scan_out`` low.
+
+Sensor
+======
+
+The sensor ``thermal_droop_sensor`` (instance ``u_sensor``) has pins ``CLK``,
+``CTRL[8:0]``, ``READING[12:0]``, ``VDD_SENSOR`` and ``VSS``. It watches the
+op-slot banks, which are the hottest array. Its clock is the ungated branch of
+``core_clk``. ``CTRL`` is driven by the SENSOR_CTRL register and ``READING`` is
+captured every core cycle by a 13-bit register. Both registers sit beside the
+sensor on the same ungated branch, and the hold check at ``CTRL`` sees no skew
+from clock gates.
+
+The project writes the sensor's views from the analog team's figures.
+
+.. list-table:: Sensor view
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - outline
+     - 12 um wide, 16 um tall, 192 um2
+   * - signal pins
+     - on M6 or M7, with obstructions on M1 to M5 over the whole outline
+   * - supply pins
+     - ``VDD_SENSOR`` and ``VSS`` as vertical stripes on M7
+   * - ``CTRL`` to rising ``CLK``
+     - setup 150 ps, hold 30 ps
+   * - ``READING`` after rising ``CLK``
+     - valid at 250 ps (SS and TT views), 0 ps (FF view)
+
+As no hold time is given for ``READING``, the output is taken to change right
+after ``CLK``. The FF view puts it at 0 ps so that hold at the capture register
+is checked against that earliest change. The simulation model answers each
+rising ``CLK`` with ``READING = {CTRL, 4'b1010}``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros take 18,750 um2 (22 x 702.2 um2, 2 x 1,556.1 um2 and 192 um2 of
+sensor). The cell estimate is about 10,500 scan flops at 0.36 um2 and 36,000
+other cells at 0.08 um2, which is about 6,700 um2. At 53% utilization the core
+is about 48,000 um2, and at 1.6:1, taller than wide, the die is about 174 um x
+278 um after rounding up. The core margin is under 1 um, because the bands below
+need nearly the whole width. The outline is recomputed from the first synthesis
+and frozen at RTL freeze.
+
+Bands
+-----
+
+Data flow west to east through four bands.
+
+.. list-table:: Bands, west to east
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Band
+     - Width
+     - Contents
+   * - west
+     - 38 um
+     - fetch and fill input registers beside their pins, the fill packer, and
+       the two tag banks stacked at mid-height with their pins facing east
+   * - lookup
+     - 12 um
+     - tag compare, valid and PLRU flops, pipeline control
+   * - bank field
+     - 92 um
+     - two pairs of macro stacks (A west, B east), each pair with a 12 um
+       channel between the pin edges, and 1 um between the pairs
+   * - east
+     - the rest
+     - crossbar, T6 registers, output register and skid entry, lane i beside
+       its pins
+
+The bank field is four macro widths (66.9 um), two channels and the gap. At the
+planned width the east band gets about 31 um.
+
+Macro stacks
+------------
+
+A stack has six positions of 42 um (252 um), counted from 0 at the bottom. The
+two depth halves of one column face each other across the channel, ``h = 0`` in
+the west stack and ``h = 1`` in the east stack, and the depth select and T5
+registers sit between them in the channel. The macro pins are on the left edge
+on M4. Macros are never rotated, because those pins want horizontal access. The
+west stack of a pair is mirrored about the vertical axis and the east stack is
+unmirrored. Both then face the channel. The tag banks are mirrored the same way
+to face east.
+
+.. list-table:: Stack positions
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Position
+     - Pair A
+     - Pair B
+   * - 5
+     - slot 3
+     - slot 7
+   * - 4
+     - slot 2
+     - slot 6
+   * - 3
+     - pool word 1
+     - sensor, centred on channel B
+   * - 2
+     - slot 1
+     - slot 5
+   * - 1
+     - slot 0
+     - slot 4
+   * - 0
+     - pool word 0
+     - pool word 2
+
+The slot macros are at positions 1, 2, 4 and 5 in both pairs. Their centroid is
+therefore at the centre of position 3, 147 um above the stacks' base, and midway
+between the two channels. A pair is 45.4 um wide (two macros and the channel),
+so the channel centres are 46.4 um apart with the 1 um gap. The sensor is
+centred on channel B at the height of the centroid, and its distance to the
+centroid is half that spacing, 23.2 um. The limit is 30 um, measured between the
+sensor's centre and the mean of the 16 slot macros' centres.
+
+Keep-outs and routing
+---------------------
+
+The sensor has a 4 um halo that holds no cells, with routing blockages on M1 to
+M5 over it. Sensor and halo take 20 x 24 um of the free position 3 of pair B,
+and wires along channel B pass it on M6 and M7 or beside it.
+
+Signals route on M1 to M7. The macros block M1 to M4, and M5 and M7 run
+vertically, so buses cross a stack eastward on M6 alone. The east stack of pair
+B carries the most. Pair A's 384 bits of read data (four slots and two pool
+words) and pair B's own 320 bits cross it, about 730 wires with control. Its 252
+um at the 64 nm M6 pitch give about 3,900 tracks.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - west
+     - ``fetch_*``, ``fill_*``
+     - 713
+   * - east
+     - ``op_*``
+     - 1,223
+   * - south
+     - ``ring_*``
+     - 18
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+
+East pins are ordered by lane so that each lane's output register sits at its
+pins. Lane 0 is at the south end and lane 7 at the north end. Each lane's 152
+bits are together in bit order, with bit 0 lowest, within one eighth of the
+edge. ``op_valid``, ``op_hit``, ``op_count`` and ``op_ready`` are also on the
+east edge, at no fixed place. The 1,223 east pins on 278 um give one pin per
+0.23 um, about every fifth M4 track. Pins on the west and east edges are on M4,
+and those on the north and south edges on M5. The pin order is delivered as a
+hand-off view.
+
+On the west edge the fetch pins are within 30 um of mid-height, beside the tag
+banks, and the fill pins take the rest of the edge.
+
+Power grid
+==========
+
+The grid has rails on M1 and M2 along the cell rows, sparse straps on M5 to M7
+and a mesh on M8 and M9. The logic bumps form a checkerboard of ``VDD`` and
+``VSS``, and their positions are written out by the power-grid stage of the
+layout flow for the drop analysis. The sensor's quiet supply ``VDD_SENSOR`` is a
+separate net at core voltage, with ``VSS`` shared. It comes from a bump of its
+own over the sensor and runs down one strap on M9 and one on M8 to the sensor's
+M7 pins, apart from the logic grid. The M8 and M9 meshes are offset so that
+these straps run midway between a ``VDD`` and a ``VSS`` strap. LVS must show
+``VDD_SENSOR`` as a separate net.
+
+The static drop limit is 2% on each of ``VDD``, ``VSS`` and ``VDD_SENSOR``. The
+analysis takes 2 mW for each SRAM at full load, 0.5 mW for the sensor, and the
+standard cells at the activity of the hit workload. The kit's SRAM views also
+carry a placeholder clock energy (1.345 pJ per edge, 2.7 mW for a macro clocked
+every cycle), which would be counted on top of the 2 mW. Sign-off therefore
+reads a copy of each SRAM view made at build time without its power groups.
+
+Budgets
+=======
+
+Stages
+------
+
+A core cycle is 1,041.7 ps, and 1,011.7 ps remain after the setup uncertainty.
+Each budget below runs from the launching register or macro to the capturing
+register at SS with the derates applied. SRAM access times are derated by 10%.
+
+.. list-table:: Stage budgets at SS
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Path
+     - Budget
+   * - T1, tag bank (240 ps) to compare and hit way
+     - 550 ps
+   * - T2, hit way to the bank-field address registers, up to 180 um
+     - 350 ps
+   * - T4, bank read and depth select
+     - 320 ps
+   * - T5, channel to the east band, pool broadcast over up to 320 um, field
+       select
+     - 700 ps
+   * - F2, packer loop
+     - 960 ps
+
+The packer loop is the hardest path and leaves 52 ps. The longest wires are in
+T2 and T5, and both fit their budgets.
+
+Ports and sensor
+----------------
+
+The interface document gives the delay outside the block for each port. The time
+left inside is the period less that delay and the setup uncertainty. For the
+sensor it is the period less the setup at ``CTRL`` or the valid time of
+``READING``, and less the uncertainty.
+
+.. list-table:: Time left inside the block
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Time left
+   * - ``fetch_*`` input to register
+     - 591.7 ps
+   * - ``fill_*`` input to register
+     - 541.7 ps
+   * - ``op_ready`` input to register
+     - 491.7 ps
+   * - register to ``op_*``, ``fetch_ready``, ``fill_ready`` output
+     - 491.7 ps
+   * - ``ring_*`` in or out
+     - 2,970 ps
+   * - scan ports in shift mode
+     - 7,470 ps
+   * - SENSOR_CTRL register to ``CTRL``
+     - 861.7 ps
+   * - ``READING`` to its capture register, at SS
+     - 761.7 ps
+
+Port budgets count from the mean clock arrival at the port registers, and those
+registers are clocked within 5% of the period (52 ps) of that mean.
+
+Hold and cell mix
+-----------------
+
+Each macro input needs 50 ps of hold at all corners. There are about 2,200 of
+them (74 on each 256x64 macro, 264 on each tag bank). Hold is met first by skew
+between the driving registers and the gated macro clocks, and delay cells cover
+the rest. At up to five delay cells per input that could be about 10,800 cells
+(estimate), which come after synthesis and are not part of the sizing count.
+SLVT cells are at most 35% of all cells.
+
+Sizing parameter
+================
+
+``POOL_FIELDS`` is the number of pool fields per line, from 4 to 6, with 6
+planned. It moves area the most, because the packer compares each value with
+each stored field and the crossbar selects among them. The pool has
+``POOL_WORDS = (POOL_FIELDS + 1) / 2`` columns of two macros. An odd value
+leaves the upper half of the last pool column unused, and 4 removes pool word 2
+from pair B's position 0, leaving 22 macros. The value is set after the first
+synthesis to come nearest 50,000 cells, and the outline follows it.
