@@ -11,7 +11,7 @@ module output_skid (
     input  wire [3:0]    s6_count,
     input  wire [1215:0] s6_ops,
     input  wire          op_ready,
-    output reg           op_valid,
+    output wire          op_valid,
     output reg           op_hit,
     output reg  [3:0]    op_count,
     output wire [1215:0] op_data,
@@ -23,7 +23,8 @@ module output_skid (
 
     // Entry moves
     wire take = s6_resp & ~stall;
-    wire output_free = ~op_valid | op_ready;
+    reg  output_valid;
+    wire output_free = ~output_valid | op_ready;
     wire load_output = (take & output_free) | (stall & op_ready);
     wire load_skid = take & ~output_free;
 
@@ -50,12 +51,15 @@ module output_skid (
     // E0 entry
     always @(posedge clk) begin
         if (rst)
-            op_valid <= 1'b0;
+            output_valid <= 1'b0;
         else if (load_output)
-            op_valid <= 1'b1;
+            output_valid <= 1'b1;
         else if (op_ready)
-            op_valid <= 1'b0;
+            output_valid <= 1'b0;
     end
+
+    // The reset is synchronous, so E0 is masked in the first reset cycle too.
+    assign op_valid = output_valid & ~rst;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -67,7 +71,7 @@ module output_skid (
         end
     end
 
-    assign busy = op_valid | stall;
+    assign busy = output_valid | stall;
 
     // Lane data
     // Each lane has its own pair of gates so that they sit with the lane's
