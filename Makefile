@@ -1,0 +1,47 @@
+# uop_cache, the micro-op cache block, from RTL to GDS on ASAP7
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: rtl-lint sim bench synth equiv views ci signoff
+
+# Sources
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SIM_RTL_FILES := $(filter-out rtl/thermal_droop_sensor.v,$(RTL_FILES))
+MACRO_MODELS := models/fakeram_256x64.v models/fakeram7_64x256.v
+MODEL_FILES := $(MACRO_MODELS) models/thermal_droop_sensor.v
+BENCH_FILES := tb/uop_model.sv tb/ring_master.sv tb/uop_cache_tb.sv
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+CORE_PERIOD_NS := 1.041667
+
+# Stage outputs
+SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeram7_64x256.lib
+SYNTH_NETLIST := build/synth/uop_cache.v
+
+# A stage runs again only when the sha256 of its prerequisites differs from
+# the sums that its last successful run recorded. Dates alone only wake the
+# rule up: an unchanged stage just touches its target. The sums are taken
+# before the run, so a file edited while a stage runs makes it run again.
+redo_if_changed = sha256sum $^ > $1.new && if [ -e $@ ] && cmp -s $1.new $1; then rm $1.new; touch $@; \
+  else $2 && mv $1.new $1; fi
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# SRAM views for sign-off and synthesis
+# The kit's Liberty gives each macro a clock energy of its own, so a copy
+# without power groups leaves the drop analysis to the specification's 2 mW.
+build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_power.tcl
+	@mkdir -p $(@D)
+	@$(call redo_if_changed,$@.sha256,tclsh scripts/strip_power.tcl $< $@)
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_PASS)
+
+# Bench on the RTL, as sign-off runs it
+bench:
+	signoff run signoff/uop_cache.toml --only design,bench
+
+views ci signoff:
+	@echo "make $@: not defined yet"
+	@exit 1

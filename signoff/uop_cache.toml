@@ -1,0 +1,76 @@
+# Sign-off of uop_cache, flat on ASAP7
+include = "signoff/uop_cache.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/uop_cache.v"
+def = "build/pnr/9_finish.def"
+gds = "build/pnr/9_finish.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+# The SRAM Liberty is a build-time copy of the kit's typical view without its
+# power groups, so the drop analysis charges each macro the specification's
+# 2 mW alone. Timing that rests on it is an estimate.
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/views/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lib = "build/views/fakeram7_64x256.lib"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
+model = ["models/thermal_droop_sensor.v"]
+
+# Crossings between core_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.xreq*", "u_sensor_if.xack*"]
+reason = "the ring request and the core acknowledge of the four-phase handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_q*", "u_ring_node.body_q*", "u_sensor_if.xrdata*"]
+reason = "the request word and the read-data word are held while their request or acknowledge is high and read only once the synchronized handshake qualifies them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter reset_sync in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "u_ring_node.xreq*", "u_sensor_if.xack*", "u_ring_node.write_q*", "u_ring_node.body_q*", "u_sensor_if.xrdata*"]
+modes = ["shift"]
+reason = "in scan shift every flip-flop loads its scan input, so reset and crossing paths carry no data, and no chain mixes clocks"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# Power
+[power]
+mode = "func"
+workload = "test=workload"
+# Feed points of the bumps, to be filled in from the power grid's bump plan:
+# sources.VDD = [["M9", x, y], ...]
+# sources.VSS = [["M9", x, y], ...]
+# sources.VDD_SENSOR = [["M9", x, y], ...]
