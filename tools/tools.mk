@@ -1,0 +1,53 @@
+# Synthesis, equivalence and simulation with the team's tools
+GATESYN ?= gatesyn
+PNR ?= laypnr
+POPPY ?= poppy
+TCLSH ?= tclsh
+THREADS ?= 4
+
+# Lint
+# Lint reads no Liberty, so the kit cell, the macro models and the sensor stub
+# are given as trusted files. The stub's blackbox attribute is refused under
+# the chip rules otherwise.
+LINT_TRUSTED := tools/lint_cells.v $(MACRO_MODELS) rtl/thermal_droop_sensor.v
+LINT_RULES := --rules chip --portable --no-latches --no-async --rising-only --no-three-state
+
+rtl-lint:
+	$(GATESYN) lint $(LINT_RULES) --top uop_cache --empty-blackboxes $(addprefix --ours ,$(LINT_TRUSTED)) \
+	  $(filter-out rtl/thermal_droop_sensor.v,$(RTL_FILES))
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/libraries.tcl $(SRAM_VIEWS) views/thermal_droop_sensor_ss.lib
+
+SYNTH_RUN = rm -rf $(@D)/stages && $(GATESYN) tools/synth.tcl $(@D) $(THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+  || { grep ERROR $(@D)/synth.log; exit 1; }
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(@D)
+	@$(call redo_if_changed,$(@D)/inputs.sha256,$(SYNTH_RUN))
+	@grep FLOW-040 $(@D)/synth.log; cat $(@D)/summary.rpt
+
+# Equivalence
+EQUIV_PASS := build/equiv/pass
+# The netlist is proved against the RTL with scan_en held low and the scan
+# outputs left out of both designs.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_STAGES ?= build/synth/stages
+
+EQCHECK_RUN = $(TCLSH) tools/eqcheck.tcl $(@D) $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(THREADS) $(RTL_FILES) > $(@D)/run.log 2>&1 \
+  || { tail -3 $(@D)/run.log; exit 1; }; grep Verdict $(@D)/run.log > $@
+
+$(EQUIV_PASS): $(EQCHECK_NETLIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yaml tools/libraries.tcl
+	@mkdir -p $(@D)
+	@$(call redo_if_changed,$(@D)/inputs.sha256,$(EQCHECK_RUN))
+	@cat $@
+
+# Simulation
+# The kit's model of the clock gate cell stands beside the RTL, macro and sensor models.
+TEST ?= workload
+SEED ?= 1
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim:
+	$(POPPY) sim --threads $(THREADS) -v $(CELL_MODELS) $(SIM_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
+	  --top uop_cache_tb --seed $(SEED) +test=$(TEST) +period_ns=$(CORE_PERIOD_NS)
