@@ -1,0 +1,69 @@
+# Layout of uop_cache, from the synthesized netlist to GDS
+
+PNR_THREADS ?= 4
+PNR_DIR ?= build/pnr
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PNR_NETLIST ?= build/synth/uop_cache.v
+PNR_SDC ?= constraints/func.sdc
+PNR_SENSOR_LEF ?= views/thermal_droop_sensor.lef
+PNR_SENSOR_LIB ?= views/thermal_droop_sensor_ss.lib
+PNR_SENSOR_FAST_LIB ?= views/thermal_droop_sensor_ff.lib
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+PNR_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) \
+  NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SENSOR_LEF=$(PNR_SENSOR_LEF) SENSOR_LIB=$(PNR_SENSOR_LIB) \
+  SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) KLAYOUT=$(KLAYOUT)
+
+LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_cts 8_route 9_finish
+LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
+
+# Inputs of each stage, besides its script
+1_floorplan_INPUTS = $(PNR_NETLIST)
+2_macros_INPUTS = $(PNR_DIR)/1_floorplan.odb
+3_pins_INPUTS = $(PNR_DIR)/2_macros.odb
+4_pdn_INPUTS = $(PNR_DIR)/3_pins.odb
+5_scan_swap_INPUTS = $(PNR_DIR)/4_pdn.odb
+6_place_INPUTS = $(PNR_DIR)/5_scan_swap.odb flow/scan_stitch.tcl
+7_cts_INPUTS = $(PNR_DIR)/6_place.odb
+8_route_INPUTS = $(PNR_DIR)/7_cts.odb
+9_finish_INPUTS = $(PNR_DIR)/8_route.odb
+
+stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+
+.PHONY: floorplan place cts route finish layout-picture check-floorplan clean-layout FORCE
+
+floorplan: $(PNR_DIR)/4_pdn.odb
+place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/8_route.odb
+finish: $(PNR_DIR)/9_finish.odb
+
+# Stages rerun when the content of their inputs changes, not their dates.
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(PNR_DIR)/$(stage).hash: $(call stage_script,$(stage)) $($(stage)_INPUTS) $(LAYOUT_COMMON) FORCE))
+
+$(PNR_DIR)/%.hash:
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
+	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set"; exit 1; }
+	@echo "layout: $*"
+	@start=$$(date +%s); \
+	env $(PNR_ENV) $(PNR) -no_init -threads $(PNR_THREADS) -exit $(call stage_script,$*) > $(PNR_DIR)/$*.log 2>&1 \
+	  || { tail -n 40 $(PNR_DIR)/$*.log; exit 1; }; \
+	echo "layout: $* took $$(( $$(date +%s) - start )) s"
+
+# Pictures and checks by the open tools
+PNR_PICTURE_STAGE ?= 9_finish
+
+layout-picture: $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb
+	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_DIR)/$(PNR_PICTURE_STAGE).def \
+	  PICTURE=$(abspath $(PNR_DIR))/uop_cache_$(PNR_PICTURE_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl
+
+check-floorplan: $(PNR_DIR)/6_place.odb
+	env $(PNR_ENV) LAYOUT_DEF=$(PNR_DIR)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean-layout:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,194 @@
+# Layout settings for uop_cache, by stage
+
+# Inputs
+set design_name uop_cache
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $::env(SENSOR_LEF)]
+
+# Setup is repaired at SS and hold at FF. The SRAMs have a typical view only, which
+# serves both corners. The kit's newer FF view of the RVT simple cells is left out so
+# that every FF library comes from the same release.
+set slow_libs [lsearch -all -inline -not [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_*.lib*]] *FAKE*]
+set fast_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_FF_nldm_2\[12\]*.lib*]]
+set sram_libs [list \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+set sensor_slow_lib $::env(SENSOR_LIB)
+set sensor_fast_lib $::env(SENSOR_FAST_LIB)
+
+set sram_masters {fakeram_256x64 fakeram7_64x256}
+set sensor_master thermal_droop_sensor
+set sensor_instance u_sensor
+
+# Floorplan
+# The core follows the netlist's area until RTL freeze, when the size that the first
+# synthesis gave is written here as {width height} in um.
+set core_utilization 0.53
+set aspect_ratio 1.6
+set core_size {}
+set core_margin 0.54
+set site_name asap7sc7p5t
+
+# Bands, west to east, as widths from the core's west edge
+set west_band_width 38.0
+set lookup_band_width 12.0
+set east_band_min_width 18.0
+
+# Bank field: two pairs of facing stacks, six positions each
+# Stacked macros stand 0.48 um apart, because the lowest SRAM pins lie 48 nm above the
+# macro's bottom edge, too close to the obstruction of an abutting macro for the router.
+set stack_pitch 42.48
+set tag_gap 0.48
+set stack_positions 6
+set bank_channel_width 12.0
+set bank_pair_gap 1.0
+set pair_a_stack {pool 0 slot 0 slot 1 pool 1 slot 2 slot 3}
+set pair_b_stack {pool 2 slot 4 slot 5 sensor {} slot 6 slot 7}
+
+# Macro keep-outs
+set macro_row_halo 2.0
+set tap_distance 25.0
+set sensor_halo 4.0
+set sensor_blocked_layers {M1 M2 M3 M4 M5}
+set sensor_max_distance 30.0
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set op_lane_bits 152
+set op_lanes 8
+set west_pins {fetch_* fill_*}
+set east_pins {op_*}
+set south_pins {ring_*}
+set north_pins {core_clk core_rst_n scan_*}
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+# The M5 offset keeps every strap at least 0.5 um from the macro stacks' edges.
+set m5_strap_offset 2.5
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 10.8
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+# A checkerboard at 25 um puts the bumps of each rail 50 um apart along rows and columns.
+set bump_pitch 25.0
+set bump_pad_size 16.0
+set sensor_strap_width 1.6
+set sensor_via_pitch 0.2
+
+# Scan
+set scan_chains 16
+set ring_scan_chain 15
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage_pattern {*stage1_q*}
+
+# Placement
+set place_density 0.68
+set place_max_utilization 0.70
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDFL*}
+set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_clock_wire_layer M5
+set hold_margin 10.0
+set setup_margin 0.0
+
+# Routing and finish
+set route_min_layer M2
+set route_max_layer M7
+set route_layer_adjustment 0.25
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Libraries and views, for every stage
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::sram_libs [list $::sensor_slow_lib]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::sram_libs [list $::sensor_fast_lib]] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# An SDC query that matches nothing is an error while the constraints are read, rather
+# than the warning that the timer gives, so that a stale name stops the stage.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [strict_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename $query {}
+    rename strict_$query $query
+  }
+  if {$failed} {
+    error "constraints $sdc: $message"
+  }
+}
+
+# Shift paths are timed at the functional clock as well during repair, with scan_en left
+# free, so that hold repair also covers the scan inputs that stitching connected. scan_en
+# itself is static in functional mode, and sign-off times its setup at the shift clock.
+proc time_shift_paths {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc set_layer_values {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+}
+
+proc load_stage {stage} {
+  read_views
+  read_db $::results_dir/$stage.odb
+  read_constraints $::env(SDC_FILE)
+  set_layer_values
+}
+
+proc save_stage {stage} {
+  write_db $::results_dir/$stage.odb
+  write_def $::results_dir/$stage.def
+}
