@@ -106,6 +106,31 @@ module fill_occupancy #(
         end
     endfunction
 
+    // The same, for a pair whose second item is 'last'
+    function spanning_into;
+        input [5:0] request;
+        input [4:0] low_match;
+        input [5:0] high_match;
+        input integer last;
+        integer a;
+        integer n;
+        reg between;
+        begin
+            spanning_into = 1'b0;
+            for (a = 0; a < 5; a = a + 1) begin
+                if (a < last) begin
+                    between = 1'b0;
+                    for (n = a + 1; n < last; n = n + 1) begin
+                        between = between | request[n];
+                    end
+                    if (request[a] & request[last] & ~between & low_match[a] & high_match[last]) begin
+                        spanning_into = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
     // One-hot count of the set bits among the first 'limit' flags
     function [4:0] wide_count;
         input [3:0] flags;
@@ -456,6 +481,7 @@ module fill_occupancy #(
                 reg [2:0] span_index;
                 reg [2:0] pair_copy_index;
                 wire [5:0] span_mark;
+                reg copy_spanned;
                 integer a;
                 integer p;
 
@@ -471,18 +497,20 @@ module fill_occupancy #(
                         span_index = span_index | ({3{span_mark[a]}} & (position[a][2:0] + {2'd0, item_wide[a]}));
                     end
                     pair_copy_index = 3'd0;
+                    copy_spanned = 1'b0;
                     for (p = 0; p < i; p = p + 1) begin
                         pair_copy_index = pair_copy_index | ({3{pair_first[PAIR_BASE+p]}} & wide_index[p]);
+                        copy_spanned = copy_spanned | (pair_first[PAIR_BASE+p] &
+                                       spanning_into(request[5:0] & ITEM_MASK, low_match[i], high_match[i], 2 * p));
                     end
                 end
 
                 wire span_found = |span_mark;
                 wire [2:0] tail_index = base_fields - 3'd1;
 
-                // An earlier identical pair is reused, unless a lower pair now matches. Its own
-                // allocation can form one, from the field before it and its low half.
-                wire own_found = pair_hit[i] | straddle[i] | span_found;
-                wire take_copy = pair_copy[i] & (~own_found | (pair_copy_index < wide_index[i]));
+                // An earlier identical pair is reused, unless a lower pair now matches. The copied
+                // op's own allocation can form one, from the field before it and its low half.
+                wire take_copy = pair_copy[i] & ~pair_hit[i] & ~straddle[i] & ~copy_spanned;
 
                 assign wide_index[i] = ({3{pair_hit[i]}} & pair_hit_index[i]) |
                                        ({3{~pair_hit[i] & straddle[i]}} & tail_index) |
