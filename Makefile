@@ -26,6 +26,7 @@ redo_if_changed = sha256sum $^ > $1.new && if [ -e $@ ] && cmp -s $1.new $1; the
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/checks.mk
 
 # SRAM views for sign-off and synthesis
 # The kit's Liberty gives each macro a clock energy of its own, so a copy
@@ -42,6 +43,20 @@ equiv: $(EQUIV_PASS)
 bench:
 	signoff run signoff/uop_cache.toml --only design,bench
 
-views ci signoff:
+# Continuous integration
+# The function checks, the flow through placement with its own stops, the
+# placed netlist against the RTL, the early sign-off of the placed DEF and the
+# floorplan check. Each step fails the target on its own.
+CI_FUNCTION := lock,design,bench
+SIGNOFF_JOBS ?= 8
+
+ci:
+	signoff run signoff/uop_cache.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
+	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan
+
+views signoff:
 	@echo "make $@: not defined yet"
 	@exit 1

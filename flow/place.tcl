@@ -83,4 +83,7 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $results_dir/6_place_timing.rpt
 
+# Netlist for the equivalence check in CI
+write_verilog $results_dir/6_place.v
+
 save_stage 6_place

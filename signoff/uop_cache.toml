@@ -1,5 +1,5 @@
 # Sign-off of uop_cache, flat on ASAP7
-include = "signoff/uop_cache.limits.toml"
+include = ["signoff/uop_cache.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -70,7 +70,4 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 [power]
 mode = "func"
 workload = "test=workload"
-# Feed points of the bumps, to be filled in from the power grid's bump plan:
-# sources.VDD = [["M9", x, y], ...]
-# sources.VSS = [["M9", x, y], ...]
-# sources.VDD_SENSOR = [["M9", x, y], ...]
+# The bumps' feed points stand in signoff/power_sources.toml.

@@ -1,0 +1,175 @@
+# Project checks that sign-off does not make
+
+SIM_NETLIST_FLAGS ?=
+PNR_DIR ?= build/pnr
+SYNTH_NETLIST ?= build/synth/uop_cache.v
+SIM_RTL_FILES ?= $(filter-out rtl/thermal_droop_sensor.v,$(sort $(wildcard rtl/*.v)))
+MODEL_FILES ?= models/fakeram_256x64.v models/fakeram7_64x256.v models/thermal_droop_sensor.v
+BENCH_FILES ?= tb/uop_model.sv tb/ring_master.sv tb/uop_cache_tb.sv
+CORE_PERIOD_NS ?= 1.041667
+PYTHON ?= python3
+
+CHECKS_DIR ?= build/checks
+FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
+FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
+
+.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-slvt check-idle check-ir check-selftest
+
+checks: check-xprop check-scan check-slvt check-idle check-ir
+
+# Verdicts
+# Every check ends in one line "NAME PASS: ..." or "NAME FAIL: ...". A run
+# that dies before printing one, in a compile or a crash, still fails, and
+# says where its log is.
+need_sim = $(if $(SIM),,$(error SIM, the simulator command, is not set: include tools/tools.mk first))
+need_pnr = $(if $(PNR),,$(error PNR, the place-and-route command, is not set: include tools/tools.mk first))
+need_file = test -s $(1) || { echo "$(2) FAIL: cannot run, $(1) is missing or empty"; exit 1; }
+verdict = status=0; $(1) > $(2) 2>&1 || status=$$?; \
+  line=$$(grep -o "$(3) \(PASS\|FAIL\):.*" $(2) | tail -n 1); \
+  echo "$${line:-$(3) FAIL: no verdict (exit $$status), see $(2)}"; \
+  [ $$status -eq 0 ] && case "$$line" in "$(3) PASS:"*) true ;; *) false ;; esac
+
+# Cell models for netlists
+# The kit ships behavioural models of the RVT cells only. The LVT and SLVT
+# cells behave the same, so each model is copied under their names.
+NETLIST_CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETLIST_CELL_MODEL_SOURCES := $(wildcard $(NETLIST_CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(NETLIST_CELL_MODEL_DIR)/empty.v
+NETLIST_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+
+$(NETLIST_CELL_MODELS): $(NETLIST_CELL_MODEL_SOURCES)
+	@mkdir -p $(@D)
+	@test -n "$(NETLIST_CELL_MODEL_SOURCES)" || { echo "no cell models under $(NETLIST_CELL_MODEL_DIR)"; exit 1; }
+	@for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(NETLIST_CELL_MODEL_SOURCES); done > $@
+
+# Four-state reset
+XPROP_RTL_FILES ?= $(SIM_RTL_FILES)
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl: $(NETLIST_CELL_MODELS)
+	$(need_sim)
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(XPROP_RTL_FILES) $(MODEL_FILES) tests/xprop_tb.sv > $(CHECKS_DIR)/xprop/rtl.f
+	@$(call verdict,$(SIM) -f $(CHECKS_DIR)/xprop/rtl.f --top xprop_tb +design=rtl,$(CHECKS_DIR)/xprop/rtl.log,XPROP)
+
+check-xprop-netlist: $(NETLIST_CELL_MODELS)
+	$(need_sim)
+	@$(call need_file,$(XPROP_NETLIST),XPROP)
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(XPROP_NETLIST) $(MODEL_FILES) tests/xprop_tb.sv > $(CHECKS_DIR)/xprop/netlist.f
+	@$(call verdict,$(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/xprop/netlist.f --top xprop_tb +design=$(XPROP_NETLIST),$(CHECKS_DIR)/xprop/netlist.log,XPROP)
+
+# Scan shift
+# Chain lengths and polarity come from tracing the netlist, and must agree
+# with the lengths that the stitching step logged.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+STITCH_LOG ?= $(PNR_DIR)/6_place.log
+SCAN_SEED ?= 1
+
+check-scan: $(NETLIST_CELL_MODELS)
+	$(need_sim)
+	@$(call need_file,$(SCAN_NETLIST),SCAN)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan/chains.txt \
+	  $(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) > $(CHECKS_DIR)/scan/chains.log 2>&1 || \
+	  { grep -h "SCAN FAIL" $(CHECKS_DIR)/scan/chains.log || echo "SCAN FAIL: tracing stopped, see $(CHECKS_DIR)/scan/chains.log"; exit 1; }
+	@cat $(CHECKS_DIR)/scan/chains.log
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(SCAN_NETLIST) $(MODEL_FILES) tests/scan_shift_tb.sv > $(CHECKS_DIR)/scan/netlist.f
+	@$(call verdict,$(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/scan/netlist.f --top scan_shift_tb \
+	  +chains=$(CHECKS_DIR)/scan/chains.txt +seed=$(SCAN_SEED),$(CHECKS_DIR)/scan/shift.log,SCAN)
+
+# SLVT share
+SLVT_DESIGN ?= $(FINAL_NETLIST)
+
+check-slvt:
+	@$(PYTHON) scripts/slvt_share.py $(SLVT_DESIGN)
+
+# Idle power ratio
+# Both bench runs are simulated on the final netlist with a dump of the
+# design, cut to the window that each run reports, and priced with the
+# routed parasitics. The typical corner is the one sign-off prices power at,
+# and the slow corner, whose leakage is about seven times higher, gives the
+# highest ratio, so both must pass.
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(FINAL_SPEF)
+POWER_SDC ?= constraints/func.sdc
+POWER_CORNERS ?= TT SS
+POWER_SENSOR_LIB_TT ?= views/thermal_droop_sensor_tt.lib
+POWER_SENSOR_LIB_SS ?= views/thermal_droop_sensor_ss.lib
+POWER_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+power_liberty = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_*.lib*))) \
+  $(POWER_LIB_DIR)/fakeram_256x64.lib $(POWER_LIB_DIR)/fakeram7_64x256.lib $(POWER_SENSOR_LIB_$(1))
+POWER_LEF_DIR := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lef
+POWER_LEF ?= $(POWER_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(POWER_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(POWER_LEF_DIR)/fakeram_256x64.lef $(POWER_LEF_DIR)/fakeram7_64x256.lef views/thermal_droop_sensor.lef
+VCD_SCOPE ?= uop_cache_tb/dut
+IDLE_WINDOW ?= idle_start_ns idle_end_ns
+WORKLOAD_WINDOW ?= hit_window_start_ns hit_window_end_ns
+POWER_DIR := $(CHECKS_DIR)/power
+IDLE_VCD ?= $(POWER_DIR)/idle_window.vcd
+WORKLOAD_VCD ?= $(POWER_DIR)/workload_window.vcd
+
+$(POWER_DIR)/%.vcd: $(NETLIST_CELL_MODELS) $(wildcard $(POWER_NETLIST)) $(BENCH_FILES) tests/activity_dump.sv
+	$(need_sim)
+	@$(call need_file,$(POWER_NETLIST),IDLE)
+	@mkdir -p $(@D)
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(POWER_NETLIST) $(MODEL_FILES) $(BENCH_FILES) tests/activity_dump.sv > $(@D)/$*.f
+	@echo "power: test=$* on $(POWER_NETLIST)"
+	@$(SIM) $(SIM_NETLIST_FLAGS) -f $(@D)/$*.f --top uop_cache_tb --top activity_dump \
+	  +test=$* +period_ns=$(CORE_PERIOD_NS) +dump=$@ > $(@D)/$*.log 2>&1 || { tail -n 5 $(@D)/$*.log; exit 1; }
+	@grep -q "^BENCH PASS" $(@D)/$*.log || { echo "IDLE FAIL: the bench run test=$* failed on the netlist, see $(@D)/$*.log"; exit 1; }
+
+# The full dumps run to several hundred MB, so only the windows are kept.
+.INTERMEDIATE: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
+
+$(POWER_DIR)/idle_window.vcd: $(POWER_DIR)/idle.vcd scripts/vcd_window.py
+	@$(PYTHON) scripts/vcd_window.py $< $@ --log $(POWER_DIR)/idle.log \
+	  --from $(word 1,$(IDLE_WINDOW)) --to $(word 2,$(IDLE_WINDOW))
+
+$(POWER_DIR)/workload_window.vcd: $(POWER_DIR)/workload.vcd scripts/vcd_window.py
+	@$(PYTHON) scripts/vcd_window.py $< $@ --log $(POWER_DIR)/workload.log \
+	  --from $(word 1,$(WORKLOAD_WINDOW)) --to $(word 2,$(WORKLOAD_WINDOW))
+
+check-idle: $(addprefix check-idle-,$(POWER_CORNERS))
+
+check-idle-%: $(IDLE_VCD) $(WORKLOAD_VCD)
+	$(need_pnr)
+	@$(call need_file,$(POWER_NETLIST),IDLE)
+	@mkdir -p $(POWER_DIR)/$*
+	@$(call verdict,env CORNER=$* LEF="$(strip $(POWER_LEF))" LIBERTY="$(strip $(call power_liberty,$*))" \
+	  NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) \
+	  VCD_SCOPE=$(VCD_SCOPE) REPORT_DIR=$(POWER_DIR)/$* $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/idle_ratio.tcl, \
+	  $(POWER_DIR)/$*/ratio.log,IDLE)
+
+# Static drop per net
+IR_REPORT ?= build/signoff/uop_cache/report.json
+
+check-ir:
+	@$(PYTHON) scripts/ir_summary.py $(IR_REPORT)
+
+# Checks on bad inputs
+# Each check must fail on its case in tests/cases, with the reason given.
+expect_fail = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) NETLIST_CELL_MODELS=$(NETLIST_CELL_MODELS) $(1) > $(CHECKS_DIR)/selftest/$(2).log 2>&1; then \
+  echo "selftest $(2): the check passed on a bad input"; exit 1; fi; \
+  grep -q "$(3)" $(CHECKS_DIR)/selftest/$(2).log || { echo "selftest $(2): no \"$(3)\" in the output"; \
+  tail -n 5 $(CHECKS_DIR)/selftest/$(2).log; exit 1; }; \
+  echo "selftest $(2): failed as expected, $$(grep -o "$(3).*" $(CHECKS_DIR)/selftest/$(2).log | head -n 1)"
+
+CASES := tests/cases
+
+check-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@$(call expect_fail,check-xprop-rtl CHECKS_DIR=$(CHECKS_DIR)/selftest/xprop \
+	  XPROP_RTL_FILES="$(filter-out rtl/reset_sync.v,$(SIM_RTL_FILES)) $(CASES)/reset_sync_open.v",xprop,XPROP FAIL: rtl, [1-9])
+	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_se \
+	  SCAN_NETLIST=$(CASES)/scan_se_stuck.v STITCH_LOG=,scan_se,SCAN FAIL: 1 of 16 chains)
+	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_crossed \
+	  SCAN_NETLIST=$(CASES)/scan_chains_crossed.v STITCH_LOG=,scan_crossed,SCAN FAIL: chain 5 ends at scan_out\[6\])
+	@$(call expect_fail,check-slvt SLVT_DESIGN=$(CASES)/slvt_heavy.v,slvt,SLVT FAIL: 40.0%)
+	@$(call expect_fail,check-idle CHECKS_DIR=$(CHECKS_DIR)/selftest/idle POWER_NETLIST=$(CASES)/idle_ungated.v \
+	  POWER_SPEF= POWER_SDC=$(CASES)/idle_ungated.sdc IDLE_VCD=$(CASES)/idle_ungated_idle.vcd \
+	  WORKLOAD_VCD=$(CASES)/idle_ungated_workload.vcd,idle,IDLE FAIL: standard-cell power)
+	@$(call expect_fail,check-ir IR_REPORT=$(CASES)/ir_report_no_sensor.json,ir,IR FAIL: no drop is reported for VDD_SENSOR)
+	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a stitched netlist for the scan shift testbench."""
+
+import argparse
+import re
+import sys
+
+CHAINS = 16
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+STITCH_LINE = re.compile(r"chain\s+(\d+),\s*(\d+)\s+flops")
+
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+NOT_INSTANCES = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+
+
+def fail(message):
+    print(f"SCAN FAIL: {message}")
+    sys.exit(1)
+
+
+def net_name(text):
+    return text.strip().lstrip("\\")
+
+
+def read_netlist(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+
+    loads = {}
+    flops = 0
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in NOT_INSTANCES:
+            continue
+        pins = {pin: net_name(net) for pin, net in CONNECTION.findall(body)}
+        if SCAN_FLOP.match(cell):
+            flops += 1
+            if "SI" not in pins or "QN" not in pins:
+                fail(f"scan flop {net_name(name)} lacks an SI or QN connection")
+            loads.setdefault(pins["SI"], []).append(("flop", net_name(name), pins["QN"]))
+        elif BUFFER.match(cell) or INVERTER.match(cell):
+            if "A" in pins and "Y" in pins:
+                kind = "inverter" if INVERTER.match(cell) else "buffer"
+                loads.setdefault(pins["A"], []).append((kind, net_name(name), pins["Y"]))
+    for target, source in ASSIGN.findall(text):
+        loads.setdefault(net_name(source), []).append(("buffer", "assign", net_name(target)))
+    if flops == 0:
+        fail(f"{path} holds no scan flop")
+    return loads, flops
+
+
+def trace(loads, chain):
+    """Follow scan_in[chain] to the scan_out port that it reaches, counting stages and inversions."""
+    net = f"scan_in[{chain}]"
+    stages = 0
+    inversions = 0
+    visited = set()
+    while True:
+        found = []
+        pending = [(net, 0)]
+        while pending:
+            current, inverted = pending.pop()
+            if current in visited:
+                fail(f"chain {chain} loops back to net {current}")
+            visited.add(current)
+            outputs = re.fullmatch(r"scan_out\[(\d+)\]", current)
+            if outputs:
+                found.append(("end", int(outputs.group(1)), inverted))
+            for kind, name, output in loads.get(current, []):
+                if kind == "flop":
+                    found.append(("flop", name, inverted + 1, output))
+                else:
+                    pending.append((output, inverted + (kind == "inverter")))
+        if not found:
+            fail(f"chain {chain} is broken after {stages} stages, at net {net}")
+        if len(found) > 1:
+            fail(f"chain {chain} forks after {stages} stages, at net {net}")
+        step = found[0]
+        if step[0] == "end":
+            if step[1] != chain:
+                fail(f"chain {chain} ends at scan_out[{step[1]}] after {stages} stages")
+            return stages, (inversions + step[2]) % 2
+        stages += 1
+        inversions += step[2]
+        net = step[3]
+
+
+def stitch_lengths(path):
+    lengths = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("scan_stitch:"):
+                    match = STITCH_LINE.search(line)
+                    if not match:
+                        fail(f"{path}: unreadable line: {line.strip()}")
+                    lengths[int(match.group(1))] = int(match.group(2))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if len(lengths) != CHAINS:
+        fail(f"{path} reports {len(lengths)} chains, not {CHAINS}")
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output", help="chain table for the testbench: index, length, inversion")
+    parser.add_argument("--stitch-log", help="log of the stitching step, whose lengths must agree")
+    args = parser.parse_args()
+
+    loads, flops = read_netlist(args.netlist)
+    chains = [trace(loads, chain) for chain in range(CHAINS)]
+
+    # Cross-check against the stitching step
+    if args.stitch_log:
+        expected = stitch_lengths(args.stitch_log)
+        for chain, (length, _) in enumerate(chains):
+            if expected[chain] != length:
+                fail(f"chain {chain} holds {length} stages, the stitching log says {expected[chain]}")
+
+    stitched = sum(length for length, _ in chains)
+    if stitched != flops:
+        fail(f"{stitched} of {flops} scan flops are on a chain")
+
+    with open(args.output, "w") as handle:
+        for chain, (length, inverted) in enumerate(chains):
+            handle.write(f"{chain} {length} {inverted}\n")
+    lengths = [length for length, _ in chains]
+    print(f"scan chains: {CHAINS} traced, {stitched} flops, {min(lengths)} to {max(lengths)} a chain")
+
+
+if __name__ == "__main__":
+    main()
