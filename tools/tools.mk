@@ -31,18 +31,24 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 EQUIV_PASS := build/equiv/pass
 # The netlist is proved against the RTL with scan_en held low and the scan
 # outputs left out of both designs.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_STAGES ?= build/synth/stages
+# EQUIV_NETLIST picks another netlist, such as the placed one; only the
+# synthesized netlist has stage files to guide the proof.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_STAGES ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),build/synth/stages,-)
 
-EQCHECK_RUN = $(TCLSH) tools/eqcheck.tcl $(@D) $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(THREADS) $(RTL_FILES) > $(@D)/run.log 2>&1 \
+EQCHECK_RUN = $(TCLSH) tools/eqcheck.tcl $(@D) $(EQUIV_NETLIST) $(EQCHECK_STAGES) $(THREADS) $(RTL_FILES) > $(@D)/run.log 2>&1 \
   || { tail -3 $(@D)/run.log; exit 1; }; grep Verdict $(@D)/run.log > $@
 
-$(EQUIV_PASS): $(EQCHECK_NETLIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yaml tools/libraries.tcl
+$(EQUIV_PASS): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yaml tools/libraries.tcl
 	@mkdir -p $(@D)
 	@$(call redo_if_changed,$(@D)/inputs.sha256,$(EQCHECK_RUN))
 	@cat $@
 
 # Simulation
+# SIM runs one simulation from a file list and plusargs; netlists run without
+# their cells' timing.
+SIM = $(POPPY) sim --threads $(THREADS)
+SIM_NETLIST_FLAGS = -nospecify
 # The kit's model of the clock gate cell stands beside the RTL, macro and sensor models.
 TEST ?= workload
 SEED ?= 1
