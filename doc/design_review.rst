@@ -55,17 +55,20 @@ A ``test=`` entry is a run of the testbench. The others are sign-off runs.
      - The region gate enables include the synchronized core reset, the flush
        pulse and a pending ring access. The sensor's registers and the core
        side of the crossing are on the ungated branch.
-     - ``test=ring``, ``test=idle`` at gate level from random starts
+     - ``test=ring_flush``, ``test=idle`` (also on the netlist)
    * - 5
      - A ring reset cleared the request word after the core's first
        synchronizer stage had seen the request, and the core wrote a value that
        was never issued. A core reset during a ring read corrupted the reading
        in the same way.
      - medium
-     - The held words have no reset and load only while their side's request
-       and acknowledge are low. Reset clears only requests, acknowledges and
-       state.
-     - ``test=reset_ring``
+     - The held words have no reset, and reset clears only requests,
+       acknowledges and state. The ring side loads its word only while its
+       request and acknowledge are low. After a core reset the core side
+       ignores requests for 15 core cycles, so that it cannot reload the
+       read-data word while the ring side may still take it on an acknowledge
+       that the reset cut short.
+     - ``test=ring_resets``, ``test=resets``
    * - 6
      - The kit's SRAM views charge 1.345 pJ per clock edge with no enable
        condition. That is 2.7 mW for each macro clocked every cycle, 65 mW for
@@ -102,7 +105,7 @@ A ``test=`` entry is a run of the testbench. The others are sign-off runs.
      - The flush drops open and queued lines, ignores the rest of an open block
        until the next ``fill_start``, and cancels install writes that have not
        set their valid bit.
-     - ``test=ring``
+     - ``test=ring_flush``
    * - 10
      - The first lookup or fill group after idle arrived while its region gate
        was still closed, because the enable came from registers. Its input
@@ -110,7 +113,8 @@ A ``test=`` entry is a run of the testbench. The others are sign-off runs.
      - high
      - The port input registers are on the ungated trunk behind their own
        gates, enabled by the transfer of the same cycle.
-     - ``test=idle`` at gate level, ``test=reset`` (first access after reset)
+     - ``test=idle`` (also on the netlist), ``test=resets`` (first access
+       after each core reset)
    * - 11
      - With the decoders filling without pause, install slots could take every
        slot and keep lookups out.
@@ -134,15 +138,15 @@ Corrected figures
 The review also corrected these figures, and the specification uses the
 corrected values.
 
-* The slot macros' centroid is at the centre of stack position 3, 147 um above
-  the stacks' base, not at mid-height. The sensor is centred there, 23 to 25 um
-  from it.
-* M7 runs vertically, so buses cross pair B eastward on M6 alone, about 3,900
-  tracks for about 730 bits.
+* The slot macros' centroid is at the centre of stack position 3, not at
+  mid-height, and the sensor is centred on channel B at that height.
+* M7 runs vertically, so buses cross pair B eastward on M6 alone, which has
+  room for the about 730 bits.
 * The longest T2 wire is about 180 um and the longest T5 wire about 320 um.
   Both fit their stage budgets.
-* The flop count is nearer 10,500 than 9,000, which moves the die to about
-  174 x 278 um.
+* The flop count is nearer 10,500 than 9,000, which moved the planned die to
+  about 174 x 278 um. The outline as built is derived from the first synthesis
+  in the specification, section Floorplan.
 * The 2,200 macro inputs with 50 ps of hold may need up to about 10,800 delay
   cells where skew does not cover them. These come after synthesis and are
   outside the sizing count.

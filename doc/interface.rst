@@ -5,171 +5,145 @@ Micro-op cache interface
 The cache has three valid/ready interfaces on ``core_clk`` (lookups, fills and
 results), an 8-bit register ring on ``ring_clk``, and the clock, reset and scan
 pins. Inputs are sampled at the rising edge of their clock. Outputs come from
-registers or from an AND of registers, and no output depends on an input in the
+registers or from a gate on registers, and no output depends on an input in the
 same cycle.
 
 Ports
 =====
 
-The budget is the delay outside the block in functional mode, counted from the
-mean clock arrival at the port registers. Minimum delays are zero. Each port is
-driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The pin sides and the
-east pin order are in the specification, section Floorplan.
+The pin sides and the east pin order are in the specification, section
+Floorplan. The timing budgets at the ports are in the Micro-op cache integration
+notes, section Port budgets.
 
 .. list-table:: Ports
    :header-rows: 1
-   :widths: 16 7 7 9 11 50
+   :widths: 18 8 8 10 56
 
    * - Port
      - Dir
      - Width
      - Clock
-     - Budget
      - Meaning
    * - ``core_clk``
      - in
      - 1
-     -
      -
      - core clock, 1041.667 ps
    * - ``core_rst_n``
      - in
      - 1
      - async
-     -
      - core reset, active low
    * - ``fetch_valid``
      - in
      - 1
      - core
-     - 420 ps
      - a lookup is offered
    * - ``fetch_addr``
      - in
      - 48
      - core
-     - 420 ps
      - byte address of the fetch block
    * - ``fetch_ready``
      - out
      - 1
      - core
-     - 520 ps
      - a lookup offered in this cycle is taken
    * - ``fill_valid``
      - in
      - 1
      - core
-     - 470 ps
      - a fill group is offered
    * - ``fill_addr``
      - in
      - 48
      - core
-     - 470 ps
      - block address, read only with ``fill_start``
    * - ``fill_start``
      - in
      - 1
      - core
-     - 470 ps
      - first group of a block
    * - ``fill_end``
      - in
      - 1
      - core
-     - 470 ps
      - last group of a block
    * - ``fill_count``
      - in
      - 3
      - core
-     - 470 ps
      - number of valid ops (1 to 4), counted from op 0
    * - ``fill_ops``
      - in
      - 608
      - core
-     - 470 ps
      - op i at ``[152*i +: 152]``
    * - ``fill_ready``
      - out
      - 1
      - core
-     - 520 ps
      - a group offered in this cycle is taken
    * - ``op_valid``
      - out
      - 1
      - core
-     - 520 ps
      - a result is offered
    * - ``op_hit``
      - out
      - 1
      - core
-     - 520 ps
      - the lookup hit
    * - ``op_count``
      - out
      - 4
      - core
-     - 520 ps
      - ops in the line (1 to 8), 0 on a miss
    * - ``op_data``
      - out
      - 1216
      - core
-     - 520 ps
-     - op i at ``[152*i +: 152]``
+     - op i at ``[152*i +: 152]``, defined only while ``op_valid`` is high
    * - ``op_ready``
      - in
      - 1
      - core
-     - 520 ps
      - the op queue takes the result
    * - ``ring_clk``
      - in
      - 1
-     -
      -
      - ring clock, 5 ns
    * - ``ring_rst_n``
      - in
      - 1
      - async
-     -
      - ring reset, active low
    * - ``ring_in``
      - in
      - 8
      - ring
-     - 2.0 ns
      - byte from the previous node
    * - ``ring_out``
      - out
      - 8
      - ring
-     - 2.0 ns
      - byte to the next node
    * - ``scan_en``
      - in
      - 1
      - shift
-     - 2.5 ns
      - shift enable, held at 0 in functional mode
    * - ``scan_in``
      - in
      - 16
      - shift
-     - 2.5 ns
      - chain inputs
    * - ``scan_out``
      - out
      - 16
      - shift
-     - 2.5 ns
-     - chain outputs, low until the chains are stitched
+     - chain outputs, tied low in the RTL and stitched in the layout
 
 A decoded op on ``fill_ops`` and ``op_data`` has the op in ``[151:96]``, the
 immediate in ``[95:32]`` and the displacement in ``[31:0]``. In scan shift both
@@ -295,10 +269,12 @@ done at 1, and with op 11 if it refuses. A header with done at 1 passes
 unchanged, and so do the other five bytes except as the table says. The node
 right after the master is reached with a hop count of 0.
 
-The crossing is busy from the start of a request until the request and its
-acknowledge are both low again on the ring side. While the core runs, a transfer
-takes up to about eight ``ring_clk`` cycles. A refused frame has no effect and
-is resent by the master. Read results are polled with read-data frames until the
+A write or read request that the target accepts makes the crossing busy. The
+ring side raises its request one ring cycle after the frame's last byte, and the
+crossing is busy from that cycle until the request and its acknowledge are both
+low again on the ring side. While the core runs, a transfer takes
+up to about eight ``ring_clk`` cycles. A refused frame has no effect and is
+resent by the master. Read results are polled with read-data frames until the
 valid byte is 1.
 
 For example, to flush the cache at hop 3 the master sends 0x83 0x02 0x01 0x00
@@ -368,19 +344,22 @@ specification, section Resets. Each domain can be reset alone.
    * - Reset
      - Behaviour
    * - core
-     - ``fetch_ready``, ``fill_ready`` and ``op_valid`` are low. A result that
-       was offered is withdrawn. Lookups taken before the reset whose results
-       were not delivered get none, and open and queued fills are lost. In the
-       first cycle after the reset ``fetch_ready`` and ``fill_ready`` are high,
-       and a transfer offered then is taken. The cache is empty, the STATUS
-       counters and SENSOR_CTRL are 0, and the ring keeps forwarding. A ring
-       request made during the reset waits and is performed after it, and
-       later requests to the node are refused until then.
+     - ``fetch_ready``, ``fill_ready`` and ``op_valid`` are low in every
+       cycle of the reset, the first one included. A result that was offered
+       is withdrawn, and ``op_data`` is undefined until the next result.
+       Lookups taken before the reset whose results were not delivered get
+       none, and open and queued fills are lost. In the first cycle after the
+       reset ``fetch_ready`` and ``fill_ready`` are high, and a transfer
+       offered then is taken. The cache is empty, the STATUS counters and
+       SENSOR_CTRL are 0, and the ring keeps forwarding. A ring request made
+       during the reset waits and is performed once the core side's hold-off
+       after the reset has passed (specification, section Resets). Later
+       requests to the node are refused until then.
    * - ring
      - ``ring_out`` is 0x00 and ``ring_in`` is ignored, and frames passing the
        node are lost. After the reset the node parses bytes afresh, and a data
-       byte with bit 7 set can be taken for a header. The master therefore
-       sends idle bytes while any node is in ring reset. The read valid flag is
+       byte with bit 7 set can be taken for a header. The master must therefore
+       send idle bytes while any node is in ring reset. The read valid flag is
        0 after the reset. Lookups and fills are not affected.
 
 Requests that meet
@@ -430,18 +409,26 @@ Requests that meet
      - A write or read request is refused (op 11, done 1) and has no effect.
        A read-data frame is served.
    * - a read-data frame before the read completes
-     - The valid byte is 0 and the data are those of the previous read.
+     - The valid byte is 0 and the data are those of the previous read, or
+       unknown if no read has completed since power-up.
+   * - a header in the ring cycle after the last byte of a write or read
+       request that the node accepted
+     - A write or read request is refused. A read-data frame is served.
    * - a ring reset during a transfer
      - The request is performed once or not at all, with the word as issued.
        A read result is lost, and the valid flag stays 0.
    * - a core reset during a transfer
-     - The request is performed after the core reset ends, and a second time
-       if it had already been performed. A write leaves the word written. A
-       read returns the value from one of the two, before or after the reset.
-       A flush performed after the reset discards a fill begun since.
+     - A request that the core side had not performed is performed after the
+       reset. One that it had performed is finished if the ring side had seen
+       its acknowledge, and is otherwise performed again after the reset. A
+       write of SENSOR_CTRL therefore ends with the word written or with the
+       reset value 0. A read returns either the value from before the reset or
+       the value after it, never a mix of the two. A flush performed after the
+       reset discards a fill begun since.
    * - both resets during a transfer
      - The request is performed at most twice with the word as issued, or not
-       at all. A read result is lost.
+       at all. A write of SENSOR_CTRL ends with the word written or with 0, and
+       a read result is lost.
    * - a STATUS read during traffic
      - The counters are read in the core cycle that performs the request. Its
        order against nearby installs and drops is free.

@@ -12,9 +12,10 @@ the west. A hit leaves the east edge as eight full 152-bit ops in one cycle,
 which is 7.68 G ops/s at 0.96 GHz.
 
 The block is built flat in ASAP7 at 0.96 GHz. It contains 24 SRAM macros, the
-analog team's thermal and droop sensor as a black box, and about 46,500 standard
-cells (estimate). The top module is ``uop_cache``. Ports, transfers, the ring
-frame and the register map are specified in the Micro-op cache interface.
+analog team's thermal and droop sensor as a black box, and about 47,600 standard
+cells. The top module is ``uop_cache``. Ports, transfers, the ring frame and the
+register map are specified in the Micro-op cache interface, and the views,
+supplies and boundary budgets in the Micro-op cache integration notes.
 
 Line organization
 =================
@@ -327,13 +328,15 @@ Line closing
 ------------
 
 A group accepted at the end of cycle a is held in the fill input register (F1)
-in cycle a+1, where the comparisons inside the group are made. In cycle a+2 (F2)
-it updates the open line. Because the next group of the line can follow one
-cycle later, the F2 update of slot and field occupancy is a one-cycle loop,
-which holds only the compare against stored fields, the allocation and the fit
-check. A group with ``fill_end`` closes the line in F2, and at the edge ending
-that cycle the line is pushed into the line queue or dropped. The first rule in
-the table that applies decides.
+in cycle a+1. There its values are classified and compared with each other, with
+the fields that the open line holds and with the values of the group ahead of
+it, which is then in F2. In cycle a+2 (F2) the group updates the open line.
+Because the next group of the line can follow one cycle later, the F2 update of
+slot and field occupancy is a one-cycle loop. It takes the comparisons ready
+from F1 and holds only the allocation of new fields, the fields that the group
+ahead has just placed, and the fit check. A group with ``fill_end`` closes the
+line in F2, and at the edge ending that cycle the line is pushed into the line
+queue or dropped. The first rule in the table that applies decides.
 
 .. list-table:: Close decision
    :header-rows: 1
@@ -537,9 +540,10 @@ edge ending the flush cycle f:
   kept.
 * All queue entries are freed, and a line closing in f is dropped without being
   counted.
-* Each install write that has not set its valid bit is cancelled. This covers
-  the writes in T0 to T2 during f and a write granted in f.
-* A probe in flight, including one granted in f, is ignored.
+* Every install write in T0 to T2 during f is cancelled, and so is a write
+  granted in f, which enters S0 at that same edge.
+* A probe in T0 or T1 during f, or granted in f, is cancelled, and its result
+  is ignored.
 * The open block is discarded, also one whose ``fill_start`` group is in F2
   during f, and groups are ignored until the next ``fill_start``.
 
@@ -560,12 +564,18 @@ reset.
 
 A core reset clears the valid bits, the PLRU trees, the miss records, the line
 queue, the open line, the pipeline's valid bits, the skid buffer, the status
-counters, SENSOR_CTRL and the core side of the crossing (acknowledge,
-synchronizer stages and request decode). The region clock gates are open during
-reset, and all of this happens at the first clock edge in reset. A ring reset
-clears ``ring_out`` to zero, the frame state, the ring-side request, the
-read-data valid flag and the acknowledge synchronizer. One domain can be reset
-alone while the other runs.
+counters, SENSOR_CTRL and the core side of the crossing (acknowledge and
+hold-off counter). The region clock gates are open during reset, and all of this
+happens at the first clock edge in reset. A ring reset clears ``ring_out`` to
+zero, the frame state, the ring-side request and the read-data valid flag. The
+synchronizer flops have no reset and follow their input two edges later.
+One domain can be reset alone while the other runs.
+
+While the core is in reset, ``fetch_ready`` and ``fill_ready`` are low.
+``op_valid`` is the output register's valid bit masked by the synchronized
+reset, so it is low in every cycle of a core reset, the first one included. The
+lane registers behind ``op_data`` have no reset, so ``op_data`` is defined only
+while ``op_valid`` is high.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -591,20 +601,36 @@ Ring crossing
 Register accesses cross between the clocks by a four-phase request and
 acknowledge, each through a two-flop synchronizer. The ring side holds a 41-bit
 word (``{is_write, addr[7:0], wdata[31:0]}``) and the core side a 32-bit read
-word. Neither word has a reset, and each loads only while its side's request and
-acknowledge are both low. A word is therefore stable whenever the other side may
-read it. The ring side raises the request after loading its word. The core side
-performs the access when it sees the request with its acknowledge low, loading
-the read word for a read, and raises the acknowledge. The ring side then takes
-the read word, sets its valid flag and drops the request, and the core side
-drops the acknowledge when it sees that.
+word. Neither word has a reset. The ring side loads its word from the frame only
+while its request and the synchronized acknowledge are both low, and raises the
+request one ring cycle after the frame's last byte. The core side performs the
+access when it sees the request with its acknowledge low, loads the read word in
+that cycle for a read, and raises the acknowledge. The ring side then takes the
+read word, sets its valid flag and drops the request, and the core side drops
+the acknowledge when it sees that. Each word is therefore stable whenever the
+other side may read it.
 
 Reset clears only the requests, acknowledges and state, not the words. A request
 caught by a ring reset is therefore performed once or not at all, with the word
-as issued. A request caught by a core reset is performed after the core reset
-ends, a second time if it had already been performed. Register writes are
-idempotent, and the outcome is the word written. The outcomes at the ports are
-listed in the interface document.
+as issued.
+
+A core reset clears the acknowledge while the ring side may still be acting on
+it. A request that the core side had not yet performed is still high after the
+reset and is performed once the hold-off below has passed. A request that it had
+performed ends in one of two ways. If the ring side had already seen the
+acknowledge, the request is finished and is not repeated. A read has then
+returned the value from before the reset, and a write of SENSOR_CTRL ends at the
+reset value 0, because the reset cleared the register after the write. If the
+ring side had not seen the acknowledge, the request is still high after the
+reset and is performed again, and a write then ends with the word written.
+
+An acknowledge cut short by a core reset can still pass the ring side's
+synchronizer and be taken up to about two ring cycles later. The core side
+therefore ignores requests for 15 core cycles after a core reset ends (15.6 ns,
+about three ring cycles). A repeated read then cannot load the read word while
+the ring side may still be taking it, and a request that the ring side has
+finished has fallen before the core side looks at it again. The outcomes at the
+ports are listed in the interface document.
 
 Clocks and modes
 ================
@@ -633,8 +659,10 @@ uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and hold are
 signed off in both modes at SS (0.63 V, 100 C) and at FF, with 5% early and late
 derates on cells and nets and 10% on the SRAMs, whose views are typical only.
 Paths between the two clocks and from the reset pins are bounded by a maximum
-delay without clock latency and have no hold check. The clocks are not declared
-as exclusive groups.
+delay of one core period (1,041.7 ps) without clock latency and have no hold
+check. The bound keeps a held word settled before the second synchronizer stage
+on either side can pass its handshake on. The clocks are not declared as
+exclusive groups.
 
 Clock gating
 ============
@@ -670,11 +698,37 @@ Scan
 
 Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` with ``scan_en`` as the shift enable. Chain 15 holds the ring
-domain alone and chains 0 to 14 hold the core domain. No chain mixes clocks. No
-chain ends on the first stage of a synchronizer. At the planned 10,500 flops a
-core chain is about 700 flops long (estimate). The clock gates pass the clock
-while ``scan_en`` is high. Chains are stitched by location in the layout flow,
-and until then the RTL ties ``scan_out`` low.
+domain alone and chains 0 to 14 hold the core domain. No chain mixes clocks, and
+no chain ends on the first stage of a synchronizer. The clock gates pass the
+clock while ``scan_en`` is high.
+
+Synthesis uses plain flops, and the layout flow swaps each for its scan twin
+after the floorplan. After a first global placement it sorts the core flops by
+x and cuts them into 15 vertical strips of equal count, one a chain. Each chain
+runs down the west half of its strip and up the east half, so that it starts
+and ends near the scan pins on the north edge. Where a chain would end on a
+synchronizer's first stage, that flop trades places with the one before it.
+Until stitching the RTL ties ``scan_out`` low.
+
+.. list-table:: Scan chains (first layout)
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 13
+     - ``core_clk``
+     - 815 each
+   * - 14
+     - ``core_clk``
+     - 811
+   * - 15
+     - ``ring_clk``
+     - 93
+
+The 12,314 flops of the first synthesis give 12,221 core flops, and 15 chains
+of 815 hold them with chain 14 four short. A shift therefore takes 815 cycles.
 
 Sensor
 ======
@@ -714,16 +768,22 @@ rising ``CLK`` with ``READING = {CTRL, 4'b1010}``.
 Floorplan
 =========
 
+The figures in this section are those of the first layout. They are set by the
+layout flow's settings, and the flow derives or checks them as it builds the
+floorplan.
+
 Outline
 -------
 
-The macros take 18,750 um2 (22 x 702.2 um2, 2 x 1,556.1 um2 and 192 um2 of
-sensor). The cell estimate is about 10,500 scan flops at 0.36 um2 and 36,000
-other cells at 0.08 um2, which is about 6,700 um2. At 53% utilization the core
-is about 48,000 um2, and at 1.6:1, taller than wide, the die is about 174 um x
-278 um after rounding up. The core margin is under 1 um, because the bands below
-need nearly the whole width. The outline is recomputed from the first synthesis
-and frozen at RTL freeze.
+The outline follows from the area of the first synthesis at 53% utilization.
+The standard cells take 7,324 um2 and the macros 18,754 um2 (22 x 702.24 um2,
+2 x 1,556.1 um2 and 192 um2 of sensor), 26,078 um2 in all. At 53% the core
+needs 49,203 um2, which at 1.6:1, taller than wide, is 175.36 x 280.58 um.
+Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 175.39 x
+280.80 um. The core margin is 0.54 um (two rows), so the die is 176.47 x 281.88
+um. The margin stays under 1 um because the bands below need nearly the whole
+width. Until RTL freeze the flow recomputes the outline from each synthesis, and
+at freeze the core size is written into the layout settings.
 
 Bands
 -----
@@ -745,27 +805,34 @@ Data flow west to east through four bands.
      - 12 um
      - tag compare, valid and PLRU flops, pipeline control
    * - bank field
-     - 92 um
+     - 91.88 um
      - two pairs of macro stacks (A west, B east), each pair with a 12 um
        channel between the pin edges, and 1 um between the pairs
    * - east
-     - the rest
+     - 33.51 um
      - crossbar, T6 registers, output register and skid entry, lane i beside
        its pins
 
-The bank field is four macro widths (66.9 um), two channels and the gap. At the
-planned width the east band gets about 31 um.
+The bank field is four macro widths (66.88 um), two channels and the gap. The
+east band gets the rest of the core width, and the floorplan stage stops if that
+is less than 18 um, which the crossbar needs.
 
 Macro stacks
 ------------
 
-A stack has six positions of 42 um (252 um), counted from 0 at the bottom. The
-two depth halves of one column face each other across the channel, ``h = 0`` in
-the west stack and ``h = 1`` in the east stack, and the depth select and T5
+A stack has six positions at a pitch of 42.48 um (254.88 um), counted from 0 at
+the bottom, so stacked macros stand 0.48 um apart. The lowest SRAM pins lie 48
+nm above the macro's bottom edge, and abutted stacks left router violations at
+those pins next to the macro below. The stacks are centred in the core height on
+the row grid, with their base 13.54 um above the die's bottom edge.
+
+The two depth halves of one column face each other across the channel, ``h = 0``
+in the west stack and ``h = 1`` in the east stack, and the depth select and T5
 registers sit between them in the channel. The macro pins are on the left edge
 on M4. Macros are never rotated, because those pins want horizontal access. The
 west stack of a pair is mirrored about the vertical axis and the east stack is
-unmirrored. Both then face the channel. The tag banks are mirrored the same way
+unmirrored, so both face the channel. The tag banks stand at the core's west
+edge, one above the other at mid-height and 0.48 um apart, mirrored the same way
 to face east.
 
 .. list-table:: Stack positions
@@ -795,25 +862,31 @@ to face east.
      - pool word 2
 
 The slot macros are at positions 1, 2, 4 and 5 in both pairs. Their centroid is
-therefore at the centre of position 3, 147 um above the stacks' base, and midway
-between the two channels. A pair is 45.4 um wide (two macros and the channel),
-so the channel centres are 46.4 um apart with the 1 um gap. The sensor is
-centred on channel B at the height of the centroid, and its distance to the
-centroid is half that spacing, 23.2 um. The limit is 30 um, measured between the
-sensor's centre and the mean of the 16 slot macros' centres.
+therefore at the centre of position 3, 148.44 um above the stacks' base (three
+pitches and half a macro height), and midway between the two channels. A pair is
+45.44 um wide (two macros and the channel), so the channel centres are 46.44 um
+apart with the 1 um gap. The sensor is centred on channel B at the height of the
+centroid, and its distance to the centroid is half that spacing, 23.22 um. The
+limit is 30 um, measured between the sensor's centre and the mean of the 16 slot
+macros' centres, and the macro stage prints the distance it finds.
 
 Keep-outs and routing
 ---------------------
 
-The sensor has a 4 um halo that holds no cells, with routing blockages on M1 to
-M5 over it. Sensor and halo take 20 x 24 um of the free position 3 of pair B,
-and wires along channel B pass it on M6 and M7 or beside it.
+The sensor has a 4 um halo that holds no cells, with routing obstructions on M1
+to M5 over it. The cell rows are cut back at the halo, and so is one row above
+and below it, so that no rail ends right at the blockage. Sensor and halo take
+20 x 24 um of the free position 3 of pair B, and wires along channel B pass it
+on M6 and M7 or beside it. The macros keep a 2 um halo to the cell rows, and tap
+cells stand every 25 um.
 
-Signals route on M1 to M7. The macros block M1 to M4, and M5 and M7 run
-vertically, so buses cross a stack eastward on M6 alone. The east stack of pair
-B carries the most. Pair A's 384 bits of read data (four slots and two pool
-words) and pair B's own 320 bits cross it, about 730 wires with control. Its 252
-um at the 64 nm M6 pitch give about 3,900 tracks.
+Signals route on M2 to M7 and the clock tree on M4 to M7. M1 holds the cell
+pins and rails, and M8 and M9 carry power only. The macros block M1 to M4, and
+M5 and M7 run vertically, so buses cross a stack eastward on M6 alone. The east
+stack of pair B carries the most. Pair A's 384 bits of read data (four slots and
+two pool words) and pair B's own 320 bits cross it, about 730 wires with
+control. Its 254.88 um at the 64 nm M6 pitch give about 3,980 tracks before the
+power straps.
 
 Pins
 ----
@@ -839,29 +912,77 @@ Pins
      - 35
 
 East pins are ordered by lane so that each lane's output register sits at its
-pins. Lane 0 is at the south end and lane 7 at the north end. Each lane's 152
-bits are together in bit order, with bit 0 lowest, within one eighth of the
-edge. ``op_valid``, ``op_hit``, ``op_count`` and ``op_ready`` are also on the
-east edge, at no fixed place. The 1,223 east pins on 278 um give one pin per
-0.23 um, about every fifth M4 track. Pins on the west and east edges are on M4,
-and those on the north and south edges on M5. The pin order is delivered as a
-hand-off view.
+pins. Lane 0 is at the bottom of the east edge and lane 7 at the top. Each
+lane's 152 bits lie together in bit order, with bit 0 lowest, in one eighth of
+the edge (35.2 um) less 1 um at each end. A lane thus gets one pin per 0.22 um,
+about every fourth or fifth M4 track. ``op_valid``, ``op_hit``, ``op_count`` and
+``op_ready`` are also on the east edge, at no fixed place. On the west edge the
+fetch pins are within 30 um of mid-height, beside the tag banks, and the fill
+pins take the rest of the edge.
 
-On the west edge the fetch pins are within 30 um of mid-height, beside the tag
-banks, and the fill pins take the rest of the edge.
+Pins on the west and east edges are on M4, and those on the north and south
+edges on M5. They stand at least two tracks apart and 2 um clear of the corners.
+The pin order is delivered as a hand-off view.
 
 Power grid
 ==========
 
-The grid has rails on M1 and M2 along the cell rows, sparse straps on M5 to M7
-and a mesh on M8 and M9. The logic bumps form a checkerboard of ``VDD`` and
-``VSS``, and their positions are written out by the power-grid stage of the
-layout flow for the drop analysis. The sensor's quiet supply ``VDD_SENSOR`` is a
-separate net at core voltage, with ``VSS`` shared. It comes from a bump of its
-own over the sensor and runs down one strap on M9 and one on M8 to the sensor's
-M7 pins, apart from the logic grid. The M8 and M9 meshes are offset so that
-these straps run midway between a ``VDD`` and a ``VSS`` strap. LVS must show
-``VDD_SENSOR`` as a separate net.
+The grid has rails along the cell rows, straps on M5 to M7 and a mesh on M8 and
+M9. Above the rails each layer carries one ``VDD`` and one ``VSS`` stripe every
+10.8 um.
+
+.. list-table:: Power grid (first layout)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - rails along the cell rows
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - vertical straps, joined to the SRAMs' supply pins on M4
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - horizontal straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical straps
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - horizontal mesh, joined to the sensor's ``VSS`` pins on M7
+   * - M9
+     - 1.6 um
+     - 10.8 um
+     - vertical mesh, fed by the bumps
+
+The M5 straps start 2.5 um into the core, which keeps each at least 0.5 um from
+the edges of the macro stacks.
+
+The logic bumps form a checkerboard of ``VDD`` and ``VSS`` at a 25 um pitch,
+starting with a ``VDD`` bump 12.5 um from the die's lower left corner. The bumps
+of each rail are thus 50 um apart along rows and columns. The pads are 16 um
+wide, and each feeds every M9 strap of its rail under it at three points 6 um
+apart. The ``VDD`` bump that would fall within 16 um of the sensor is left out,
+and the sensor's own bump takes its place. The first layout has 38 ``VDD``
+bumps, 38 ``VSS`` bumps and one ``VDD_SENSOR`` bump. The power-grid stage
+writes the feed points out for the drop analysis.
+
+The sensor's quiet supply ``VDD_SENSOR`` is a separate net at core voltage, with
+``VSS`` shared. The M8 and M9 meshes are offset so that the sensor's centre
+falls between a ``VDD`` and a ``VSS`` strap on each layer, which leaves room for
+a ``VDD_SENSOR`` strap. An M9 strap of 1.6 x 16 um lies under the sensor's bump
+and carries the block's ``VDD_SENSOR`` pin. An M8 strap of the same width runs
+across the sensor and connects by vias to the sensor's M7 supply pins, apart
+from the logic grid. LVS must show ``VDD_SENSOR`` as a separate net.
 
 The static drop limit is 2% on each of ``VDD``, ``VSS`` and ``VDD_SENSOR``. The
 analysis takes 2 mW for each SRAM at full load, 0.5 mW for the sensor, and the
@@ -904,10 +1025,10 @@ T2 and T5, and both fit their budgets.
 Ports and sensor
 ----------------
 
-The interface document gives the delay outside the block for each port. The time
-left inside is the period less that delay and the setup uncertainty. For the
-sensor it is the period less the setup at ``CTRL`` or the valid time of
-``READING``, and less the uncertainty.
+The Micro-op cache integration notes give the delay outside the block for each
+port (section Port budgets). The time left inside is the period less that delay
+and the setup uncertainty. For the sensor it is the period less the setup at
+``CTRL`` or the valid time of ``READING``, and less the uncertainty.
 
 .. list-table:: Time left inside the block
    :header-rows: 1
@@ -932,8 +1053,8 @@ sensor it is the period less the setup at ``CTRL`` or the valid time of
    * - ``READING`` to its capture register, at SS
      - 761.7 ps
 
-Port budgets count from the mean clock arrival at the port registers, and those
-registers are clocked within 5% of the period (52 ps) of that mean.
+The port budgets count from the mean clock arrival at the port registers, as
+the integration notes explain.
 
 Hold and cell mix
 -----------------
@@ -955,3 +1076,7 @@ each stored field and the crossbar selects among them. The pool has
 leaves the upper half of the last pool column unused, and 4 removes pool word 2
 from pair B's position 0, leaving 22 macros. The value is set after the first
 synthesis to come nearest 50,000 cells, and the outline follows it.
+
+The first synthesis at 6 gave about 47,600 standard cells (12,314 flip-flops).
+Fewer fields give fewer cells, so 6 is the value nearest 50,000, and it
+stays.
