@@ -57,6 +57,16 @@ ci:
 	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan
 
-views signoff:
+# Sign-off
+# Everything is rebuilt from the RTL to GDS first. The command's verdict and
+# the project's own checks are both needed, so a failure of one still lets
+# the other run, and the target fails if either does.
+signoff: finish
+	@status=0; \
+	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) --out build/signoff/uop_cache || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+views:
 	@echo "make $@: not defined yet"
 	@exit 1

@@ -22,12 +22,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.041667, "target_ns": 1.041667},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.041667,
+      "target_ns": 1.041667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "uop_cache_tb",
@@ -41,13 +57,41 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=fill",
+      "+test=dedup",
+      "+test=sameset",
+      "+test=stall",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ring_flush",
+      "+test=resets",
+      "+test=ring_resets",
+      "+test=fill_lookup"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/uop_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "thermal_droop_sensor"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "thermal_droop_sensor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "hit_gops", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "hit_gops",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
