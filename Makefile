@@ -4,6 +4,9 @@
 .DELETE_ON_ERROR:
 .PHONY: rtl-lint sim bench synth equiv views ci signoff
 
+# The ASAP7 platform of OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+
 # Sources
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SIM_RTL_FILES := $(filter-out rtl/thermal_droop_sensor.v,$(RTL_FILES))
