@@ -107,7 +107,7 @@ module fill_occupancy #(
     endfunction
 
     // The same, for a pair whose second item is 'last'
-    function spanning_into;
+    function automatic spanning_into;
         input [5:0] request;
         input [4:0] low_match;
         input [5:0] high_match;

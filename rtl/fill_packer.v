@@ -1,6 +1,7 @@
 // Fill packer: builds cache lines from the decoders' groups and hands them to the install controller.
-// A group is registered in F1, where its values are classified and compared with each other, and in F2
-// it is packed into the open line in one cycle, so that the next group of the line can follow at once.
+// A group is registered in F1, where its values are classified and compared with each other, with the
+// line's fields and with the group ahead. In F2 it is packed into the open line in one cycle, so that
+// the next group of the line can follow at once.
 // A line closes with its last group and waits in a two-entry queue while its head gets the set's tag
 // rows and an install slot from the tag lookup.
 module fill_packer #(
@@ -83,7 +84,7 @@ module fill_packer #(
         f1_ops <= fill_ops;
     end
 
-    // In-group classes and equalities
+    // Classes and equalities
     wire [383:0] f1_operands;
     wire [3:0] f1_present;
     wire [3:0] f1_imm_narrow;
