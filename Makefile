@@ -50,7 +50,7 @@ bench:
 # The function checks, the flow through placement with its own stops, the
 # placed netlist against the RTL, the early sign-off of the placed DEF and the
 # floorplan check. Each step fails the target on its own.
-CI_FUNCTION := lock,design,bench
+CI_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 ci:
