@@ -53,12 +53,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter reset_sync in their own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "u_ring_node.xreq*", "u_sensor_if.xack*", "u_ring_node.write_q*", "u_ring_node.body_q*", "u_sensor_if.xrdata*"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop loads its scan input, so reset and crossing paths carry no data, and no chain mixes clocks"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
