@@ -61,12 +61,13 @@ ci:
 	$(MAKE) check-floorplan
 
 # Sign-off
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 # Everything is rebuilt from the RTL to GDS first. The command's verdict and
 # the project's own checks are both needed, so a failure of one still lets
 # the other run, and the target fails if either does.
 signoff: finish
 	@status=0; \
-	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) --out build/signoff/uop_cache || status=1; \
+	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

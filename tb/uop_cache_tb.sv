@@ -1019,6 +1019,117 @@ module uop_cache_tb;
     add_case('{64'h0000_0000_0042_0000}, '{32'h0042_0000}, '{1}, 1);
   endfunction
 
+  // Pools filled across groups
+
+  // Never zero or all ones, so that any two of them also form a wide pair
+  function automatic bit [31:0] pool_value();
+    bit [31:0] value;
+    do
+      value = 32'(random64());
+    while (value == 32'd0 || value == 32'hffff_ffff);
+    return value;
+  endfunction
+
+  function automatic bit [63:0] narrow(bit [31:0] value);
+    return {{32{value[31]}}, value};
+  endfunction
+
+  // Codes per op, immediate then displacement: 0 none, 1 one field, 2 wide pair
+  function automatic void pool_layout(int fields, int choice, output int codes [$]);
+    if (fields == 6)
+      case (choice % 4)
+        0: codes = '{2, 1, 2, 1};
+        1: codes = '{1, 1, 2, 0, 1, 1};
+        2: codes = '{0, 1, 1, 1, 2, 0, 0, 1};
+        default: codes = '{2, 0, 1, 1, 2, 0};
+      endcase
+    else
+      case (choice % 3)
+        0: codes = '{2, 1, 1, 1};
+        1: codes = '{1, 0, 0, 1, 2, 1};
+        default: codes = '{0, 1, 1, 1, 1, 0, 0, 1};
+      endcase
+  endfunction
+
+  // First group, taking the fields in order
+  function automatic void first_group(bit [47:0] addr, int codes [$], bit [31:0] fields [6], output bit [151:0] ops [$]);
+    int next;
+    bit [63:0] imm;
+    bit [31:0] disp;
+    ops.delete();
+    next = 0;
+    for (int i = 0; i < codes.size() / 2; i++) begin
+      imm = 0;
+      disp = 0;
+      if (codes[2 * i] == 1) begin
+        imm = narrow(fields[next]);
+        next++;
+      end else if (codes[2 * i] == 2) begin
+        imm = {fields[next + 1], fields[next]};
+        next += 2;
+      end
+      if (codes[2 * i + 1] == 1) begin
+        disp = fields[next];
+        next++;
+      end
+      ops.push_back(custom_op(addr, i, imm, disp));
+    end
+  endfunction
+
+  // Second group of four ops that uses each of the six fields once. Plans 0 to 7 spread single values
+  // over the eight immediate and displacement slots, so that every slot meets every field once, and
+  // plans 8 to 15 put a wide pair at every field of every op.
+  function automatic void reuse_group(bit [47:0] addr, int plan, int offset, bit [31:0] fields [6], output bit [151:0] ops [$]);
+    bit [63:0] imm [4];
+    bit [31:0] disp [4];
+    int slot;
+    int r;
+    for (int i = 0; i < 4; i++) begin
+      imm[i] = 0;
+      disp[i] = 0;
+    end
+    r = plan % 4;
+    if (plan < 8) begin
+      for (int t = 0; t < 6; t++) begin
+        slot = (plan + t) % 8;
+        if (slot % 2 == 0)
+          imm[slot / 2] = narrow(fields[(t + offset) % 6]);
+        else
+          disp[slot / 2] = fields[(t + offset) % 6];
+      end
+    end else if (plan < 12) begin
+      imm[r] = {fields[1], fields[0]};
+      imm[(r + 1) % 4] = {fields[3], fields[2]};
+      imm[(r + 2) % 4] = {fields[5], fields[4]};
+    end else begin
+      imm[r] = {fields[2], fields[1]};
+      imm[(r + 1) % 4] = {fields[4], fields[3]};
+      disp[(r + 2) % 4] = fields[0];
+      imm[(r + 3) % 4] = narrow(fields[5]);
+    end
+    ops.delete();
+    for (int i = 0; i < 4; i++)
+      ops.push_back(custom_op(addr, 4 + i, imm[i], disp[i]));
+  endfunction
+
+  function automatic bit pool_exact(bit [151:0] first [$], bit [151:0] second [$]);
+    uop_model scratch;
+    scratch = new(store);
+    foreach (first[i])
+      scratch.pack_op(first[i]);
+    foreach (second[i])
+      scratch.pack_op(second[i]);
+    return !scratch.open_overflow && scratch.open_field_count == POOL_FIELDS;
+  endfunction
+
+  function automatic void queue_two_groups(bit [47:0] addr, bit [151:0] first [$], bit [151:0] second [$], int gap);
+    queue_groups(addr, first, '{first.size()});
+    fill_queue[fill_queue.size() - 1].stop = 0;
+    queue_gaps(gap);
+    queue_groups(addr, second, '{second.size()});
+    fill_queue[fill_queue.size() - 1].start = 0;
+  endfunction
+
   task automatic test_dedup();
     bit [47:0] addrs [$];
     bit [31:0] status;
@@ -1028,6 +1139,7 @@ module uop_cache_tb;
     bit [151:0] ops [$];
     bit [47:0] open_addr;
     bit [47:0] second_addr;
+    bit [47:0] pool_lines [$];
     group_t group;
     build_pack_cases();
     fits = 0;
@@ -1080,7 +1192,100 @@ module uop_cache_tb;
     if (result_hit[open_addr] || !result_hit[second_addr])
       fail("a block opened inside another, or a stray group, was handled wrongly");
     check_status(status);
+
+    // Pools filled across groups
+    // The first group takes all six fields and the second only reuses them, so one compare that misses
+    // overflows the line and its lookups miss. Idle cycles between the groups make the second one meet
+    // the stored fields instead of the group ahead. Lines come in pairs with complemented values, so
+    // every field bit is compared both set and clear.
+    pool_lines.delete();
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int plan = 0; plan < 16; plan++) begin
+        bit [31:0] base [6];
+        bit [31:0] fields [6];
+        int codes [$];
+        bit [151:0] first [$];
+        bit [151:0] second [$];
+        bit [47:0] addr;
+        for (int k = 0; k < 6; k++)
+          base[k] = pool_value();
+        for (int half = 0; half < 2; half++) begin
+          for (int k = 0; k < 6; k++)
+            fields[k] = half ? ~base[k] : base[k];
+          addr = line_addr(pool_lines.size() % 64, 1700 + pool_lines.size());
+          pool_layout(6, plan + sweep, codes);
+          first_group(addr, codes, fields, first);
+          reuse_group(addr, plan, 3 * sweep, fields, second);
+          if (!pool_exact(first, second))
+            fail($sformatf("pool line %h does not fill the pool exactly", addr));
+          queue_two_groups(addr, first, second, sweep == 0 ? 1 + plan % 2 : 0);
+          queue_gaps(8);
+          pool_lines.push_back(addr);
+        end
+      end
+
+    // Values one bit away from a field
+    // The second group adds a sixth field one bit away from a stored one. A compare that takes it for
+    // that field returns the wrong value on the hit.
+    for (int n = 0; n < 16; n++) begin
+      bit [31:0] base [6];
+      bit [31:0] fields [6];
+      int codes [$];
+      bit [151:0] first [$];
+      bit [151:0] second [$];
+      bit [47:0] addr;
+      bit [63:0] imm;
+      bit [31:0] disp;
+      int near_op;
+      for (int k = 0; k < 5; k++)
+        base[k] = pool_value();
+      base[5] = base[n % 5] ^ (32'd1 << ((n * 13 + 5) % 32));
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < 6; k++)
+          fields[k] = half ? ~base[k] : base[k];
+        addr = line_addr(pool_lines.size() % 64, 1700 + pool_lines.size());
+        pool_layout(5, n, codes);
+        first_group(addr, codes, fields, first);
+        second.delete();
+        near_op = (n / 2) % 4;
+        for (int i = 0; i < 4; i++) begin
+          imm = n % 2 ? narrow(fields[(n + i) % 5]) : 64'd0;
+          disp = n % 2 ? 32'd0 : fields[(n + i) % 5];
+          if (i == near_op) begin
+            imm = n % 2 ? 64'd0 : narrow(fields[5]);
+            disp = n % 2 ? fields[5] : 32'd0;
+          end
+          second.push_back(custom_op(addr, 4 + i, imm, disp));
+        end
+        if (!pool_exact(first, second))
+          fail($sformatf("pool line %h does not fill the pool exactly", addr));
+        queue_two_groups(addr, first, second, 1);
+        queue_gaps(8);
+        pool_lines.push_back(addr);
+      end
+    end
+    wait_drained();
+    lookup_all(pool_lines, hits);
+    if (hits != pool_lines.size())
+      fail($sformatf("%0d of %0d lines with exactly full pools hit", hits, pool_lines.size()));
+    check_status(status);
   endtask
+
+  // Pseudo-LRU tree of one set
+  function automatic bit [6:0] tree_touch(bit [6:0] nodes, bit [2:0] way);
+    nodes[0] = !way[2];
+    nodes[1 + way[2]] = !way[1];
+    nodes[3 + way[2:1]] = !way[0];
+    return nodes;
+  endfunction
+
+  function automatic int tree_victim(bit [6:0] nodes);
+    bit [2:0] way;
+    way[2] = nodes[0];
+    way[1] = nodes[1 + way[2]];
+    way[0] = nodes[3 + way[2:1]];
+    return way;
+  endfunction
 
   task automatic test_sameset();
     bit [47:0] a;
@@ -1090,6 +1295,10 @@ module uop_cache_tb;
     bit [47:0] set_lines [$];
     bit [31:0] status;
     int hits;
+    int victim_sets [7];
+    int hit_order [7][8];
+    int victims [7];
+    bit [6:0] tree;
 
     // Same-set pairs and a triple
     for (int variant = 0; variant < 4; variant++) begin
@@ -1169,6 +1378,67 @@ module uop_cache_tb;
     lookup_all(set_lines, hits);
     if (hits != 8 || !result_hit[a])
       fail($sformatf("leftover record case: %0d of 9 hit, refilled line hit %b", hits, result_hit[a]));
+
+    // Victims of full sets
+    // A base set and its neighbour in each index bit are filled to all eight ways, line t in way t,
+    // and then reordered by hits so that each set has its own victim and none is way 0. A touch that
+    // lands in another set moves that set's victim, and the next install there evicts the wrong line.
+    victim_sets = '{55, 54, 53, 51, 63, 39, 23};
+    set_lines.delete();
+    for (int t = 0; t < 8; t++)
+      foreach (victim_sets[j]) begin
+        set_lines.push_back(line_addr(victim_sets[j], 1800 + 10 * j + t));
+        queue_block(set_lines[$], 1, 1 + t % 4, PROFILE_MIXED);
+        queue_gaps(6);
+      end
+    wait_drained();
+    lookup_all(set_lines, hits);
+    if (hits != set_lines.size())
+      fail($sformatf("%0d of %0d lines of the full sets hit", hits, set_lines.size()));
+
+    foreach (victim_sets[j]) begin
+      bit taken;
+      do begin
+        for (int t = 0; t < 8; t++)
+          hit_order[j][t] = t;
+        for (int t = 7; t > 0; t--) begin
+          int other;
+          int kept;
+          other = random_below(t + 1);
+          kept = hit_order[j][t];
+          hit_order[j][t] = hit_order[j][other];
+          hit_order[j][other] = kept;
+        end
+        tree = 0;
+        for (int t = 0; t < 8; t++)
+          tree = tree_touch(tree, 3'(hit_order[j][t]));
+        victims[j] = tree_victim(tree);
+        taken = victims[j] == 0;
+        for (int i = 0; i < j; i++)
+          if (victims[i] == victims[j])
+            taken = 1;
+      end while (taken);
+    end
+    for (int t = 0; t < 8; t++)
+      foreach (victim_sets[j])
+        queue_lookup(line_addr(victim_sets[j], 1800 + 10 * j + hit_order[j][t]));
+    wait_drained();
+    foreach (victim_sets[j])
+      if (copies[0].plru_victim(6'(victim_sets[j])) != victims[j])
+        fail($sformatf("set %0d: the model's victim is way %0d, expected %0d", victim_sets[j], copies[0].plru_victim(6'(victim_sets[j])), victims[j]));
+
+    foreach (victim_sets[j]) begin
+      set_lines.push_back(line_addr(victim_sets[j], 1800 + 10 * j + 8));
+      queue_block(set_lines[$], 1, 3, PROFILE_MIXED);
+      queue_gaps(6);
+    end
+    wait_drained();
+    lookup_all(set_lines, hits);
+    foreach (victim_sets[j])
+      for (int t = 0; t < 9; t++)
+        if (result_hit[line_addr(victim_sets[j], 1800 + 10 * j + t)] != (t != victims[j]))
+          fail($sformatf("set %0d: line of way %0d hit %b after the install that should evict way %0d",
+                         victim_sets[j], t, result_hit[line_addr(victim_sets[j], 1800 + 10 * j + t)], victims[j]));
     check_status(status);
   endtask
 
@@ -1473,6 +1743,17 @@ module uop_cache_tb;
     check_status(status);
   endtask
 
+  // Four wide immediates need eight fields, so the block closes as an overflow.
+  localparam int OVERFLOW_STREAM = 40;
+  localparam int HOLD_OFF_CYCLES = 15;
+
+  function automatic void queue_overflow_block(bit [47:0] addr);
+    bit [151:0] ops [$];
+    for (int i = 0; i < 4; i++)
+      ops.push_back(custom_op(addr, i, {pool_value(), pool_value()}, 32'd0));
+    queue_groups(addr, ops, '{4});
+  endfunction
+
   // Resets across ring transfers
   task automatic test_ring_resets();
     bit [31:0] data;
@@ -1482,6 +1763,8 @@ module uop_cache_tb;
     bit [31:0] status;
     int hits;
     bit [47:0] lines [$];
+    string outcomes;
+    int fewest_overflows;
     for (int t = 0; t < 4; t++)
       lines.push_back(line_addr(12 + t, 1200 + t));
     warm(lines, 1, 8, PROFILE_MIXED);
@@ -1559,6 +1842,50 @@ module uop_cache_tb;
       else if (data != reading_before && data != reading_for(0))
         fail($sformatf("core reset %0d cycles into a read returned %h", offset, data));
     end
+
+    // Core reset against a STATUS read
+    // The reset is stepped through every cycle of the read, the acknowledge included. One overflowing
+    // block a cycle from the end of the reset makes STATUS count the cycles since then, and a block
+    // taken in cycle a is counted at the end of a+2, so a read performed inside the hold-off returns
+    // fewer than HOLD_OFF_CYCLES - 2 overflows.
+    outcomes = "";
+    fewest_overflows = 255;
+    for (int offset = 0; offset < 56; offset++) begin
+      bit [31:0] earlier;
+      longint released;
+      // One installed line marks the value from before the reset
+      queue_block(line_addr(44, 1250 + offset), 1, 1, PROFILE_MIXED);
+      check_status(earlier);
+      fork
+        ring.read_register(REG_STATUS, data, ring_status);
+        begin
+          wait_cycles(offset + 1);
+          core_reset_left = 8;
+          while (!rst_now)
+            @(posedge core_clk);
+          for (int b = 0; b < OVERFLOW_STREAM; b++)
+            queue_overflow_block(line_addr(45, 1260 + b));
+          while (rst_now)
+            @(posedge core_clk);
+          released = last_reset_cycle + 1;
+        end
+      join
+      wait_drained();
+      ring_values_checked++;
+      if (first_fill_after_reset != released)
+        fail($sformatf("first overflowing block after reset taken in cycle %0d, reset ended in cycle %0d", first_fill_after_reset, released));
+      if (ring_status != 0)
+        fail("STATUS read across a core reset did not finish");
+      else if (data == earlier)
+        outcomes = {outcomes, "b"};
+      else if (data[31:24] == 0 && data[15:0] == 0 && data[23:16] >= HOLD_OFF_CYCLES - 2 && data[23:16] <= OVERFLOW_STREAM) begin
+        outcomes = {outcomes, "a"};
+        if (data[23:16] < fewest_overflows)
+          fewest_overflows = data[23:16];
+      end else
+        fail($sformatf("core reset %0d cycles into a STATUS read returned %h, %h before the reset", offset, data, earlier));
+    end
+    $display("STATUS reads across a core reset by offset (b before, a after): %s, fewest overflows after %0d", outcomes, fewest_overflows);
 
     lookup_all(lines, hits);
     if (hits != 0)
