@@ -71,6 +71,6 @@ signoff: finish
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-views:
-	@echo "make $@: not defined yet"
-	@exit 1
+# Hand-off views in build/handoff/
+views: finish
+	$(MAKE) handoff-views

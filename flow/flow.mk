@@ -8,12 +8,13 @@ PNR_SDC ?= constraints/func.sdc
 PNR_SENSOR_LEF ?= views/thermal_droop_sensor.lef
 PNR_SENSOR_LIB ?= views/thermal_droop_sensor_ss.lib
 PNR_SENSOR_FAST_LIB ?= views/thermal_droop_sensor_ff.lib
+PNR_SENSOR_TYPICAL_LIB ?= views/thermal_droop_sensor_tt.lib
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 PNR_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) \
   NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SENSOR_LEF=$(PNR_SENSOR_LEF) SENSOR_LIB=$(PNR_SENSOR_LIB) \
-  SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) KLAYOUT=$(KLAYOUT)
+  SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) SENSOR_TYPICAL_LIB=$(PNR_SENSOR_TYPICAL_LIB) KLAYOUT=$(KLAYOUT)
 
 LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_cts 8_route 9_finish
 LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
@@ -31,7 +32,7 @@ LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR
 
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan clean-layout FORCE
+.PHONY: floorplan place cts route finish layout-picture check-floorplan clean-layout handoff-views FORCE
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/6_place.odb
@@ -55,12 +56,33 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
 	  || { tail -n 40 $(PNR_DIR)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
+# Hand-off views
+# The timing views come from sessions of their own, one corner each, after the layout
+# views, so that no view is written from a session with several corners loaded.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS = layout SS TT FF
+
+handoff-views: $(PNR_DIR)/9_finish.odb
+	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in $(HANDOFF_VIEWS); do \
+	  echo "views: $$view"; \
+	  env $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=$$view $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/views.tcl \
+	    > $(HANDOFF_DIR)/views_$$view.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/views_$$view.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR)
+
 # Pictures and checks by the open tools
 PNR_PICTURE_STAGE ?= 9_finish
+LAYOUT_PICTURE ?= $(PNR_DIR)/uop_cache_layout.png
 
-layout-picture: $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 	env $(PNR_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_DIR)/$(PNR_PICTURE_STAGE).def \
-	  PICTURE=$(abspath $(PNR_DIR))/uop_cache_$(PNR_PICTURE_STAGE).png $(OPENROAD) -no_init -exit flow/picture.tcl
+	  PICTURE=$(abspath $@) $(OPENROAD) -gui -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -n 5 $(PNR_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written, see $(PNR_DIR)/picture.log"; exit 1; }
 
 check-floorplan: $(PNR_DIR)/6_place.odb
 	env $(PNR_ENV) LAYOUT_DEF=$(PNR_DIR)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

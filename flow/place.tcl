@@ -14,6 +14,27 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Placement with the chains
 global_placement -density $place_density -timing_driven -skip_io -incremental
+
+# Port buffers
+# Each port that switches keeps a buffer of its own to the end of the flow. Later
+# repairs would resize, replace or remove these buffers, or put logic between a buffer
+# and its port, so the buffers and the port nets are kept from repair.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] eq $port_buffer} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "place: $port_buffers port buffers kept from repair"
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 [lindex $tie_cells 0]/H

@@ -18,7 +18,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+strengthen_macro_drivers
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/8_route_congestion_repair.rpt
 
@@ -29,15 +33,87 @@ detailed_route \
   -output_drc $results_dir/8_route_drc.rpt \
   -verbose 1
 
+# Hold on extracted wires
+# Hold reads up to 10 ps worse on extracted wires than on global routes, and sign-off
+# reads up to 9 ps worse again. A last hold repair on the extracted routes costs fewer
+# cells than a margin on the global routes wide enough to cover both.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/8_route_unrepaired.spef
+read_spef $results_dir/8_route_unrepaired.spef
+file delete $results_dir/8_route_unrepaired.spef
+global_route -start_incremental
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $routed_hold_margin
+set_dont_use $hold_delay_cells
+
+# The new nets are priced by estimate, so the slew repair keeps a margin for extraction,
+# and the hold repair after it uses buffers alone.
+strengthen_macro_drivers
+repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results_dir/8_route_congestion_hold.rpt
+detailed_route \
+  -bottom_routing_layer $route_min_layer \
+  -top_routing_layer $route_max_layer \
+  -output_drc $results_dir/8_route_drc.rpt \
+  -verbose 1
+
 # The routed database is saved before extraction, which drops the router's patches.
 save_stage 8_route
 
-# Report, in functional mode
+# Port buffers
+# Every port net must join its port to exactly one buffer (or a tie cell on a constant
+# output), and that buffer's pin must face the port.
+set block [ord::get_db_block]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  set cells [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+    set iterm [lindex $iterms 0]
+    set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+    if {$facing && [regexp {^(BUF|TIE)} [lindex $cells 0]]} {
+      continue
+    }
+  }
+  lappend unbuffered "[$bterm getName] ([join $cells {, }])"
+}
+if {[llength $unbuffered] > 0} {
+  puts [join $unbuffered \n]
+  error "[llength $unbuffered] ports do not meet exactly one buffer"
+}
+puts "route: every port meets exactly one buffer"
+
+# Cell counts
+set cells 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+puts "route: $cells cells, $hold_cells of them hold cells"
+report_design_area
+
+# Report on extracted wires, in functional mode
 set_case_analysis 0 [get_ports scan_en]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/8_route.spef
+read_spef $results_dir/8_route.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $results_dir/8_route_timing.rpt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $results_dir/8_route_hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 1000 -format end -digits 1 > $results_dir/8_route_hold_ends.rpt

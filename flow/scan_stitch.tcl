@@ -63,43 +63,96 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Flops by clock
-set core_flops {}
-set ring_flops {}
+# The clock gate or port that drives a register's clock pin, through buffers
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flops by clock and by branch
+set branches [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]
-  set location [$inst getLocation]
-  set entry [list $inst [lindex $location 0] [lindex $location 1]]
-  switch -- $source {
-    core_clk { lappend core_flops $entry }
-    ring_clk { lappend ring_flops $entry }
-    default { error "scan flop [$inst getName] has no clock port behind it (found '$source')" }
+  if {$source ni {core_clk ring_clk}} {
+    error "scan flop [$inst getName] has no clock port behind it (found '$source')"
+  }
+  lassign [$inst getLocation] x y
+  dict update branches $source clock {
+    dict lappend clock [clock_branch [$inst findITerm CLK]] [list $inst $x $y]
   }
 }
 
 # Chain order
-# Core flops are cut into vertical strips of equal count, one a chain. Each chain runs
-# down the west half of its strip and up the east half, so that it starts and ends near
-# the north edge, where the scan pins are.
+# Each clock gate's registers stay together, because a flop behind one gate and the
+# next flop behind another differ by the two branches' insertion delays, and the
+# direct QN to SI hop then needs hold buffers. The branches follow one another from
+# west to east by their centroid, and the flops of a branch run up and down in
+# columns of scan_column_width, so that each hop stays short. The order is then cut
+# into chains of equal length.
+proc branch_order {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set column_width [expr {round($::scan_column_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set columns [dict create]
+  foreach flop $flops {
+    dict lappend columns [expr {([lindex $flop 1] - $x_min) / $column_width}] $flop
+  }
+  set order {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 2 [dict get $columns $column]]
+  }
+  return $order
+}
+
+proc clock_order {branches} {
+  set keyed {}
+  dict for {branch flops} $branches {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    lappend keyed [list $branch [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+  }
+  set order {}
+  foreach entry [lsort -real -index 1 [lsort -real -index 2 $keyed]] {
+    lappend order {*}[branch_order [dict get $branches [lindex $entry 0]]]
+  }
+  return $order
+}
+
+set core_flops [clock_order [dict get $branches core_clk]]
 set core_chains [expr {$scan_chains - 1}]
-set core_flops [lsort -real -index 1 $core_flops]
 set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 set chains [dict create]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set strip [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set down [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -real -increasing -index 2 [lrange $strip $half end]]
-  dict set chains $chain [concat $down $up]
+  dict set chains $chain [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
-set half [expr {[llength $ring_flops] / 2}]
-set ring_flops [lsort -real -index 1 $ring_flops]
-dict set chains $ring_scan_chain [concat \
-  [lsort -real -decreasing -index 2 [lrange $ring_flops 0 [expr {$half - 1}]]] \
-  [lsort -real -increasing -index 2 [lrange $ring_flops $half end]]]
+dict set chains $ring_scan_chain [clock_order [dict get $branches ring_clk]]
+puts [format "scan_stitch: %d core branches, %d ring branches" \
+  [dict size [dict get $branches core_clk]] [dict size [dict get $branches ring_clk]]]
 
 # Stitching
 foreach chain [lsort -integer [dict keys $chains]] {

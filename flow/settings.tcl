@@ -20,6 +20,7 @@ set macro_lefs [list \
 # that every FF library comes from the same release.
 set slow_libs [lsearch -all -inline -not [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_*.lib*]] *FAKE*]
 set fast_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_FF_nldm_2\[12\]*.lib*]]
+set typical_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_TT_nldm_2\[12\]*.lib*]]
 set sram_libs [list \
   $platform_dir/lib/NLDM/fakeram_256x64.lib \
   $platform_dir/lib/NLDM/fakeram7_64x256.lib]
@@ -100,6 +101,7 @@ set scan_chains 16
 set ring_scan_chain 15
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage_pattern {*stage1_q*}
+set scan_column_width 10.0
 
 # Placement
 set place_density 0.68
@@ -108,14 +110,25 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set max_signal_layer M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDFL*}
+set port_buffer BUFx2_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_clock_wire_layer M5
-set hold_margin 10.0
+set sram_clock_pin clk
 set setup_margin 0.0
+
+# Hold, repaired on global routes and again on the extracted routes
+# Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
+# logic and setup repair. They are smaller than buffers of the same delay, and
+# HB4xp67 gives about 34 ps at FF, nearly three BUFx2.
+set hold_margin 10.0
+set routed_hold_margin 8.0
+set routed_limit_margin 25
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_macro_driver BUFx2_ASAP7_75t_R
 
 # Routing and finish
 set route_min_layer M2
@@ -127,6 +140,10 @@ foreach vt {R L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Picture
+set picture_height 600
+set picture_layers {M1 M2 M3 M4}
 
 # Libraries and views, for every stage
 proc read_views {} {
@@ -173,6 +190,27 @@ proc read_constraints {sdc} {
 proc time_shift_paths {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# A delay cell may drive at most 23 fF, less than two SRAM pins and their wire. Hold
+# repair prices new nets by estimate and can leave one on such a net, so each delay cell
+# that drives a macro pin becomes a buffer, and a later hold repair makes up the delay.
+proc strengthen_macro_drivers {} {
+  set buffer [[ord::get_db] findMaster $::hold_macro_driver]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::hold_delay_cells [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $inst swapMaster $buffer
+        incr swapped
+        break
+      }
+    }
+  }
+  puts "hold: $swapped delay cells before macro pins became $::hold_macro_driver"
 }
 
 proc set_layer_values {} {

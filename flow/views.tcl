@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/settings.tcl
+set ::clock_tree_built 1
+
+set view $::env(VIEW)
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+
+# Timing views, one corner a session
+# With several corners loaded, every model would get the slow corner's clock to output.
+# The port drivers are left out of these constraints, because a model counts the
+# driving cell into every arc and the integrating level adds its own.
+if {$view in {SS TT FF}} {
+  set corner [string tolower $view]
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  set libs [dict get [dict create \
+    ss [concat $slow_libs [list $sensor_slow_lib]] \
+    tt [concat $typical_libs [list $::env(SENSOR_TYPICAL_LIB)]] \
+    ff [concat $fast_libs [list $sensor_fast_lib]]] $corner]
+  foreach lib [concat $libs $sram_libs] {
+    read_liberty $lib
+  }
+  read_db $results_dir/9_finish.odb
+
+  set constraints_dir $handoff_dir/constraints_$corner
+  file mkdir $constraints_dir
+  foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+    set input [open $sdc]
+    set text [read $input]
+    close $input
+    regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    set output [open $constraints_dir/[file tail $sdc] w]
+    puts -nonewline $output $text
+    close $output
+  }
+  read_constraints $constraints_dir/[file tail $::env(SDC_FILE)]
+  set_propagated_clock [all_clocks]
+  set_layer_values
+
+  # ASAP7 has one set of extraction rules, so the three SPEF files differ only in name.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $handoff_dir/${design_name}_$corner.spef
+  read_spef $handoff_dir/${design_name}_$corner.spef
+
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $handoff_dir/${design_name}_$corner.lib
+  file delete -force $constraints_dir
+  puts "views: wrote the $view timing model and parasitics"
+  exit
+}
+
+# Layout views
+read_views
+read_db $results_dir/9_finish.odb
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+file copy -force $results_dir/9_finish.gds $handoff_dir/$design_name.gds
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+write_verilog $handoff_dir/$design_name.v
+write_sdc $handoff_dir/$design_name.sdc
+
+# Pin order
+# Pins are numbered along each edge, from the south-west corner upwards on the west and
+# east edges and eastwards on the north and south edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+      set along $y
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set along $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set along $x
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+      set along $x
+    } else {
+      error "pin [$bterm getName] lies on no edge of the die"
+    }
+    lappend pins [list [$bterm getName] $edge $along [$layer getName] $x $y]
+  }
+}
+set output [open $handoff_dir/$design_name.pins w]
+puts $output "# $design_name signal pins: pin edge order layer x_um y_um, order counting from 0 along each edge"
+foreach edge {west north east south} {
+  set order 0
+  foreach pin [lsort -real -index 2 [lsearch -all -inline -index 1 $pins $edge]] {
+    lassign $pin name - - layer x y
+    puts $output [format "%s %s %d %s %.3f %.3f" $name $edge $order $layer $x $y]
+    incr order
+  }
+}
+close $output
+puts "views: wrote the GDS, abstract, netlist, constraints and pin order of $design_name"
