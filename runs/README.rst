@@ -6,6 +6,11 @@ Each row is a run that decided something. WNS and TNS are setup at SS in
 and DRC is the router's violation count. The record of each run says what it
 showed and what followed.
 
+RTL freeze is at commit ``3387056``, the last change to ``rtl/``. From there
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The frozen outline is 176.472 x 281.880 um (die
+49,744 um2), core 175.392 x 280.800 um (49,250 um2).
+
 .. list-table::
    :header-rows: 1
 
@@ -45,3 +50,30 @@ showed and what followed.
      - 0
      - 10,024
      - ``67c5df1``
+   * - `004 <004-dry-run-other-checks.rst>`_
+     - sign-off, remaining groups
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - as 005
+     - ``d215f3d`` (flow in work)
+   * - `005 <005-hold-and-port-buffers.rst>`_
+     - sign-off, slack, electrical, clocks
+     - +50.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,494
+     - ``d8f3d82``
+   * - `006 <006-first-full-signoff.rst>`_
+     - SIGNOFF PASS, whole run
+     - +50.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,494
+     - ``d8f3d82``

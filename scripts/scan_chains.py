@@ -14,7 +14,7 @@ STITCH_LINE = re.compile(r"chain\s+(\d+),\s*(\d+)\s+flops")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 NOT_INSTANCES = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
 
@@ -100,7 +100,7 @@ def stitch_lengths(path):
     try:
         with open(path) as handle:
             for line in handle:
-                if line.startswith("scan_stitch:"):
+                if line.startswith("scan_stitch: chain"):
                     match = STITCH_LINE.search(line)
                     if not match:
                         fail(f"{path}: unreadable line: {line.strip()}")

@@ -1,0 +1,30 @@
+name,figure,value
+uop_cache,bench_cycles,3057
+uop_cache,bench_hit_latency_cycles,7
+uop_cache,bench_hit_lines_per_kcycle,1000
+uop_cache,bench_hit_ops_per_kcycle,8000
+uop_cache,bench_hit_window_end_ns,2921
+uop_cache,bench_hit_window_start_ns,1879
+uop_cache,bench_idle_end_ns,2849
+uop_cache,bench_idle_start_ns,454
+uop_cache,bench_lines_installed_per_kcycle_double_after_miss,203
+uop_cache,bench_lines_installed_per_kcycle_double_cold,203
+uop_cache,bench_lines_installed_per_kcycle_mixed_cold,203
+uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
+uop_cache,bench_lines_installed_per_kcycle_single_cold,203
+uop_cache,bench_lookups_per_kcycle_during_fills_double,601
+uop_cache,bench_lookups_per_kcycle_during_fills_single,598
+uop_cache,cell_area_um2,9494.44
+uop_cache,core_area_um2,49250.1
+uop_cache,die_area_um2,49743.9
+uop_cache,excepted_endpoints,316
+uop_cache,exceptions,8
+uop_cache,hit_gops,7.67998
+uop_cache,hold_slack_ns,0.0056
+uop_cache,max_delays_ns,1.04167
+uop_cache,period_ns,1.04167
+uop_cache,power_mw,62.527
+uop_cache,setup_slack_ns,0.050451
+uop_cache,synth_cells,47589
+uop_cache,timed_endpoints,56254
+uop_cache,wire_length_um,665599
