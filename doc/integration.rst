@@ -13,10 +13,9 @@ signals, and chains the sixteen caches on one register ring.
 Hand-off views
 ==============
 
-``make views`` writes the block's abstract and timing models into
-``build/views/``, beside the build-time copies of the SRAM views that synthesis
-and sign-off read. It then collects every file that an integrator needs in
-``build/handoff/``.
+``make views`` writes every file that an integrator needs into
+``build/handoff/`` from the final layout. The sensor's own views stay in
+``views/`` of the repository.
 
 .. list-table:: Hand-off views in ``build/handoff/``
    :header-rows: 1
@@ -33,26 +32,29 @@ and sign-off read. It then collects every file that an integrator needs in
      - ``uop_cache.lef``
      - outline, signal pins, supply pins and routing obstructions
    * - timing models
-     - ``uop_cache_ss.lib``, ``uop_cache_ff.lib``
-     - functional mode at SS (0.63 V, 100 C) and at FF
+     - ``uop_cache_ss.lib``, ``uop_cache_tt.lib``, ``uop_cache_ff.lib``
+     - functional mode at SS (0.63 V, 100 C), TT and FF, each written in a
+       session of its own
    * - netlist
-     - ``uop_cache.v``, ``uop_cache_power.v``
-     - the routed netlist with stitched scan chains, without and with supply
-       connections
+     - ``uop_cache.v``
+     - the routed netlist with stitched scan chains
    * - parasitics
-     - ``uop_cache.spef``
-     - extracted from the routed layout, for flat timing
+     - ``uop_cache_ss.spef``, ``uop_cache_tt.spef``, ``uop_cache_ff.spef``
+     - extracted from the routed layout for each corner (ASAP7 has one set of
+       RC rules, so the three are the same extraction)
    * - constraints
-     - ``uop_cache_func.sdc``, ``uop_cache_shift.sdc``
-     - the block's clocks, budgets and exceptions in each mode
+     - ``uop_cache.sdc``
+     - the functional constraints as read on the final layout, with the port
+       budgets worked out against the built clock tree
    * - sensor views
-     - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``,
-       ``thermal_droop_sensor_tt.lib``, ``thermal_droop_sensor_ff.lib``
+     - ``views/thermal_droop_sensor.lef`` and its ``_ss``, ``_tt`` and
+       ``_ff`` Liberty files
      - abstract and timing of the sensor, written from the analog team's
        figures
    * - pin order
-     - ``uop_cache_pins.txt``
-     - every pin with its edge, layer and position, in order along each edge
+     - ``uop_cache.pins``
+     - every signal pin with its edge, layer and position, in order along each
+       edge (the format is in its first line)
 
 The pin order is a hand-off view in its own right. The op queue is placed
 against it, because each op lane's 152 pins lie together, from lane 0 at the
