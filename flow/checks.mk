@@ -172,4 +172,7 @@ check-selftest:
 	  POWER_SPEF= POWER_SDC=$(CASES)/idle_ungated.sdc IDLE_VCD=$(CASES)/idle_ungated_idle.vcd \
 	  WORKLOAD_VCD=$(CASES)/idle_ungated_workload.vcd,idle,IDLE FAIL: standard-cell power)
 	@$(call expect_fail,check-ir IR_REPORT=$(CASES)/ir_report_no_sensor.json,ir,IR FAIL: no drop is reported for VDD_SENSOR)
+	@rm -rf $(CHECKS_DIR)/selftest/flow && mkdir -p $(CHECKS_DIR)/selftest/flow && cp flow/*.tcl $(CHECKS_DIR)/selftest/flow/
+	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/settings.tcl
+	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/flow,floorplan,FAIL the settings give a core of {})
 	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"

@@ -12,7 +12,8 @@ PNR_SENSOR_TYPICAL_LIB ?= views/thermal_droop_sensor_tt.lib
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-PNR_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) \
+FLOW_DIR ?= flow
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) \
   NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SENSOR_LEF=$(PNR_SENSOR_LEF) SENSOR_LIB=$(PNR_SENSOR_LIB) \
   SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) SENSOR_TYPICAL_LIB=$(PNR_SENSOR_TYPICAL_LIB) KLAYOUT=$(KLAYOUT)
 
@@ -32,7 +33,7 @@ LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR
 
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan clean-layout handoff-views FORCE
+.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def clean-layout handoff-views FORCE
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/6_place.odb
@@ -84,7 +85,11 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 	  || { tail -n 5 $(PNR_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written, see $(PNR_DIR)/picture.log"; exit 1; }
 
+# check-floorplan-def reads the placed DEF as it stands, without bringing the layout up to date.
 check-floorplan: $(PNR_DIR)/6_place.odb
+	$(MAKE) check-floorplan-def
+
+check-floorplan-def:
 	env $(PNR_ENV) LAYOUT_DEF=$(PNR_DIR)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 clean-layout:

@@ -32,11 +32,11 @@ set sensor_master thermal_droop_sensor
 set sensor_instance u_sensor
 
 # Floorplan
-# The core follows the netlist's area until RTL freeze, when the size that the first
-# synthesis gave is written here as {width height} in um.
+# The outline was sized from the first synthesis at 53% utilization and 1.6:1, and is
+# frozen since RTL freeze. The two ratios stay for the record and for the floorplan check.
 set core_utilization 0.53
 set aspect_ratio 1.6
-set core_size {}
+set core_size {175.392 280.800}
 set core_margin 0.54
 set site_name asap7sc7p5t
 

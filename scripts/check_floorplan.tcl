@@ -20,6 +20,8 @@ proc fail {message} {
 # Targets of the floorplan and scan plan
 set target_utilization 0.53
 set target_ratio 1.6
+set frozen_core {175.392 280.800}
+set frozen_die {176.472 281.880}
 set target_halo 4.0
 set target_blocked_layers {M1 M2 M3 M4 M5}
 set target_distance 30.0
@@ -29,6 +31,9 @@ set target_top_layer M7
 # Settings
 if {$core_utilization != $target_utilization || $aspect_ratio != $target_ratio} {
   fail "the outline is set from $core_utilization utilization at $aspect_ratio:1, not $target_utilization at $target_ratio:1"
+}
+if {[llength $core_size] != 2 || [lindex $core_size 0] != [lindex $frozen_core 0] || [lindex $core_size 1] != [lindex $frozen_core 1]} {
+  fail "the settings give a core of {$core_size}, not the frozen $frozen_core um"
 }
 if {$sensor_halo < $target_halo} {
   fail "sensor halo of $sensor_halo um is under $target_halo um"
@@ -55,6 +60,14 @@ set die [$block getDieArea]
 set ratio [expr {double([$die dy]) / [$die dx]}]
 if {abs($ratio - $target_ratio) > 0.01 * $target_ratio} {
   fail [format "die is %.1f x %.1f um, a ratio of %.3f, not %.2f" [um [$die dx]] [um [$die dy]] $ratio $target_ratio]
+}
+lassign $frozen_die frozen_width frozen_height
+if {abs([um [$die dx]] - $frozen_width) > 0.0005 || abs([um [$die dy]] - $frozen_height) > 0.0005} {
+  fail [format "die is %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+}
+lassign $frozen_core frozen_width frozen_height
+if {abs([um [$core dx]] - $frozen_width) > 0.0005 || abs([um [$core dy]] - $frozen_height) > 0.0005} {
+  fail [format "core is %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
 }
 foreach margin [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
     [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {

@@ -99,3 +99,8 @@ min = 1000
 figure = "hit_gops"
 value = "bench_hit_ops_per_kcycle / period_ns / 1000"
 min = 7.679
+
+# Outline frozen at RTL freeze: 176.472 x 281.880 um, 1.6:1, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49744
