@@ -3,94 +3,118 @@ Micro-op cache integration notes
 ================================
 
 The ``uop_cache`` block is placed once for each of the sixteen cores. It is a
-hard block of 176.47 x 281.88 um in the first layout, taller than wide, with the
-fetch and fill buses on the west edge, the ops on the east edge, the register
-ring on the south edge and the clock, reset and scan pins on the north edge. It
-holds 24 SRAM macros and the thermal and droop sensor. The chip supplies two
-clocks, two resets, the logic supplies, a quiet sensor supply and the scan
-signals, and chains the sixteen caches on one register ring.
+hard block of 176.472 x 281.880 um, taller than wide, with the fetch and fill
+buses on the west edge, the ops on the east edge, the register ring on the south
+edge and the clock, reset and scan pins on the north edge. It holds 24 SRAM
+macros and the thermal and droop sensor. The chip supplies two clocks, two
+resets, the logic supplies, a quiet sensor supply and the scan signals, and
+chains the sixteen caches on one register ring.
+
+The figures below that come from the layout were measured on the layout of run
+008 and are refreshed with each release. Each table names the command that
+gives its figures.
 
 Hand-off views
 ==============
 
-``make views`` writes every file that an integrator needs into
-``build/handoff/`` from the final layout. The sensor's own views stay in
-``views/`` of the repository.
+``make views`` empties ``build/handoff/`` and writes every view into it from
+the final routed database. Each timing model and each mode's constraints are
+written in a session of their own, so that no view mixes corners or modes.
+``make check-views`` then reads the views back as the chip would (section
+Reading the views back).
 
 .. list-table:: Hand-off views in ``build/handoff/``
    :header-rows: 1
-   :widths: 18 34 48
+   :widths: 18 36 46
 
    * - View
      - File
      - Contents
    * - layout
      - ``uop_cache.gds``
-     - the routed block. The SRAM and sensor cells are empty, because neither
-       ships a layout, and the chip's stream must supply them.
+     - the routed block, with the SRAM and sensor cells empty (section Cells
+       the chip fills)
    * - abstract
      - ``uop_cache.lef``
-     - outline, signal pins, supply pins and routing obstructions
+     - outline, signal pins, supply pins on M9, and obstructions over the
+       whole block on M1 to M9
+   * - pin order
+     - ``uop_cache.pins``
+     - every signal pin with its edge, order along the edge, layer and centre
+       (the format is in its first line)
    * - timing models
      - ``uop_cache_ss.lib``, ``uop_cache_tt.lib``, ``uop_cache_ff.lib``
-     - functional mode at SS (0.63 V, 100 C), TT and FF, each written in a
-       session of its own
+     - functional mode at SS (0.63 V, 100 C), TT and FF
    * - netlist
      - ``uop_cache.v``
      - the routed netlist with stitched scan chains
    * - parasitics
      - ``uop_cache_ss.spef``, ``uop_cache_tt.spef``, ``uop_cache_ff.spef``
-     - extracted from the routed layout for each corner (ASAP7 has one set of
-       RC rules, so the three are the same extraction)
+     - extracted from the routed layout (ASAP7 has one set of RC rules, so the
+       three are the same extraction)
    * - constraints
-     - ``uop_cache.sdc``
-     - the functional constraints as read on the final layout, with the port
-       budgets worked out against the built clock tree
+     - ``uop_cache_func.sdc``, ``uop_cache_shift.sdc``
+     - each mode as read on the final layout, with the port budgets tied to the
+       register clocked nearest the mean arrival, and the derates
    * - sensor views
-     - ``views/thermal_droop_sensor.lef`` and its ``_ss``, ``_tt`` and
-       ``_ff`` Liberty files
-     - abstract and timing of the sensor, written from the analog team's
-       figures
-   * - pin order
-     - ``uop_cache.pins``
-     - every signal pin with its edge, layer and position, in order along each
-       edge (the format is in its first line)
+     - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``,
+       ``_tt.lib``, ``_ff.lib``, ``thermal_droop_sensor.v``
+     - the sensor's abstract, timing and simulation model, as the project
+       wrote them from the analog team's figures (section Sensor)
 
-The pin order is a hand-off view in its own right. The op queue is placed
-against it, because each op lane's 152 pins lie together, from lane 0 at the
-bottom of the east edge to lane 7 at the top. The SRAMs have a typical timing
-view only, so timing through them in the models is an estimate.
+The op queue is placed against the pin order. Op lane i has its 152 pins
+together in bit order, bit 0 lowest, in the i-th eighth of the east edge from
+the bottom, so lane 0 is at the bottom and lane 7 at the top.
 
 Supplies and bumps
 ==================
 
-.. list-table:: Supplies
+The block is built for bumps placed directly over it. Its abstract blocks every
+metal layer over the whole outline, so the chip routes nothing across the block
+and reaches its supplies only through bumps that land on its M9 straps.
+
+.. list-table:: Supplies (abstract of run 008 and ``signoff/power_sources.toml``)
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 30 30 26
 
    * - Net
      - Use
+     - Block pins on M9
      - Bumps
    * - ``VDD``
      - standard cells and SRAMs, at core voltage
-     - checkerboard with ``VSS``
+     - 16 straps, 1.6 um wide, centred at x = 9.0 + 10.8k um
+     - 38, on the checkerboard
    * - ``VSS``
      - ground of the cells, the SRAMs and the sensor
-     - checkerboard with ``VDD``
+     - 15 straps, 1.6 um wide, centred at x = 14.4 + 10.8k um
+     - 38, on the checkerboard
    * - ``VDD_SENSOR``
      - the sensor's quiet supply, at core voltage
-     - its own, over the sensor
+     - one strap of 1.6 x 16 um, x 118.9 to 120.5 um, y 153.984 to 169.984 um
+     - 1, at (119.70, 161.98) um
 
-The bump plan, with its pitch, pads and counts, is in the specification, section
-Power grid. ``VDD_SENSOR`` comes from its own bump, centred over the sensor at
-(119.70, 161.98) um from the block's lower left corner in the first layout. Its
-block pin is an M9 strap of 1.6 x 16 um under that bump. ``VDD_SENSOR`` must
-stay a separate net up to its bump, and ``VSS`` is shared.
+The M9 straps run the full height of the block, from y = 0.531 to 281.349 um.
+Below them a horizontal M8 mesh with the same width and pitch, straps on M7 to
+M5 and rails on M1 and M2 carry ``VDD`` and ``VSS`` down to the cells. The
+logic bumps form a checkerboard of ``VDD`` and ``VSS`` at a 25 um pitch,
+starting with a ``VDD`` bump 12.5 um from the block's lower left corner, with
+16 um pads. The ``VDD`` bump that would fall over the sensor is left out, and
+the sensor's own bump takes its place. The drop analysis feeds each bump at
+three points 6 um apart on every strap of its net under the pad, and those
+points are listed in ``signoff/power_sources.toml``. A bump map that puts the
+bumps elsewhere needs the block's drop analysis run again.
 
-The static drop inside the block was analysed with bumps at these positions. A
-chip bump map that puts them elsewhere needs that analysis run again. The
-block's limit of 2% on each rail covers the drop from its bumps to its cells,
-and the drop in the package and the chip comes on top of it.
+``VDD_SENSOR`` must stay a separate net up to its own bump, and ``VSS`` is
+shared. Inside the block the quiet supply has its own M9 and M8 straps down to
+the sensor's M7 pins and touches no logic strap. The chip's package and bump
+wiring must keep it apart in the same way.
+
+The static drop limit is 2% on each of ``VDD``, ``VSS`` and ``VDD_SENSOR`` from
+the bumps to the cells. The chip's drop in the package and bumps comes on top of
+it. The analysis takes 2 mW for each SRAM at full load and 0.5 mW for the
+sensor. The sensor's Liberty views carry no power, so sign-off is given its
+0.5 mW directly.
 
 Clocks
 ======
@@ -113,21 +137,69 @@ Clocks
      - the ring's own clock, asynchronous to ``core_clk``
 
 Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty, and the
-jitter of the chip's clocks at the block's pins must fit in them. The timing
-models carry the block's own clock insertion delay, so we balance the chip's
-tree against them rather than against the budgets alone. Every transfer between
-the two clocks is synchronized inside the block, and the chip needs no phase
-relation between them.
+jitter of the chip's clocks at the block's pins must fit in them. Every transfer
+between the two clocks is synchronized inside the block, and the chip needs no
+phase relation between them.
+
+The insertion delay below runs from the clock pin, driven by a
+``BUFx2_ASAP7_75t_R``, to the clock pins inside, with the 5% derates (early for
+the lowest, late for the highest). At SS the lowest ``core_clk`` value is at an
+SRAM clock pin. The mean is taken over the registers, midway between early and
+late, and is the point from which the port budgets count. The timing models
+carry this insertion delay, so the chip's tree is balanced against the models
+rather than against the budgets alone.
+
+.. list-table:: Clock insertion delay in ps (``make check-views``, run 008)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Clock pins
+     - SS low
+     - SS mean
+     - SS high
+     - FF low
+     - FF mean
+     - FF high
+   * - ``core_clk``
+     - 324.3
+     - 407.7
+     - 478.5
+     - 174.3
+     - 223.7
+     - 266.2
+   * - ``ring_clk``
+     - 140.8
+     - 165.1
+     - 189.9
+     - 79.4
+     - 91.4
+     - 103.6
+   * - sensor ``CLK``
+     - 376.9
+     -
+     - 429.9
+     - 204.3
+     -
+     - 232.8
+
+At TT the means are 290.3 ps on ``core_clk`` and 118.2 ps on ``ring_clk``.
+
+The sensor takes an ungated branch of ``core_clk``. The same branch feeds the
+sensor's CTRL and READING registers, the core side of the ring crossing, the
+logic that computes the region clock enables and the gates of the port input
+registers. No clock gate lies between the sensor and its registers, so the
+30 ps hold at ``CTRL`` sees no gate skew. The sensor's clock arrives within
+about 30 ps of the register mean, as the table shows.
 
 Port budgets
 ============
 
-The budgets below are the delays outside the block in functional mode. They are
-counted from the mean clock arrival at the block's port registers, which are
-clocked within 52 ps (5% of the core period) of that mean. Minimum delays are
-zero at every port. Each input is assumed to be driven by a
-``BUFx2_ASAP7_75t_R`` and each output to be loaded with 4 fF. A weaker driver
-or a heavier load must be timed at chip level with the timing models.
+The budgets below are the delays outside the block in functional mode. They
+count from the mean clock arrival at the block's registers, which are clocked
+within 52 ps (5% of the core period) of that mean. Minimum delays are zero at
+every port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each
+output as loaded with 4 fF. A weaker driver or a heavier load must be timed at
+chip level with the timing models.
 
 .. list-table:: Functional budgets
    :header-rows: 1
@@ -171,10 +243,157 @@ or a heavier load must be timed at chip level with the timing models.
      - 420 ps
      - 520 ps
 
-``op_ready`` gets the budget of the ops because it comes back across the front
-end with them. In scan shift every port has 2.5 ns each way on its clock. The
-reset pins are asynchronous and are bounded only by one core period
-(1,041.7 ps) from the pin to their synchronizers.
+For example, the mean ``core_clk`` arrival is 407.7 ps at SS. A fetch address
+launched by a chip register that is clocked at that same moment may take 420 ps
+to reach the pin. ``op_ready`` gets the budget of the ops because it comes back
+across the front end with them. In scan shift every port has 2.5 ns each way on
+its clock. The reset pins are asynchronous and are bounded only inside the
+block, by one core period (1,041.7 ps) from the pin to their synchronizers.
+
+The timing models give the block's own requirements at its pins, counted from
+the edge at the clock pin rather than from the mean arrival. The table gives the
+worst of the bits that the read-back compares. Setup is the time
+before the next edge at the clock pin by which the data must stand at the
+driving cell's input, and hold the time after the edge for which it must stay,
+both with the uncertainty. Clock to output runs from the edge at the clock pin to
+the output pin.
+
+.. list-table:: Port timing from the models in ps (``make check-views``, run 008)
+   :header-rows: 1
+   :widths: 30 20 16 16 18
+
+   * - Ports
+     - Figure
+     - SS
+     - FF
+     - Worst bit
+   * - ``fetch_valid``, ``fetch_addr``
+     - setup, hold
+     - 35.0, 269.2
+     - 6.3, 164.7
+     - ``fetch_valid``, ``fetch_addr[3]``
+   * - ``fill_*``
+     - setup, hold
+     - 51.4, 272.3
+     - 16.4, 158.5
+     - ``fill_valid``, ``fill_addr[16]``
+   * - ``op_ready``
+     - setup, hold
+     - 7.6, 320.6
+     - 5.9, 180.3
+     -
+   * - ``ring_in``
+     - setup, hold
+     - 522.8, 99.7
+     - 254.4, 60.9
+     - ``ring_in[1]``, ``ring_in[3]``
+   * - ``fetch_ready``
+     - clock to output
+     - 623.0 to 762.2
+     - 323.2 to 398.5
+     -
+   * - ``fill_ready``
+     - clock to output
+     - 567.8 to 658.2
+     - 303.6 to 347.1
+     -
+   * - ``op_valid``, ``op_data``
+     - clock to output
+     - 523.4 to 679.3
+     - 278.3 to 356.1
+     - ``op_data[1215]``, ``op_valid``
+   * - ``ring_out``
+     - clock to output
+     - 366.5 to 437.2
+     - 186.9 to 216.9
+     - ``ring_out[0]``, ``ring_out[7]``
+
+The hold figures are large because the block's registers are clocked about
+400 ps after its clock pin at SS. A chip register clocked near the block's mean
+arrival meets them with no delay on its path.
+
+Timing models
+=============
+
+Each model describes the block in functional mode at one corner as one cell with
+setup and hold checks at the inputs, clock-to-output arcs, the clock tree delay
+and the pin loads. The chip must time it as follows.
+
+* Propagated clocks. With ideal clocks the timer takes the model's own
+  insertion delay out as well, and every figure moves by about that delay.
+* The chip's 5% early and late cell derates on the model's instance. The
+  clock-to-output arcs are written without the derates, and the setup and hold
+  checks with them, so the derates bring the arcs to the block's own timing.
+  Without them the clock to ``op_data[0]`` at SS reads 601.9 ps against the
+  block's 631.6 ps, and 558.1 against 530.6 ps at the early end (run 008). The
+  chip must not derate the checks again.
+* The driving cell and load as in section Port budgets, or the chip's own.
+
+The model writer leaves out the exceptions that name ``-to`` or ``-through``,
+and says so in each timing view's log. These are the four exceptions on the ring
+crossing inside the block, which both modes share.
+
+.. list-table:: Exceptions left out of the models
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Exception in the block's constraints
+     - What the chip applies instead
+   * - ``set_max_delay 1041.667 -ignore_clock_latency -from core_clk -to
+       ring_clk``
+     - the same bound, and no hold check, on any chip path from a ``core_clk``
+       register to a ``ring_clk`` pin of the block
+   * - ``set_max_delay 1041.667 -ignore_clock_latency -from ring_clk -to
+       core_clk``
+     - the same on any chip path from a ``ring_clk`` pin of the block to a
+       ``core_clk`` register
+   * - ``set_false_path -hold -from core_clk -to ring_clk``
+     - no hold check between the two clocks in that direction
+   * - ``set_false_path -hold -from ring_clk -to core_clk``
+     - no hold check in the other direction
+
+These paths run between registers inside the block, and a model holds no
+internal paths, so no arc of the models changes by leaving them out. Every
+model arc is related to its pin's own clock, and the models' minimum periods
+(1004.2 ps on ``core_clk`` and 626.8 ps on ``ring_clk`` at SS) equal the
+block's own register-to-register figures (run 008). The chip's clocks must
+still be declared asynchronous in the same way, with these bounds and never
+with clock groups, for any chip path between them. A chip that times the block
+flat from its netlist and parasitics reads the four lines from the block's
+constraints.
+
+The exceptions on the reset pins start at the pins and name no ``-to``, but a
+model cannot carry a bound that ignores clock latency. The models therefore give
+``core_rst_n`` and ``ring_rst_n`` an ordinary setup check on their own clock
+(-166.1 ps and -13.8 ps at SS) and no hold check. Inside the block the path from
+each pin to its synchronizer uses 187.4 ps and 105.7 ps of its 1,041.7 ps bound
+at SS. The chip should treat both pins as asynchronous.
+
+No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
+the chip times it from the netlist, the parasitics and ``uop_cache_shift.sdc``.
+
+Reading the views back
+======================
+
+``make check-views`` reads the views in ``build/handoff/`` as the chip would,
+and ``make check-views-selftest`` shows that it fails on a doctored pin order,
+an abstract without its M3 blockage and a model of the wrong corner.
+
+* The abstract's pins against the GDS pin shapes and labels, the netlist ports
+  and the models' pins.
+* Each signal pin against the pin order and the planned edge and layer, with
+  the op lanes in order.
+* The blockage over the sensor and its 4 um halo on M1 to M5 in the abstract,
+  and no shape there in the GDS.
+* The ``VDD_SENSOR`` pin over the sensor and apart from the logic straps, and
+  every bump feed point of ``signoff/power_sources.toml`` on a pin of its net.
+* The cells that the GDS leaves empty, the constraints' derates and modes, and
+  the sensor's views.
+* Each model at SS, TT and FF against the block's own timing from the netlist,
+  the parasitics and the functional constraints, with the chip's clocks,
+  derates, drivers and loads. Setup and hold are compared at inputs of every
+  interface and clock to output at its outputs, and a figure more than 5 ps off
+  fails. On run 008 the 58 figures at each corner agreed within 0.9 ps.
 
 Resets
 ======
@@ -197,14 +416,14 @@ Resets
      - 4 ``ring_clk`` cycles
      - the ring node and the ring side of the crossing
 
+The minimum lengths come from the Micro-op cache specification, section Resets.
 Both pins may change at any time, and each is synchronized to its own clock
 inside the block. No flip-flop has an asynchronous reset, so the clocks must run
 during reset, and both resets must be applied after power-up. Either reset may
 be applied alone or both together, and the other domain keeps working. What the
 ring master must send while a node is in ring reset is given in the Micro-op
 cache interface, section Reset at the ports. After a core reset the node serves
-ring requests again after a short hold-off (Micro-op cache specification,
-section Resets).
+ring requests again after a hold-off of 15 core cycles.
 
 Register ring
 =============
@@ -217,33 +436,111 @@ cache to 15 for the last. The caches are identical and need no strap pins. Each
 cache delays the byte stream by one ``ring_clk`` cycle.
 
 All sixteen caches and the master share ``ring_clk`` and ``ring_rst_n``.
-``ring_out`` leaves a register directly. A receiving cache expects ``ring_in``
-at most 2.0 ns after the clock edge, so the wire between two neighbours and the
-skew of ``ring_clk`` between them must fit into 2.0 ns less the sender's
+``ring_out`` leaves a register directly, 366.5 to 437.2 ps after the edge at the
+block's ``ring_clk`` pin at SS. A receiving cache needs ``ring_in`` at most 2.0
+ns after its mean clock arrival, so the wire between two neighbours and the skew
+of ``ring_clk`` between them must fit into 2.0 ns less the sender's
 clock-to-output delay. The frame format and the register map are in the
 Micro-op cache interface.
 
 Scan
 ====
 
-The block has 16 scan chains with one shared ``scan_en``. Chains 0 to 14 hold
-the ``core_clk`` flops and chain 15 the ``ring_clk`` flops, so chain 15 must
-not be joined to a core chain. ``scan_en`` is held at 0 in functional mode. At 1
-it shifts every chain and opens every clock gate, and both clocks then run at
-10 ns. The chain lengths are in the specification, section Scan.
+The block has 16 scan chains with one shared ``scan_en``. The scan pins are on
+the north edge on M5, with the clock and reset pins.
 
-Sensor placement
-================
+.. list-table:: Scan chains (``scripts/scan_chains.py`` on the netlist, run 008)
+   :header-rows: 1
+   :widths: 22 22 18 38
 
-The sensor sits inside the block, centred on the channel between the east pair
-of op-slot macro stacks at the height of the op-slot macros' centroid. It must
-stay within 30 um of that centroid to watch the hottest array, and the
-specification derives its distance (section Macro stacks). A 4 um halo around it
-holds no cells and carries routing blockages on M1 to M5. The chip must add
-nothing over the halo on those layers, and its power straps on M8 and M9 must
-leave the ``VDD_SENSOR`` strap and bump clear.
+   * - Chains
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 13
+     - ``core_clk``
+     - 815 each
+     - ``scan_in[i]`` to ``scan_out[i]``
+   * - 14
+     - ``core_clk``
+     - 811
+     - ``scan_in[14]`` to ``scan_out[14]``
+   * - 15
+     - ``ring_clk``
+     - 93
+     - ``scan_in[15]`` to ``scan_out[15]``
 
-Open items
-==========
+A shift therefore takes 815 cycles. ASAP7's scan flop has an inverting output,
+and every chain returns its data inverted at ``scan_out``. Chain 15 must not be
+joined to a core chain, since it runs on the other clock.
+
+``scan_en`` is held at 0 in functional mode, where the constraints fix it by
+case analysis, so the chip must drive it low in functional operation. At 1 it
+shifts every chain and opens every clock gate, and both clocks then run at
+10 ns. The shift constraints hold it at 1 and give every port 2.5 ns each way on
+its clock.
+
+Sensor
+======
+
+The sensor ``thermal_droop_sensor`` (instance ``u_sensor``) sits inside the
+block, centred on the channel between the east pair of op-slot macro stacks at
+the height of the op-slot macros' centroid. It must stay within 30 um of that
+centroid to watch the hottest array. A 4 um halo around it holds no cells and
+carries routing blockages on M1 to M5. Its views are written by the project from
+the analog team's figures.
+
+.. list-table:: Sensor figures behind its views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - outline
+     - 12 x 16 um, signal pins on M6, supply pins on M7
+   * - ``CTRL[8:0]`` to rising ``CLK``
+     - setup 150 ps, hold 30 ps
+   * - ``READING[12:0]`` after rising ``CLK``
+     - valid at 250 ps in the SS and TT views, 0 ps in the FF view
+   * - power
+     - 0.5 mW from ``VDD_SENSOR``
+
+No hold time is given for ``READING``, so the FF view lets it change at the
+clock edge, and hold at the capture registers is checked against that earliest
+change. The simulation model answers each rising ``CLK`` with
+``READING = {CTRL, 4'b1010}``.
+
+Cells the chip fills
+====================
+
+The GDS contains the SRAM and sensor cells as empty cells, because the kit and
+the analog team ship no layout for them. The chip's stream merge must replace
+each with its owner's layout, under the same cell name.
+
+.. list-table:: Empty cells in ``uop_cache.gds`` (``make check-views``, run 008)
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Placed
+     - Layout from
+   * - ``fakeram_256x64``
+     - 22
+     - the SRAM owner (op-slot and pool banks)
+   * - ``fakeram7_64x256``
+     - 2
+     - the SRAM owner (tag banks)
+   * - ``thermal_droop_sensor``
+     - 1
+     - the analog team
+
+Estimates
+=========
+
+The SRAMs have one typical timing view, which the block uses at every corner
+with a 10% derate. Every figure that rests on it is therefore an estimate: the
+internal slack and the models' minimum periods, hold at the SRAM inputs, the
+lowest insertion delay in section Clocks (an SRAM clock pin), and the drop and
+power figures, which take 2 mW for each SRAM in place of a view.
 
 The sign-off status of the block is given in the README.

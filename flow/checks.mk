@@ -149,6 +149,27 @@ IR_REPORT ?= build/signoff/uop_cache/report.json
 check-ir:
 	@$(PYTHON) scripts/ir_summary.py $(IR_REPORT)
 
+# Clock branches and hold cells
+# A report for judging the clock tree, with no verdict. Routed stages are timed
+# on the extracted SPEF, and earlier stages on placement estimates.
+CLOCK_STAGE ?= 8_route
+CLOCK_RESULTS_DIR ?= $(PNR_DIR)
+CLOCK_SPEF ?= $(if $(filter 8_route 9_finish,$(CLOCK_STAGE)),$(CLOCK_RESULTS_DIR)/8_route.spef)
+CLOCK_REPORT_DIR ?= $(CHECKS_DIR)/clock
+
+.PHONY: clock-report
+
+clock-report:
+	$(need_pnr)
+	@for input in $(CLOCK_RESULTS_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF); do \
+	  test -s $$input || { echo "clock-report: cannot run, $$input is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(CLOCK_REPORT_DIR) && rm -f $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_*.txt
+	@env $(PNR_ENV) RESULTS_DIR=$(CLOCK_RESULTS_DIR) STAGE=$(CLOCK_STAGE) SPEF=$(CLOCK_SPEF) REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE).log 2>&1 \
+	  || { tail -n 5 $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE).log; exit 1; }
+	@cat $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_branches.txt $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_hold.txt
+
 # Checks on bad inputs
 # Each check must fail on its case in tests/cases, with the reason given.
 expect_fail = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) NETLIST_CELL_MODELS=$(NETLIST_CELL_MODELS) $(1) > $(CHECKS_DIR)/selftest/$(2).log 2>&1; then \
@@ -176,3 +197,66 @@ check-selftest:
 	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/settings.tcl
 	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/flow,floorplan,FAIL the settings give a core of {})
 	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
+
+# Hand-off views
+# The views that make views wrote are read back as the chip would read them: the
+# abstract against the GDS, the pin order, the bump feed points and the netlist, and
+# each timing model against the block's own timing at its corner. Figures of the
+# model that differ from the block's by more than VIEWS_TOLERANCE_PS fail.
+VIEWS_DIR ?= $(or $(HANDOFF_DIR),build/handoff)
+VIEWS_CHECKS_DIR ?= $(CHECKS_DIR)/views
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_TOLERANCE_PS ?= 5
+VIEWS_FLAGS ?=
+VIEWS_SOURCES ?= signoff/power_sources.toml
+VIEWS_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+views_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+views_cell_liberty = $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_$(1)_nldm_2[12]*.lib*)))
+VIEWS_CELL_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+VIEWS_MACRO_LEF = $(VIEWS_PLATFORM)/lef/fakeram_256x64.lef $(VIEWS_PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS_DIR)/thermal_droop_sensor.lef
+VIEWS_MACRO_LIB = $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+VIEWS_MODEL = $(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).lib
+
+.PHONY: check-views check-views-layout check-views-selftest
+
+check-views: check-views-layout $(addprefix check-views-model-,$(VIEWS_CORNERS))
+
+check-views-layout:
+	@mkdir -p $(VIEWS_CHECKS_DIR)
+	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --sources $(VIEWS_SOURCES) $(VIEWS_FLAGS),$(VIEWS_CHECKS_DIR)/layout.log,VIEWS)
+
+# The block's own timing comes from the hand-off netlist, parasitics and functional
+# constraints, and the model's from the model alone in a wrapper with the same clocks,
+# drivers, loads and derates.
+check-views-model-%:
+	$(need_pnr)
+	@mkdir -p $(VIEWS_CHECKS_DIR)
+	@env ROLE=block CORNER=$* LEF="$(strip $(VIEWS_CELL_LEF) $(VIEWS_MACRO_LEF))" \
+	  LIBERTY="$(strip $(call views_cell_liberty,$*) $(VIEWS_MACRO_LIB) $(VIEWS_DIR)/thermal_droop_sensor_$(call views_corner,$*).lib)" \
+	  NETLIST=$(VIEWS_DIR)/uop_cache.v SPEF=$(VIEWS_DIR)/uop_cache_$(call views_corner,$*).spef SDC=$(VIEWS_DIR)/uop_cache_func.sdc \
+	  TABLE=$(VIEWS_CHECKS_DIR)/$* $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl \
+	  > $(VIEWS_CHECKS_DIR)/block_$*.log 2>&1 || { grep -h "MODEL FAIL" $(VIEWS_CHECKS_DIR)/block_$*.log || \
+	  echo "MODEL FAIL: the block's timing at $* stopped, see $(VIEWS_CHECKS_DIR)/block_$*.log"; exit 1; }
+	@grep -h "^model: .*\(insertion\|sensor clock\|bound\)" $(VIEWS_CHECKS_DIR)/block_$*.log
+	@$(call verdict,env ROLE=model CORNER=$* TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	  LEF="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/uop_cache.lef" \
+	  LIBERTY="$(strip $(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$*_nldm_2[12]*.lib*) $(call VIEWS_MODEL,$*))" \
+	  NETLIST=$(VIEWS_DIR)/uop_cache.v WRAPPER=$(VIEWS_CHECKS_DIR)/wrapper_$*.v TABLE=$(VIEWS_CHECKS_DIR)/$* \
+	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl,$(VIEWS_CHECKS_DIR)/model_$*.log,MODEL)
+
+# Each read-back must fail on a view doctored here from the good one: an op lane pin
+# listed away from its place, the abstract without its M3 blockage, and the fast model
+# read at the slow corner.
+check-views-selftest:
+	@rm -rf $(CHECKS_DIR)/selftest/views && mkdir -p $(CHECKS_DIR)/selftest/views
+	@test -s $(VIEWS_DIR)/uop_cache.pins && test -s $(VIEWS_DIR)/uop_cache.lef || { echo "selftest views: no views in $(VIEWS_DIR)"; exit 1; }
+	@sed 's/^\(op_data\[5\] east [0-9]* M4 [0-9.]*\) [0-9.]*$$/\1 40.000/' $(VIEWS_DIR)/uop_cache.pins > $(CHECKS_DIR)/selftest/views/moved.pins
+	@awk '/^  OBS/ {obstructions = 1} obstructions && /^ *LAYER M3 ;/ {getline; next} {print}' $(VIEWS_DIR)/uop_cache.lef \
+	  > $(CHECKS_DIR)/selftest/views/open_m3.lef
+	@$(call expect_fail,check-views-layout VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/pins \
+	  VIEWS_FLAGS="--pins $(CHECKS_DIR)/selftest/views/moved.pins",views_pins,op_data\[5\] is listed at east M4)
+	@$(call expect_fail,check-views-layout VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/lef \
+	  VIEWS_FLAGS="--lef $(CHECKS_DIR)/selftest/views/open_m3.lef",views_lef,open on M3)
+	@$(call expect_fail,check-views-model-SS VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/model \
+	  VIEWS_MODEL=$(VIEWS_DIR)/uop_cache_ff.lib,views_model,MODEL FAIL: SS)
+	@echo "VIEWS SELFTEST PASS: each read-back failed on its doctored view"

@@ -18,7 +18,7 @@ PNR_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DI
   SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) SENSOR_TYPICAL_LIB=$(PNR_SENSOR_TYPICAL_LIB) KLAYOUT=$(KLAYOUT)
 
 LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_cts 8_route 9_finish
-LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
+LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
 
 # Inputs of each stage, besides its script
 1_floorplan_INPUTS = $(PNR_NETLIST)
@@ -26,12 +26,12 @@ LAYOUT_COMMON = flow/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR
 3_pins_INPUTS = $(PNR_DIR)/2_macros.odb
 4_pdn_INPUTS = $(PNR_DIR)/3_pins.odb
 5_scan_swap_INPUTS = $(PNR_DIR)/4_pdn.odb
-6_place_INPUTS = $(PNR_DIR)/5_scan_swap.odb flow/scan_stitch.tcl
+6_place_INPUTS = $(PNR_DIR)/5_scan_swap.odb $(FLOW_DIR)/scan_stitch.tcl
 7_cts_INPUTS = $(PNR_DIR)/6_place.odb
 8_route_INPUTS = $(PNR_DIR)/7_cts.odb
 9_finish_INPUTS = $(PNR_DIR)/8_route.odb
 
-stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+stage_script = $(FLOW_DIR)/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 .PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def clean-layout handoff-views FORCE
 
@@ -58,19 +58,24 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
 # Hand-off views
-# The timing views come from sessions of their own, one corner each, after the layout
-# views, so that no view is written from a session with several corners loaded.
+# Each mode's constraints and each corner's timing view come from a session of their
+# own, so that no view is written from a session with the wrong mode or several
+# corners loaded. The folder is emptied first, so that it holds one layout's views.
+# The sensor's own views go beside them as the project wrote them.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS = layout SS TT FF
+HANDOFF_VIEWS = layout func shift SS TT FF
+HANDOFF_SENSOR_VIEWS = $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_TYPICAL_LIB) $(PNR_SENSOR_FAST_LIB) \
+  models/thermal_droop_sensor.v
 
 handoff-views: $(PNR_DIR)/9_finish.odb
 	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set"; exit 1; }
-	@mkdir -p $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in $(HANDOFF_VIEWS); do \
 	  echo "views: $$view"; \
-	  env $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=$$view $(PNR) -no_init -threads $(PNR_THREADS) -exit flow/views.tcl \
+	  env $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) VIEW=$$view $(PNR) -no_init -threads $(PNR_THREADS) -exit $(FLOW_DIR)/views.tcl \
 	    > $(HANDOFF_DIR)/views_$$view.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/views_$$view.log; exit 1; }; \
 	done
+	@cp $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
 # Pictures and checks by the open tools

@@ -53,21 +53,69 @@ if {$view in {SS TT FF}} {
   exit
 }
 
+# Constraints, one mode a session
+# Each mode is read on the extracted layout with both sign-off corners loaded, so that
+# the register standing for the mean clock arrival suits both corners.
+if {$view in {func shift}} {
+  read_views
+  read_db $results_dir/9_finish.odb
+  set_layer_values
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_constraints [file dirname $::env(SDC_FILE)]/$view.sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set mode_sdc $handoff_dir/${design_name}_$view.sdc
+  write_sdc $mode_sdc
+
+  # The writer names the slow corner's library in every driving cell, which the other
+  # corners lack, so the name is dropped and the cell is found at any corner. It also
+  # leaves the derates out, so their lines are carried over from the mode's source
+  # constraints, in their order.
+  set input [open $mode_sdc]
+  set text [read $input]
+  close $input
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  set derates {}
+  foreach sdc [list [file dirname $::env(SDC_FILE)]/common.sdc [file dirname $::env(SDC_FILE)]/$view.sdc] {
+    set input [open $sdc]
+    foreach line [split [read $input] "\n"] {
+      if {[regexp {^\s*(set_timing_derate\s|set sram_cells\s)} $line]} {
+        lappend derates $line
+      }
+    }
+    close $input
+  }
+  if {[llength [lsearch -all $derates set_timing_derate*]] == 0} {
+    error "no derates in the $view constraints"
+  }
+  set output [open $mode_sdc w]
+  puts -nonewline $output $text
+  puts $output "# Derates"
+  puts $output [join $derates "\n"]
+  close $output
+  puts "views: wrote the $view constraints"
+  exit
+}
+
 # Layout views
 read_views
 read_db $results_dir/9_finish.odb
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The layout keeps every port as a signal, but the abstract marks the clock ports so
+# that the chip's router gives them its clock rules.
+foreach clock_port {core_clk ring_clk} {
+  [$block findBTerm $clock_port] setSigType CLOCK
+}
 
 file copy -force $results_dir/9_finish.gds $handoff_dir/$design_name.gds
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 write_verilog $handoff_dir/$design_name.v
-write_sdc $handoff_dir/$design_name.sdc
 
 # Pin order
 # Pins are numbered along each edge, from the south-west corner upwards on the west and
 # east edges and eastwards on the north and south edges.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pins {}
@@ -109,4 +157,4 @@ foreach edge {west north east south} {
   }
 }
 close $output
-puts "views: wrote the GDS, abstract, netlist, constraints and pin order of $design_name"
+puts "views: wrote the GDS, abstract, netlist and pin order of $design_name"
