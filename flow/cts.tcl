@@ -10,42 +10,80 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on M4 and above, so it is estimated on M5 instead.
 set_wire_rc -clock -layer $cts_clock_wire_layer
 
+# Clock gates
+# A gate stands at the centroid of its sinks, so that the tree behind it is short, and a
+# macro's gate therefore beside the macro's clock pin. The region gates stand side by
+# side, 3 um apart, at the centroid of all clock sinks, so that the trunk up to them is
+# common to every region and only the trees behind them differ.
+set block [ord::get_db_block]
+
+proc clock_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+set region_x [expr {round($sum_x / $sinks)}]
+set region_y [expr {round($sum_y / $sinks)}]
+
+set placed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {[$gate getName] in $region_gates} {
+    $gate setLocation $region_x $region_y
+    incr region_x 3000
+  } else {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [clock_sinks $gate]
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found x y
+      if {!$found} {
+        lassign [[$sink getInst] getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    incr placed
+  }
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+puts "cts: [llength $region_gates] region gates at the centroid of the clock sinks, $placed gates at their own sinks"
+
 # Clock tree
+# Every macro input needs 50 ps of hold, so the macro clock pins are built early on
+# purpose rather than padding some 2,200 macro inputs. The tree builder takes the pin
+# latencies as the skew to build and then removes them. Reads from the macros gain the
+# same time, and writes into them have the setup slack to give it.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == $sram_clock_pin"]
+set_clock_latency -source 0 [get_clocks core_clk]
+set_clock_latency $sram_clock_offset $sram_clock_pins
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
-  -sink_clustering_enable
+  -latency_as_skew
 set_propagated_clock [all_clocks]
-
-# SRAM clocks
-# Every SRAM input needs 50 ps of hold, but the tree clocks each SRAM's own gate like a
-# register, so the macro's clock pin came a gate and a buffer after the registers that
-# drive it. Each SRAM gate moves one level up the tree, which brings the macro clock in
-# about level with those registers. The buffer behind the gate stays, because the gate
-# alone is too weak for the macro's clock pin. Setup into the SRAMs has most of the
-# period to spare.
-set block [ord::get_db_block]
-set lifted 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} {
-    continue
-  }
-  set driver [[[[$inst findITerm $sram_clock_pin] getNet] getFirstOutput] getInst]
-  while {[string match BUF* [[$driver getMaster] getName]]} {
-    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-  }
-  if {![string match ICG* [[$driver getMaster] getName]]} {
-    error "SRAM [$inst getName] is not clocked through a gate of its own"
-  }
-  set gate_clock [$driver findITerm CLK]
-  set upper [[[$gate_clock getNet] getFirstOutput] getInst]
-  if {[string match BUF* [[$upper getMaster] getName]]} {
-    $gate_clock disconnect
-    $gate_clock connect [[$upper findITerm A] getNet]
-    incr lifted
-  }
-}
-puts "cts: $lifted SRAM gates clocked one level up the tree"
+report_cts -out_file $results_dir/7_cts_tree.rpt
 
 # Port budgets follow the built tree from here on.
 set ::clock_tree_built 1

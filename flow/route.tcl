@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $results_dir/8_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# Clock balance on global routes
+# Legalizing and the global routes spread the gated branches apart again, by about
+# 15 ps at SS, so the tree is evened out before hold is repaired against it.
+repair_clock_tree -max_skew $cts_max_skew
+estimate_parasitics -global_routing
+
 # Repair on global routes
 global_route -start_incremental
 repair_design

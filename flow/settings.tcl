@@ -114,11 +114,19 @@ set port_buffer BUFx2_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
 # Clock tree
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx16f_ASAP7_75t_R
+# LVT clock buffers take the insertion delay from about 500 to 400 ps at SS. Every
+# clock path that two branches don't share is derated by 5% each way, so a shorter tree
+# costs fewer hold cells between gate branches and at the input ports.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_clock_wire_layer M5
+set cts_max_skew 20
+set region_gates {u_packer_gate.u_icg u_lookup_gate.u_icg u_output_gate.u_icg}
 set sram_clock_pin clk
-set setup_margin 0.0
+# Macro clocks come 70 ps ahead of the registers at SS, about 40 ps at FF.
+set sram_clock_offset -70
+# Setup is repaired to a 20 ps margin, which the hold cells and the last routing eat into.
+set setup_margin 20.0
 
 # Hold, repaired on global routes and again on the extracted routes
 # Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
