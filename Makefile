@@ -30,6 +30,7 @@ redo_if_changed = sha256sum $^ > $1.new && if [ -e $@ ] && cmp -s $1.new $1; the
 include tools/tools.mk
 -include flow/flow.mk
 include flow/checks.mk
+include flow/paths.mk
 
 # SRAM views for sign-off and synthesis
 # The kit's Liberty gives each macro a clock energy of its own, so a copy
