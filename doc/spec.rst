@@ -693,6 +693,36 @@ is estimated at about 3% of full load at the typical corner and about 12% with
 slow-corner leakage (estimates), against the limit of 15%. Full load is the
 sustained hit workload.
 
+A region clock gives an edge at the end of each cycle in which its enable is
+high, and none otherwise. A ring access is pending while the core side's
+synchronized request or its acknowledge is high.
+
+.. list-table:: Region clocks
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Region
+     - Modules
+     - Enable
+   * - packer
+     - ``fill_packer``
+     - core reset, flush pulse, ring access pending, F1 or F2 valid, a
+       queue entry occupied, or a probe or install write in flight
+   * - lookup and banks
+     - ``tag_lookup``, ``bank_array``
+     - core reset, flush pulse, ring access pending, a slot in S0 to S2, a
+       lookup in S3 to S5, or an install write in S3
+   * - crossbar and output
+     - ``field_crossbar``, ``output_skid``
+     - core reset, a lookup in S3 to S6, an install write in S3, a result
+       in E0, or the stall
+
+In idle with no register access to this node, no region clock runs. During
+each access the packer and lookup clocks run for the cycles in which it is
+pending. Among register accesses only the flush changes registers behind these
+gates, and the flush pulse has its own term, so the ring term changes nothing
+at the ports and costs only power.
+
 Scan
 ====
 
@@ -1080,3 +1110,92 @@ synthesis to come nearest 50,000 cells, and the outline follows it.
 The first synthesis at 6 gave about 47,600 standard cells (12,314 flip-flops).
 Fewer fields give fewer cells, so 6 is the value nearest 50,000, and it
 stays.
+
+Test plan
+=========
+
+The self-checking testbench drives every port and compares every output in
+every core cycle with a cycle-level reference model written from this
+specification and the interface document. It also checks every byte that the
+node forwards on the ring. Where the ports leave the timing free (the cycle in
+which a flush lands), the model keeps one copy for each allowed outcome and
+drops the copies that later outputs contradict. Each run ends with BENCH PASS
+only if no check failed and every port was checked. The sign-off command runs
+the same twelve runs on the RTL and on the synthesized and routed netlists,
+there from random start states.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - 128 warm lines, then 1,300 lookups that all hit. Over a 1,000-cycle
+       window it measures the hit latency (7 cycles), lines per 1,000 cycles
+       (1,000) and ops (8,000), and it gives the activity for power.
+   * - ``test=idle``
+     - Eight warm lines and 2,000 cycles without lookups or fills, while the
+       ring carries frames for other nodes and reads of SENSOR_READING. The
+       lines still hit afterwards. The window gives the idle power.
+   * - ``test=fill``
+     - Five streams from an empty cache: blocks of one and of two groups,
+       after a miss (with records) and cold (with probes), and mixed. It prints
+       the install rates, and STATUS must count exactly the lines that hit.
+       No group is refused.
+   * - ``test=dedup``
+     - Packing cases that fit or overflow (sign boundary, wide pairs and their
+       halves, pairs at odd fields, nine ops), a block restarted while open, a
+       stray group, and pools filled exactly by reuse across groups, with
+       complemented values and values one bit away from a stored field.
+   * - ``test=sameset``
+     - Lines of one set in flight together, a block filled twice, a loop of
+       blocks in one set, stale and leftover miss records, and the PLRU victim
+       of full sets that differ from a base set in each index bit.
+   * - ``test=stall``
+     - ``op_ready`` low for one to three cycles at every position of the
+       pipeline, alternating, and at random. An install write is granted in
+       the first cycle after a stall that froze a hit of the same set in S2,
+       and must take the victim from before that hit.
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - 12,000 cycles of random lookups and fills on a small working set, with
+       back-pressure that changes every 500 cycles. Flushes and resets come in
+       turn at random gaps (below).
+   * - ``test=ring_flush``
+     - Register accesses in idle at every spacing, frames for other nodes, a
+       flush and a core reset in idle, and flushes stepped against install
+       slots in flight.
+   * - ``test=resets``
+     - A core reset alone, a ring reset during a read, both together, and a
+       core reset during a write, all in traffic.
+   * - ``test=ring_resets``
+     - A ring reset stepped through 16 ring cycles of a write and of a read,
+       and a core reset stepped through 56 core cycles of a write, a read and a
+       STATUS read. The STATUS read also checks the 15-cycle hold-off.
+   * - ``test=fill_lookup``
+     - Fills without records while lookups run. It prints the lookup rate, and
+       ``fetch_ready`` must never be low for two cycles in a row.
+
+In both random runs the power-up reset also releases each pin after its minimum
+number of clock cycles, starting from the power-up state, which the netlist
+runs draw at random. After that the runs take turns among four events, each at
+a random cycle of the traffic: a flush, a core reset alone, a ring reset alone,
+and both resets overlapping, with either pin falling first. Every reset is at
+its minimum length from section Resets, which the bench measures at the pins,
+and the bench also checks that the pins overlap. Each seed gives at least three
+events of each kind. The model follows each core reset from the cycle that the
+synchronizer gives, so every response before and after it is checked. A ring
+reset must change nothing at the core ports.
+
+Each reset is followed by an access in the first cycle after it ends. After a
+core reset a lookup and a fill group, offered through the reset, must both be
+taken in that cycle. After a ring reset a frame has its header in the first
+ring cycle. It is drawn from a read-data frame, whose valid byte must be 0, a
+read of SENSOR_CTRL and a write of it. SENSOR_CTRL and SENSOR_READING are then
+read back, and SENSOR_CTRL must be 0 after a core reset unless the first access
+wrote it. No reset in these runs meets a ring transfer, so each register has
+one expected value. Resets during transfers are the subject of
+``test=ring_resets``.
+
+When the region clocks run is not visible at the ports. Its effect shows in the
+idle power ratio, which is measured on the routed netlist.

@@ -1444,6 +1444,8 @@ module uop_cache_tb;
 
   task automatic test_stall();
     bit [47:0] lines [$];
+    bit [47:0] set_lines [$];
+    bit [47:0] newcomer;
     bit [31:0] status;
     int hits;
     // Adjacent sets sharing a tag
@@ -1486,11 +1488,38 @@ module uop_cache_tb;
     lookup_all(lines, hits);
     if (hits != lines.size())
       fail("warm lines were lost under back-pressure");
+
+    // Install granted as a stall ends
+    // Set 33 is filled in way order, so its victim is way 0. A hit of way 0 is frozen in S2 while a
+    // line of the set waits with rows from its miss record. The line is granted in the first cycle
+    // after the stall, before the touch of the hit takes effect, and so it must evict way 0.
+    for (int t = 0; t < 8; t++) begin
+      set_lines.push_back(line_addr(33, 1600 + t));
+      queue_block(set_lines[t], 1, 2 + t % 3, PROFILE_MIXED);
+      queue_gaps(6);
+    end
+    wait_drained();
+    lookup_all(set_lines, hits);
+    newcomer = line_addr(33, 1608);
+    queue_lookup(newcomer);
+    wait_drained();
+    ready_mode = 2;
+    for (int i = 0; i < 9; i++)
+      queue_lookup(i == 6 ? set_lines[0] : lines[i % 4]);
+    queue_block(newcomer, 1, 3, PROFILE_MIXED, 0, int'(fetch_accepts) + fetch_queue.size() - 1);
+    for (int i = 0; i < 20; i++)
+      ready_script.push_back(i < 8);
+    wait_drained();
+    ready_mode = 0;
+    set_lines.push_back(newcomer);
+    lookup_all(set_lines, hits);
+    if (hits != 8 || result_hit[set_lines[0]])
+      fail($sformatf("install after a stall: %0d of 9 lines hit, way 0 hit %b", hits, result_hit[set_lines[0]]));
     check_status(status);
   endtask
 
   // Random traffic
-  task automatic random_traffic(int cycles, bit with_flush);
+  task automatic random_traffic(int cycles);
     bit [47:0] working [$];
     int version;
     longint stop_cycle;
@@ -1537,29 +1566,159 @@ module uop_cache_tb;
           end
         end
       end
-      begin
-        // Delays of their own, so that the order of the two processes does not change the traffic.
-        int flush_index;
-        bit [63:0] delay;
-        flush_index = seed;
-        if (with_flush)
-          while (core_cycle < stop_cycle - 600) begin
-            flush_index++;
-            delay = mix64(64'(flush_index));
-            wait_cycles(400 + int'(delay % 800));
-            if (core_cycle < stop_cycle - 600)
-              flush_cache();
-          end
-      end
+      random_events(stop_cycle);
     join
     ready_mode = 0;
   endtask
 
+  // Flushes and resets in random traffic
+  // No reset meets a ring transfer, so SENSOR_CTRL and the flush each have one outcome. The draws are
+  // their own, so that the order of the two processes does not change the traffic.
+  localparam int CORE_RESET_MIN = 8;
+  localparam int RING_RESET_MIN = 4;
+  localparam int EVENT_FLUSH = 0;
+  localparam int EVENT_CORE = 1;
+  localparam int EVENT_RING = 2;
+  localparam int EVENT_BOTH = 3;
+
+  int        events_done [4] = '{0, 0, 0, 0};
+  bit [31:0] sensor_ctrl_now = 0;
+
+  // Reset pin edges, to confirm the lengths and the overlap of each event
+  realtime core_pin_fell = 0;
+  realtime core_pin_rose = 0;
+  realtime ring_pin_fell = 0;
+  realtime ring_pin_rose = 0;
+
+  always @(negedge core_rst_n)
+    core_pin_fell = $realtime;
+  always @(posedge core_rst_n)
+    core_pin_rose = $realtime;
+  always @(negedge ring_rst_n)
+    ring_pin_fell = $realtime;
+  always @(posedge ring_rst_n)
+    ring_pin_rose = $realtime;
+
+  function automatic void check_reset_pins(int kind);
+    realtime core_low;
+    realtime ring_low;
+    core_low = core_pin_rose - core_pin_fell;
+    ring_low = ring_pin_rose - ring_pin_fell;
+    if (kind != EVENT_RING && (core_low < 0.99 * CORE_RESET_MIN * core_period_ns || core_low > 1.01 * CORE_RESET_MIN * core_period_ns))
+      fail($sformatf("core_rst_n was low for %.3f ns", core_low));
+    if (kind != EVENT_CORE && (ring_low < 0.99 * RING_RESET_MIN * 5.0 || ring_low > 1.01 * RING_RESET_MIN * 5.0))
+      fail($sformatf("ring_rst_n was low for %.3f ns", ring_low));
+    if (kind == EVENT_BOTH && (core_pin_fell >= ring_pin_rose || ring_pin_fell >= core_pin_rose))
+      fail($sformatf("resets did not overlap: core low %.3f to %.3f ns, ring low %.3f to %.3f ns",
+                     core_pin_fell, core_pin_rose, ring_pin_fell, ring_pin_rose));
+  endfunction
+
+  // The crossing finishes its handshake some ring cycles after the frame has come back.
+  task automatic ring_settle();
+    repeat (20) @(posedge ring_clk);
+  endtask
+
+  // A frame whose header is in the first ring cycle after the ring reset
+  task automatic ring_first_access(int choice, bit [63:0] draw);
+    bit valid;
+    bit [31:0] data;
+    int status;
+    ring.wait_out_of_reset();
+    case (choice)
+      0: begin
+        ring.fetch_read_data(valid, data, status);
+        ring_values_checked++;
+        if (status != 0 || valid)
+          fail($sformatf("read-data frame after a ring reset: status %0d, valid %b", status, valid));
+      end
+      1: ring_expect(REG_SENSOR_CTRL, sensor_ctrl_now);
+      default: begin
+        ring_write(REG_SENSOR_CTRL, {draw[63:41], 9'(draw[40:32] | 9'h001)});
+        sensor_ctrl_now = 32'(9'(draw[40:32] | 9'h001));
+      end
+    endcase
+  endtask
+
+  task automatic random_events(longint stop_cycle);
+    int index;
+    int kind;
+    bit [63:0] draw;
+    index = 0;
+    while (core_cycle < stop_cycle - 600) begin
+      index++;
+      draw = mix64(64'(index) ^ (64'(seed) << 32));
+      wait_cycles(100 + int'(draw[15:0] % 400));
+      if (core_cycle >= stop_cycle - 600)
+        break;
+      kind = (index + seed) % 4;
+      if (kind == EVENT_FLUSH) begin
+        flush_cache();
+        events_done[kind]++;
+        continue;
+      end
+
+      // A value of SENSOR_CTRL that a core reset must clear
+      ring_write(REG_SENSOR_CTRL, {draw[31:16], 7'd0, 9'(draw[24:16] | 9'h100)});
+      sensor_ctrl_now = 32'(9'(draw[24:16] | 9'h100));
+      ring_settle();
+
+      // Reset at a random cycle, with the first access after it
+      if (kind != EVENT_RING)
+        sensor_ctrl_now = 0;
+      case (kind)
+        EVENT_CORE: core_reset_checked(CORE_RESET_MIN);
+        EVENT_RING: begin
+          ring.pulse_reset(RING_RESET_MIN);
+          ring_first_access(int'(draw[47:46]) % 3, draw);
+        end
+        default: begin
+          // The ring pin is low for 20 ns, and a core pin that falls up to 18 ns after it overlaps. The
+          // core pin is low for 8.3 ns, and the ring pin falls 3 to 8 ns after it.
+          if (draw[48])
+            fork
+              begin
+                ring.pulse_reset(RING_RESET_MIN);
+                ring_first_access(int'(draw[47:46]) % 3, draw);
+              end
+              begin
+                while (ring_rst_n)
+                  @(posedge core_clk);
+                wait_cycles(int'(draw[53:50]));
+                core_reset_checked(CORE_RESET_MIN);
+              end
+            join
+          else
+            fork
+              core_reset_checked(CORE_RESET_MIN);
+              begin
+                while (core_rst_n)
+                  @(posedge core_clk);
+                ring.pulse_reset(RING_RESET_MIN);
+                ring_first_access(int'(draw[47:46]) % 3, draw);
+              end
+            join
+        end
+      endcase
+      check_reset_pins(kind);
+      events_done[kind]++;
+
+      // Registers after the reset
+      ring_expect(REG_SENSOR_CTRL, sensor_ctrl_now);
+      ring_expect(REG_SENSOR_READING, reading_for(int'(sensor_ctrl_now)));
+      ring_settle();
+    end
+  endtask
+
   task automatic test_random();
     bit [31:0] status;
-    random_traffic(7000, 1);
+    random_traffic(12000);
     wait_drained();
     check_status(status);
+    $display("events in random traffic: %0d flushes, %0d core resets, %0d ring resets, %0d overlapping resets",
+             events_done[EVENT_FLUSH], events_done[EVENT_CORE], events_done[EVENT_RING], events_done[EVENT_BOTH]);
+    foreach (events_done[kind])
+      if (events_done[kind] < 3)
+        fail($sformatf("%0d events of kind %0d in random traffic, fewer than 3", events_done[kind], kind));
   endtask
 
   task automatic test_ring_flush();
@@ -1662,9 +1821,41 @@ module uop_cache_tb;
   endtask
 
   // Core reset and first transfer
+  // A lookup and a fill group wait at the ports through the reset, so both must be taken in the
+  // first cycle after it.
+  int first_offers = 0;
+
+  function automatic void offer_first_transfers();
+    bit [63:0] draw;
+    bit [47:0] addr;
+    group_t group;
+    first_offers++;
+    draw = mix64(64'(first_offers) ^ (64'(seed) << 40) ^ 64'h0f0f_3c3c);
+    if (fetch_queue.size() == 0 || fetch_queue[0].gap)
+      fetch_queue.push_front('{gap: 0, addr: line_addr(int'(draw[5:0]), 1900 + int'(draw[8:6]))});
+    if (fill_queue.size() == 0 || !fill_queue[0].valid || fill_wait[0] >= 0) begin
+      addr = line_addr(int'(draw[14:9]), 1950 + int'(draw[17:15]));
+      group.valid = 1;
+      group.start = 1;
+      group.stop = 1;
+      group.count = 3'(1 + draw[19:18]);
+      group.addr = addr;
+      for (int i = 0; i < 10; i++)
+        group.ops[64*i +: 64] = mix64(draw + 64'(i));
+      for (int i = 0; i < group.count; i++)
+        group.ops[152*i +: 152] = make_op(addr, first_offers, i, PROFILE_MIXED);
+      fill_queue.push_front(group);
+      fill_wait.push_front(-1);
+    end
+  endfunction
+
   task automatic core_reset_checked(int cycles);
     longint released;
-    core_reset(cycles);
+    @(posedge core_clk);
+    core_reset_left = cycles;
+    while (!rst_now)
+      @(posedge core_clk);
+    offer_first_transfers();
     while (rst_now || core_pin_history[0] || core_pin_history[1])
       @(posedge core_clk);
     released = last_reset_cycle + 1;
@@ -1937,6 +2128,12 @@ module uop_cache_tb;
     random_state = mix64(64'(seed) ^ 64'h2545_f491_4f6c_dd1d) | 64'h1;
 
     // Power-up reset
+    // Random traffic starts the design from its power-up state with both resets at their minimum
+    // lengths.
+    if (test_name == "random") begin
+      core_reset_left = CORE_RESET_MIN;
+      ring.reset_left = RING_RESET_MIN;
+    end
     wait_cycles(20);
     ring.wait_out_of_reset();
     wait_cycles(8);
