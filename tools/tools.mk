@@ -56,4 +56,4 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 sim:
 	$(POPPY) sim --threads $(THREADS) -v $(CELL_MODELS) $(SIM_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) \
-	  --top uop_cache_tb --seed $(SEED) +test=$(TEST) +period_ns=$(CORE_PERIOD_NS)
+	  --top uop_cache_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS)
