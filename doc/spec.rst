@@ -1199,3 +1199,9 @@ one expected value. Resets during transfers are the subject of
 
 When the region clocks run is not visible at the ports. Its effect shows in the
 idle power ratio, which is measured on the routed netlist.
+``make check-region-clocks`` therefore runs ``test=idle`` and
+``test=ring_flush`` on the RTL with a second top module that checks, in every
+core cycle, that each region clock gives an edge exactly when its enable in
+section Clock gating is high. It builds the ring term from the crossing's
+synchronized request and acknowledge, and it fails if no packer or lookup edge
+falls within a ring access.

@@ -13,9 +13,9 @@ CHECKS_DIR ?= build/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-scan check-slvt check-idle check-ir check-selftest
+.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-scan check-slvt check-idle check-ir check-selftest
 
-checks: check-xprop check-scan check-slvt check-idle check-ir
+checks: check-xprop check-region-clocks check-scan check-slvt check-idle check-ir
 
 # Verdicts
 # Every check ends in one line "NAME PASS: ..." or "NAME FAIL: ...". A run
@@ -59,6 +59,23 @@ check-xprop-netlist: $(NETLIST_CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/xprop
 	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(XPROP_NETLIST) $(MODEL_FILES) tests/xprop_tb.sv > $(CHECKS_DIR)/xprop/netlist.f
 	@$(call verdict,$(SIM) $(SIM_NETLIST_FLAGS) -f $(CHECKS_DIR)/xprop/netlist.f --top xprop_tb +design=$(XPROP_NETLIST),$(CHECKS_DIR)/xprop/netlist.log,XPROP)
+
+# Region clocks
+# A second top module beside the bench compares each region clock with its
+# enable terms in every core cycle. The bench cannot look inside the design
+# under sign-off, so this runs apart from it.
+REGION_RTL_FILES ?= $(SIM_RTL_FILES)
+REGION_TESTS ?= idle ring_flush
+
+check-region-clocks: $(addprefix check-region-clocks-,$(REGION_TESTS))
+
+check-region-clocks-%: $(NETLIST_CELL_MODELS)
+	$(need_sim)
+	@mkdir -p $(CHECKS_DIR)/region
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(REGION_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tests/region_clock_check.sv > $(CHECKS_DIR)/region/$*.f
+	@echo "region clocks: test=$*"
+	@$(call verdict,$(SIM) -f $(CHECKS_DIR)/region/$*.f --top uop_cache_tb --top region_clock_check \
+	  +test=$* +period_ns=$(CORE_PERIOD_NS),$(CHECKS_DIR)/region/$*.log,REGION)
 
 # Scan shift
 # Chain lengths and polarity come from tracing the netlist, and must agree
@@ -184,6 +201,8 @@ check-selftest:
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@$(call expect_fail,check-xprop-rtl CHECKS_DIR=$(CHECKS_DIR)/selftest/xprop \
 	  XPROP_RTL_FILES="$(filter-out rtl/reset_sync.v,$(SIM_RTL_FILES)) $(CASES)/reset_sync_open.v",xprop,XPROP FAIL: rtl, [1-9])
+	@$(call expect_fail,check-region-clocks CHECKS_DIR=$(CHECKS_DIR)/selftest/region \
+	  REGION_RTL_FILES="$(filter-out rtl/sensor_if.v,$(SIM_RTL_FILES)) $(CASES)/sensor_if_ring_inverted.v",region,REGION FAIL: [1-9][0-9]* mismatches)
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_se \
 	  SCAN_NETLIST=$(CASES)/scan_se_stuck.v STITCH_LOG=,scan_se,SCAN FAIL: 1 of 16 chains)
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_crossed \
