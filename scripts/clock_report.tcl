@@ -298,7 +298,7 @@ foreach inst $hold_cells {
 
 # Gate pairs of the cells between branches, most cells first
 set out [open $report_dir/${stage}_branch_pairs.txt w]
-puts $out "Launch and capture branches of the sinks between branches, $stage"
+puts $out "Launch and capture branches of the sinks between branches, $stage, written by scripts/clock_report.tcl"
 foreach {pair cells} [lsort -stride 2 -index 1 -integer -decreasing $branch_pairs] {
   puts $out [format "%5d  %s" $cells $pair]
 }
@@ -307,7 +307,7 @@ close $out
 # Worst path of each class
 set paths_file $report_dir/${stage}_hold_paths.txt
 set out [open $paths_file w]
-puts $out "Worst hold path at FF of each hold cell class, $stage"
+puts $out "Worst hold path at FF of each hold cell class, $stage, written by scripts/clock_report.tcl"
 close $out
 set worst_cell {}
 foreach class $class_order {
@@ -330,7 +330,7 @@ foreach class $class_order {
 
 # Hold table
 set lines {}
-lappend lines "Hold cells by the path that they serve, $stage ([llength $hold_cells] cells, parasitics $parasitics)"
+lappend lines "Hold cells by the path that they serve, $stage ([llength $hold_cells] cells, parasitics $parasitics), written by scripts/clock_report.tcl"
 lappend lines "Paths are timed at FF with scan_en free, as hold repair timed them."
 lappend lines "A cell counts once, under the first class of its sinks in this order, and the next column counts"
 lappend lines "every cell with a sink of the class. Sinks are distinct pins or ports. The worst slack is that of"
@@ -409,7 +409,7 @@ proc row_line {name parent members children} {
 }
 
 set lines {}
-lappend lines "Clock insertion delay by branch, $stage (parasitics $parasitics)"
+lappend lines "Clock insertion delay by branch, $stage (parasitics $parasitics), written by scripts/clock_report.tcl"
 lappend lines "Rising-edge arrivals at the sinks in ps, nominal (no OCV derate). SS is corner slow, FF corner fast."
 lappend lines "A sink belongs to the nearest gate above it, or to the trunk where there is none."
 lappend lines ""
