@@ -77,3 +77,12 @@ named in its commit. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,494
      - ``d8f3d82``
+   * - `007 <007-clock-tree-and-hold.rst>`_
+     - SIGNOFF PASS, whole run
+     - +63.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 9,350
+     - ``cc5ace0``
