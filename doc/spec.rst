@@ -723,6 +723,21 @@ pending. Among register accesses only the flush changes registers behind these
 gates, and the flush pulse has its own term, so the ring term changes nothing
 at the ports and costs only power.
 
+Clock tree
+----------
+
+The tree is built from the gating structure. Each leaf gate stands at the
+centroid of its sinks, so an SRAM's gate sits beside the macro's clock pin.
+The three region gates stand side by side at the centroid of all clock sinks,
+at the end of a trunk that every region shares, so that a path between regions
+is credited for the trunk in reconvergence pessimism. The tree uses LVT
+buffers, which keep it short, because the 5% derate on every unshared clock
+path is what sets most of the hold repair. The macro clock pins are built
+70 ps ahead of the registers at SS (about 40 ps at FF), which gives the macro
+inputs their 50 ps of hold without delay cells, and gives the macro reads the
+same time. In run 007 the register branch means lay within 18.6 ps of each
+other at SS and 13.5 ps at FF, and 44 hold cells remained at macro inputs.
+
 Scan
 ====
 
@@ -1094,6 +1109,8 @@ them (74 on each 256x64 macro, 264 on each tag bank). Hold is met first by skew
 between the driving registers and the gated macro clocks, and delay cells cover
 the rest. At up to five delay cells per input that could be about 10,800 cells
 (estimate), which come after synthesis and are not part of the sizing count.
+The layout of run 007 needed 44 of them at macro inputs, and 5,351 hold cells
+in all.
 SLVT cells are at most 35% of all cells.
 
 Sizing parameter
