@@ -161,28 +161,28 @@ rather than against the budgets alone.
      - FF mean
      - FF high
    * - ``core_clk``
-     - 324.3
-     - 407.7
-     - 478.5
-     - 174.3
-     - 223.7
-     - 266.2
+     - 297.7
+     - 398.6
+     - 444.4
+     - 170.6
+     - 231.2
+     - 256.7
    * - ``ring_clk``
-     - 140.8
-     - 165.1
-     - 189.9
-     - 79.4
-     - 91.4
-     - 103.6
+     - 163.7
+     - 180.2
+     - 196.5
+     - 98.5
+     - 108.0
+     - 117.5
    * - sensor ``CLK``
-     - 376.9
+     - 370.6
      -
-     - 429.9
-     - 204.3
+     - 420.6
+     - 216.7
      -
-     - 232.8
+     - 244.7
 
-At TT the means are 290.3 ps on ``core_clk`` and 118.2 ps on ``ring_clk``.
+At TT the means are 292.3 ps on ``core_clk`` and 134.0 ps on ``ring_clk``.
 
 The sensor takes an ungated branch of ``core_clk``. The same branch feeds the
 sensor's CTRL and READING registers, the core side of the ring crossing, the
@@ -243,7 +243,7 @@ chip level with the timing models.
      - 420 ps
      - 520 ps
 
-For example, the mean ``core_clk`` arrival is 407.7 ps at SS. A fetch address
+For example, the mean ``core_clk`` arrival is 398.6 ps at SS. A fetch address
 launched by a chip register that is clocked at that same moment may take 420 ps
 to reach the pin. ``op_ready`` gets the budget of the ops because it comes back
 across the front end with them. In scan shift every port has 2.5 ns each way on
@@ -269,43 +269,43 @@ the output pin.
      - Worst bit
    * - ``fetch_valid``, ``fetch_addr``
      - setup, hold
-     - 35.0, 269.2
-     - 6.3, 164.7
-     - ``fetch_valid``, ``fetch_addr[3]``
+     - 39.4, 294.3
+     - 2.9, 179.4
+     - ``fetch_valid``, ``fetch_addr[10]`` (``fetch_addr[44]`` at FF)
    * - ``fill_*``
      - setup, hold
-     - 51.4, 272.3
-     - 16.4, 158.5
-     - ``fill_valid``, ``fill_addr[16]``
+     - 55.8, 288.4
+     - 17.5, 177.6
+     - ``fill_valid``, ``fill_addr[16]`` (``fill_addr[20]`` at FF)
    * - ``op_ready``
      - setup, hold
-     - 7.6, 320.6
-     - 5.9, 180.3
+     - 35.4, 285.6
+     - 0.3, 180.0
      -
    * - ``ring_in``
      - setup, hold
-     - 522.8, 99.7
-     - 254.4, 60.9
+     - 543.9, 96.9
+     - 251.1, 69.6
      - ``ring_in[1]``, ``ring_in[3]``
    * - ``fetch_ready``
      - clock to output
-     - 623.0 to 762.2
-     - 323.2 to 398.5
+     - 582.8 to 728.0
+     - 329.5 to 391.4
      -
    * - ``fill_ready``
      - clock to output
-     - 567.8 to 658.2
-     - 303.6 to 347.1
+     - 556.8 to 646.1
+     - 310.7 to 353.6
      -
    * - ``op_valid``, ``op_data``
      - clock to output
-     - 523.4 to 679.3
-     - 278.3 to 356.1
+     - 521.3 to 672.5
+     - 290.2 to 369.6
      - ``op_data[1215]``, ``op_valid``
    * - ``ring_out``
      - clock to output
-     - 366.5 to 437.2
-     - 186.9 to 216.9
+     - 361.3 to 432.5
+     - 194.4 to 227.5
      - ``ring_out[0]``, ``ring_out[7]``
 
 The hold figures are large because the block's registers are clocked about
@@ -324,8 +324,8 @@ and the pin loads. The chip must time it as follows.
 * The chip's 5% early and late cell derates on the model's instance. The
   clock-to-output arcs are written without the derates, and the setup and hold
   checks with them, so the derates bring the arcs to the block's own timing.
-  Without them the clock to ``op_data[0]`` at SS reads 601.9 ps against the
-  block's 631.6 ps, and 558.1 against 530.6 ps at the early end (run 008). The
+  Without them the clock to ``op_data[0]`` at SS reads 616.4 ps against the
+  block's 646.7 ps, and 583.8 against 555.2 ps at the early end (run 008). The
   chip must not derate the checks again.
 * The driving cell and load as in section Port budgets, or the chip's own.
 
@@ -355,7 +355,7 @@ crossing inside the block, which both modes share.
 These paths run between registers inside the block, and a model holds no
 internal paths, so no arc of the models changes by leaving them out. Every
 model arc is related to its pin's own clock, and the models' minimum periods
-(1004.2 ps on ``core_clk`` and 626.8 ps on ``ring_clk`` at SS) equal the
+(978.3 ps on ``core_clk`` and 640.0 ps on ``ring_clk`` at SS) equal the
 block's own register-to-register figures (run 008). The chip's clocks must
 still be declared asynchronous in the same way, with these bounds and never
 with clock groups, for any chip path between them. A chip that times the block
@@ -365,8 +365,8 @@ constraints.
 The exceptions on the reset pins start at the pins and name no ``-to``, but a
 model cannot carry a bound that ignores clock latency. The models therefore give
 ``core_rst_n`` and ``ring_rst_n`` an ordinary setup check on their own clock
-(-166.1 ps and -13.8 ps at SS) and no hold check. Inside the block the path from
-each pin to its synchronizer uses 187.4 ps and 105.7 ps of its 1,041.7 ps bound
+(-112.4 ps and 6.5 ps at SS) and no hold check. Inside the block the path from
+each pin to its synchronizer uses 226.2 ps and 144.0 ps of its 1,041.7 ps bound
 at SS. The chip should treat both pins as asynchronous.
 
 No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
@@ -393,7 +393,19 @@ an abstract without its M3 blockage and a model of the wrong corner.
   the parasitics and the functional constraints, with the chip's clocks,
   derates, drivers and loads. Setup and hold are compared at inputs of every
   interface and clock to output at its outputs, and a figure more than 5 ps off
-  fails. On run 008 the 58 figures at each corner agreed within 0.9 ps.
+  fails. On run 008, 57 of the 58 figures at each corner agree within 1.1 ps.
+
+The exception is the hold at ``op_ready``, which the models give as 285.6,
+220.6 and 180.0 ps at SS, TT and FF against the block's own 278.6, 216.2 and
+176.8 ps, so the read-back of run 008 fails at SS. In the block this hold is set
+by a register of the skid buffer, ``op_count[3]``, and not by a clock gate
+enable, through 154 ps of logic. The model's table lies 7.1 ps above the
+block's own check for falling data and 2.5 to 3.0 ps above it for rising data,
+from the smallest to the largest clock and data slews of the table, and a model
+written without derates is still 7.4 ps and 2.7 ps above. Every other input's
+table equals the block's check, so the cause lies in how the model writer
+characterizes this one pin, which we have not found. The error is on the safe side, because the chip is asked to hold
+``op_ready`` about 7 ps longer than the block needs.
 
 Resets
 ======
@@ -436,7 +448,7 @@ cache to 15 for the last. The caches are identical and need no strap pins. Each
 cache delays the byte stream by one ``ring_clk`` cycle.
 
 All sixteen caches and the master share ``ring_clk`` and ``ring_rst_n``.
-``ring_out`` leaves a register directly, 366.5 to 437.2 ps after the edge at the
+``ring_out`` leaves a register directly, 361.3 to 432.5 ps after the edge at the
 block's ``ring_clk`` pin at SS. A receiving cache needs ``ring_in`` at most 2.0
 ns after its mean clock arrival, so the wire between two neighbours and the skew
 of ``ring_clk`` between them must fit into 2.0 ns less the sender's

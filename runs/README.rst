@@ -86,3 +86,12 @@ named in its commit. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,350
      - ``cc5ace0``
+   * - `008 <008-release-1.0.rst>`_
+     - SIGNOFF PASS, whole run, views, Release 1.0
+     - +63.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 9,350
+     - ``099357a``

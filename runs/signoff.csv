@@ -14,17 +14,17 @@ uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache,bench_lookups_per_kcycle_during_fills_double,601
 uop_cache,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache,cell_area_um2,9494.44
+uop_cache,cell_area_um2,9350.2
 uop_cache,core_area_um2,49250.1
 uop_cache,die_area_um2,49743.9
 uop_cache,excepted_endpoints,316
 uop_cache,exceptions,8
 uop_cache,hit_gops,7.67998
-uop_cache,hold_slack_ns,0.0056
+uop_cache,hold_slack_ns,0.013697
 uop_cache,max_delays_ns,1.04167
 uop_cache,period_ns,1.04167
-uop_cache,power_mw,62.527
-uop_cache,setup_slack_ns,0.050451
+uop_cache,power_mw,62.6888
+uop_cache,setup_slack_ns,0.063311
 uop_cache,synth_cells,47589
 uop_cache,timed_endpoints,56254
-uop_cache,wire_length_um,665599
+uop_cache,wire_length_um,668140
