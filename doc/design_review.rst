@@ -6,7 +6,8 @@ Each row gives a failing case that was found by working it through the design by
 hand, its severity, the fix or the reason why none was needed, and the run that
 covers it. Rows 1 to 7 come from the review of the plan, and rows 8 to 12 from
 the review of the pipeline, install and flush rules that the specification adds.
-A ``test=`` entry is a run of the testbench. The others are sign-off runs.
+A ``test=`` entry is a run of the testbench. A ``make`` entry is one of the
+project's own checks, and the others are sign-off runs.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -55,7 +56,8 @@ A ``test=`` entry is a run of the testbench. The others are sign-off runs.
      - The region gate enables include the synchronized core reset, the flush
        pulse and a pending ring access. The sensor's registers and the core
        side of the crossing are on the ungated branch.
-     - ``test=ring_flush``, ``test=idle`` (also on the netlist)
+     - ``test=ring_flush``, ``test=idle`` (also on the netlist), and the
+       region clock check on both runs (``make check-region-clocks``)
    * - 5
      - A ring reset cleared the request word after the core's first
        synchronizer stage had seen the request, and the core wrote a value that
@@ -113,8 +115,8 @@ A ``test=`` entry is a run of the testbench. The others are sign-off runs.
      - high
      - The port input registers are on the ungated trunk behind their own
        gates, enabled by the transfer of the same cycle.
-     - ``test=idle`` (also on the netlist), ``test=resets`` (first access
-       after each core reset)
+     - ``test=idle`` (also on the netlist), ``test=resets`` and both
+       ``test=random`` runs (first access after each reset)
    * - 11
      - With the decoders filling without pause, install slots could take every
        slot and keep lookups out.
@@ -149,7 +151,8 @@ corrected values.
   in the specification, section Floorplan.
 * The 2,200 macro inputs with 50 ps of hold may need up to about 10,800 delay
   cells where skew does not cover them. These come after synthesis and are
-  outside the sizing count.
+  outside the sizing count. With the macro clocks built 70 ps early, run 007
+  needed 44.
 * Standard-cell idle power is estimated at about 3% of full load at the typical
   corner and about 12% with slow-corner leakage. That is close to the limit, and
   the first full pass must measure it.
