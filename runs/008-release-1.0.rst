@@ -146,6 +146,16 @@ Figures from the views, for the integration notes:
 The ranges take in the macro clock pins, which the tree builds early on
 purpose, and the derates.
 
+Repeat at the release commit
+----------------------------
+
+Run 009 repeated the same sequence on a clean checkout of the release commit
+``b11700d``. It gave SIGNOFF PASS with every sign-off figure equal to run 008's
+(only the bench's run time differed), the same project check verdicts, the same
+``make check-views`` result (VIEWS PASS, the model read-back failing at SS on
+``op_ready`` alone), and a routed DEF, pin order and SS timing model identical
+byte for byte to run 008's. ``runs/signoff.csv`` came out unchanged.
+
 What was not checked
 --------------------
 

@@ -95,3 +95,12 @@ named in its commit. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,350
      - ``099357a``
+   * - `009 <008-release-1.0.rst>`_
+     - SIGNOFF PASS, whole run and views, repeat at the release commit
+     - +63.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 9,350
+     - ``b11700d``
