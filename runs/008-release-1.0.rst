@@ -121,7 +121,10 @@ model's table lies a fixed 7.1 ps above the block's own check for falling data
 at every slew tried, and still 7.4 ps above in a model written without derates,
 while the tables of the other inputs equal the block's checks. So the offset
 comes from how the model writer characterizes this one pin, and we have not
-found why. The check stays as it is and fails at SS, and the miss is listed in
+found why. A model that OpenROAD's own writer made from the same DEF, SPEF and
+constraints was further off (all 58 figures at SS over 5 ps, setup at
+``fetch_valid`` 4.6 ps against the block's 38.7 ps), so the views keep the
+writer of the layout flow. The check stays as it is and fails at SS, and the miss is listed in
 the README.
 
 Figures from the views, for the integration notes:
