@@ -211,7 +211,8 @@ A lookup taken at edge e has its result on the outputs after edge e+7 when
 ``op_ready`` stays high, which is the seven-cycle hit latency. Each stalled
 cycle delays it by one cycle. A lookup hits when its block is installed and
 valid in the lookup's T1 stage, by the rules of the specification, sections
-Pipeline and Installing lines.
+Pipeline and Installing lines, and DISABLE is 0 in that stage. While DISABLE is
+1 every result is a miss, with the timing and the throughput of a hit.
 
 Ring
 ====
@@ -311,8 +312,10 @@ on writes.
      - none
    * - 0x02
      - CACHE_CTRL
-     - W
-     - writing 1 to bit 0 flushes the cache, reads as 0
+     - RW
+     - ``[0]`` FLUSH, writing 1 flushes the cache, reads as 0.
+       ``[1]`` DISABLE, at 1 every lookup misses and no line is installed
+       (release 1.1).
      - 0
    * - 0x03
      - STATUS
@@ -325,6 +328,10 @@ on writes.
      -
      - read as 0, writes ignored
      -
+
+DISABLE takes effect in the core cycle after the one that performs the write,
+and only a core reset clears it (specification, section Cache disable). A write
+may set or clear DISABLE and flush in the same word.
 
 The STATUS fields are 8-bit counters that wrap. Only a core reset clears them,
 and reads do not. The simulation model of the sensor returns
@@ -351,7 +358,7 @@ specification, section Resets. Each domain can be reset alone.
        none, and open and queued fills are lost. In the first cycle after the
        reset ``fetch_ready`` and ``fill_ready`` are high, and a transfer
        offered then is taken. The cache is empty, the STATUS counters and
-       SENSOR_CTRL are 0, and the ring keeps forwarding. A ring request made
+       SENSOR_CTRL are 0, DISABLE is 0, and the ring keeps forwarding. A ring request made
        during the reset waits and is performed once the core side's hold-off
        after the reset has passed (specification, section Resets). Later
        requests to the node are refused until then.
@@ -405,6 +412,41 @@ Requests that meet
    * - a flush during a lookup
      - A lookup whose T1 falls in the flush cycle or later misses, unless its
        block is installed again. An earlier lookup keeps its hit and data.
+   * - a DISABLE write during lookups
+     - Let w be the core cycle that performs the write. Lookups whose T1 is
+       in w+1 or later miss, which without stalls are those taken at the end
+       of w-1 or later. Earlier lookups keep their hits and data. The ports do
+       not show w, so which lookup near the write is the first to miss is
+       free within the transfer, as for a flush.
+   * - a DISABLE clear during lookups
+     - Lookups whose T1 is in the cycle after the one that performs the write
+       or later hit again when their block is valid. Lines queued before
+       DISABLE was set are installed after the clear.
+   * - a DISABLE write during a fill
+     - Groups are taken and packed as before. A line that closes in cycle
+       w+1 or later is dropped and not counted, unless the close decision
+       drops it earlier as an overflow, a duplicate of a queued line or for a
+       full queue, which are counted. A line that closed in w or earlier is
+       queued, waits while DISABLE is 1, and is installed after the clear
+       unless a flush comes between.
+   * - a DISABLE write during an install
+     - No slot is granted after cycle w+1. A probe or install write granted
+       in w+1 or earlier completes, and such a write installs its line, which
+       counts as ``installed`` and hits once DISABLE is cleared. The head
+       waits for its next grant until the clear.
+   * - DISABLE and FLUSH in one word
+     - Both take effect in cycle w+1. The cache and the queue are emptied,
+       and every line that closes later is dropped until DISABLE is cleared,
+       so the cache stays empty. A word with FLUSH and DISABLE at 0 flushes
+       and enables the cache in the same cycle.
+   * - a DISABLE write and a core reset
+     - DISABLE is 0 after a core reset. A write caught by the reset ends with
+       DISABLE as written or at 0, as for SENSOR_CTRL, and a FLUSH bit in the
+       same word may be performed twice.
+   * - a DISABLE write and a ring reset
+     - A ring reset alone leaves DISABLE unchanged. A write caught by a ring
+       reset is performed once or not at all, so DISABLE ends as written or
+       as before.
    * - a ring frame while the crossing is busy
      - A write or read request is refused (op 11, done 1) and has no effect.
        A read-data frame is served.
@@ -422,7 +464,7 @@ Requests that meet
        reset. One that it had performed is finished if the ring side had seen
        its acknowledge, and is otherwise performed again after the reset. A
        write of SENSOR_CTRL therefore ends with the word written or with the
-       reset value 0. A read returns either the value from before the reset or
+       reset value 0, and so does a write of DISABLE. A read returns either the value from before the reset or
        the value after it, never a mix of the two. A flush performed after the
        reset discards a fill begun since.
    * - both resets during a transfer

@@ -271,8 +271,8 @@ stage.
      - Tag bank ``v[2]`` is written with the held row, in which way v's entry
        is replaced by the new entry.
    * - T1
-     - Both rows are compared (below). Hit, way and count go to S2. A miss
-       writes a miss record.
+     - Both rows are compared (below). Hit, way and count go to S2, the hit
+       only while DISABLE is 0. A miss writes a miss record.
      - Same compare. A hit drops the line, otherwise the packer holds the rows.
      - No action.
    * - T2
@@ -358,6 +358,9 @@ queue or dropped. The first rule in the table that applies decides.
      - both queue entries are occupied
      - dropped, ``drop_full``
    * - 5
+     - DISABLE is 1
+     - dropped, not counted
+   * - 6
      - none of the above
      - pushed, occupied from the next cycle
 
@@ -453,8 +456,8 @@ Arbitration
 Install slots take priority over lookups, because a fill follows a miss and the
 front end then runs from the decoders. The grant is a register. Its value for
 cycle n is computed in cycle n-1 and is high when the head will be in WANT_PROBE
-or HAVE_ROWS in cycle n, the pipeline is not stalled and the core is not in
-reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
+or HAVE_ROWS in cycle n and DISABLE is 0 in cycle n-1, the pipeline is not
+stalled in cycle n and the core is not in reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
 is, and ``fetch_ready`` is low in that cycle. A head spends at least one cycle
 in NEW or PROBING between grants, so grants never fall in two consecutive cycles
 and lookups get at least every other slot.
@@ -504,8 +507,8 @@ Status counters
 
 Four 8-bit wrapping counters count installs and drops: ``installed`` (an
 uncancelled install write in T2), ``drop_full``, ``drop_overflow`` and
-``drop_duplicate`` (at close or by a probe hit). Lines dropped by a flush are
-not counted. Core reset clears the counters, and flush leaves them. They are
+``drop_duplicate`` (at close or by a probe hit). Lines dropped by a flush or by
+DISABLE are not counted. Core reset clears the counters, and flush leaves them. They are
 read over the ring as STATUS.
 
 Stall and skid buffer
@@ -552,6 +555,81 @@ its valid bit stays clear. A lookup whose T1 is in f or later misses unless a
 later install sets its way valid again. A lookup already past T1 keeps its hit
 and its data.
 
+Cache disable
+=============
+
+Bit 1 of CACHE_CTRL, DISABLE, takes the cache out of the front end's path, so
+that the front end runs from the decoders alone and a cache fault can be told
+from a decoder fault during bring-up. It was added by ECO 1 (release 1.1). While
+DISABLE is 1, every lookup that is taken gives a miss result and no line that
+closes is installed. Fills are taken as before, lookups are still taken one per
+cycle and the latency stays seven cycles.
+
+DISABLE is a register in ``sensor_if`` on the ungated core clock, reset to 0 by
+a core reset only. A ring write to CACHE_CTRL performed in core cycle w (section
+Ring crossing) loads bit 1 of its word into DISABLE at the edge ending w, so the
+new value holds from cycle w+1. Bit 0 still produces the flush pulse, which is
+also in cycle w+1, so a word with both bits set flushes and disables in the same
+cycle. A read of CACHE_CTRL returns DISABLE in bit 1 and 0 elsewhere.
+
+Each unit looks at DISABLE in one cycle of its own:
+
+.. list-table:: Effects of DISABLE
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Unit
+     - Cycle that decides
+     - While DISABLE is 1
+   * - lookup
+     - its T1 (when stalled, the last cycle of T1)
+     - The hit does not go to S2, so the result is a miss. No bank is read
+       and no PLRU tree is touched. A miss record is written only when the
+       block is absent, as for any miss.
+   * - slot grant
+     - cycle n-1, for the grant in cycle n
+     - No probe or install write is granted, and ``fetch_ready`` is low only
+       in stalls and reset.
+   * - closing line
+     - the close cycle
+     - A line that rules 1 to 4 of the close decision keep is dropped
+       without being counted (rule 5).
+
+Nothing else changes. Valid bits, tags, banks, miss records and PLRU trees are
+written by DISABLE in no case, and probes, flushes, fills and the queue work as
+before. For a write that sets DISABLE in cycle w, this gives the following.
+
+* A lookup whose T1 is in cycle w+1 or later misses. A lookup whose T1 is in w
+  or earlier keeps its hit and its data. Without stalls the first lookup to
+  miss is the one taken at the edge ending w-1.
+* The last slot that can be granted is the one in cycle w+1. A probe or
+  install write granted in w+1 or earlier completes as usual. Such a write
+  sets its valid bit, counts ``installed`` and patches the miss records in its
+  T2, up to cycle w+4 without stalls, although DISABLE is then 1.
+* A line whose close cycle is w+1 or later is dropped. Rules 1 to 4 still
+  come first, so overflows, duplicates of a queued line and lines that find
+  the queue full are counted as before.
+* Lines queued before w+1 stay queued. The head leaves NEW as usual and then
+  waits in WANT_PROBE or HAVE_ROWS. Because no write is granted while it waits,
+  the rows that it holds stay current.
+
+A write that clears DISABLE in cycle c reverses this. A lookup whose T1 is in
+cycle c+1 or later hits again when its block is valid. The first grant can fall
+in cycle c+2, and the queued lines are then installed in order. A line whose
+close cycle is c+1 or later is pushed by the usual rules. A flush while DISABLE
+is 1 empties the cache and the queue as usual and leaves DISABLE unchanged, so
+lines installed before the set hit again after the clear unless a flush came
+between.
+
+Lines dropped by DISABLE are not counted, as for a flush. The STATUS counters
+then keep their meaning: ``installed`` counts lines that can hit, and the drop
+counters count lines that the cache itself turned away.
+
+For example, a write of 0x3 to CACHE_CTRL performed in cycle w flushes the cache
+in cycle w+1 and disables it from w+1 on. The lines that the decoders then fill
+are dropped as they close, so the cache stays empty until a write of 0 clears
+DISABLE.
+
 Resets
 ======
 
@@ -564,7 +642,7 @@ reset.
 
 A core reset clears the valid bits, the PLRU trees, the miss records, the line
 queue, the open line, the pipeline's valid bits, the skid buffer, the status
-counters, SENSOR_CTRL and the core side of the crossing (acknowledge and
+counters, SENSOR_CTRL, DISABLE and the core side of the crossing (acknowledge and
 hold-off counter). The region clock gates are open during reset, and all of this
 happens at the first clock edge in reset. A ring reset clears ``ring_out`` to
 zero, the frame state, the ring-side request and the read-data valid flag. The
@@ -619,8 +697,8 @@ it. A request that the core side had not yet performed is still high after the
 reset and is performed once the hold-off below has passed. A request that it had
 performed ends in one of two ways. If the ring side had already seen the
 acknowledge, the request is finished and is not repeated. A read has then
-returned the value from before the reset, and a write of SENSOR_CTRL ends at the
-reset value 0, because the reset cleared the register after the write. If the
+returned the value from before the reset, and a write of SENSOR_CTRL or of
+DISABLE ends at the reset value 0, because the reset cleared the register after the write. If the
 ring side had not seen the acknowledge, the request is still high after the
 reset and is performed again, and a write then ends with the word written.
 
