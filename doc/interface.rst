@@ -211,7 +211,8 @@ A lookup taken at edge e has its result on the outputs after edge e+7 when
 ``op_ready`` stays high, which is the seven-cycle hit latency. Each stalled
 cycle delays it by one cycle. A lookup hits when its block is installed and
 valid in the lookup's T1 stage, by the rules of the specification, sections
-Pipeline and Installing lines, and DISABLE is 0 in that stage. While DISABLE is
+Pipeline and Installing lines, and DISABLE is 0 in the last cycle of that
+stage. While DISABLE is
 1 every result is a miss, with the timing and the throughput of a hit.
 
 Ring
@@ -314,8 +315,8 @@ on writes.
      - CACHE_CTRL
      - RW
      - ``[0]`` FLUSH, writing 1 flushes the cache, reads as 0.
-       ``[1]`` DISABLE, at 1 every lookup misses and no line is installed
-       (release 1.1).
+       ``[1]`` DISABLE, at 1 every lookup misses and lines that close are
+       dropped (release 1.1).
      - 0
    * - 0x03
      - STATUS
@@ -329,9 +330,11 @@ on writes.
      - read as 0, writes ignored
      -
 
-DISABLE takes effect in the core cycle after the one that performs the write,
-and only a core reset clears it (specification, section Cache disable). A write
-may set or clear DISABLE and flush in the same word.
+Every write of CACHE_CTRL loads DISABLE from bit 1, and it takes effect in the
+core cycle after the one that performs the write, with the flush of the same
+word. A write of 0x1 therefore flushes and enables the cache, and 0x3 flushes
+and disables it. Of the two resets only a core reset clears DISABLE
+(specification, section Cache disable).
 
 The STATUS fields are 8-bit counters that wrap. Only a core reset clears them,
 and reads do not. The simulation model of the sensor returns
@@ -372,6 +375,8 @@ specification, section Resets. Each domain can be reset alone.
 Requests that meet
 ==================
 
+Rows that do not name DISABLE assume that it stays 0.
+
 .. list-table:: Outcomes
    :header-rows: 1
    :widths: 32 68
@@ -391,8 +396,8 @@ Requests that meet
      - It misses and leaves a miss record. A line that is still in NEW then
        takes its rows from the record and needs no probe.
    * - two lookups of one block
-     - Both give the same result unless an install or a flush falls between
-       them.
+     - Both give the same result unless an install, a flush or a change of
+       DISABLE falls between them.
    * - two fills of one set
      - Installed one after the other in the order they closed, in different
        ways. The second waits until the first install has set its valid bit.
@@ -413,32 +418,35 @@ Requests that meet
      - A lookup whose T1 falls in the flush cycle or later misses, unless its
        block is installed again. An earlier lookup keeps its hit and data.
    * - a DISABLE write during lookups
-     - Let w be the core cycle that performs the write. Lookups whose T1 is
+     - Let w be the core cycle that performs the write. Lookups whose T1 ends
        in w+1 or later miss, which without stalls are those taken at the end
        of w-1 or later. Earlier lookups keep their hits and data. The ports do
        not show w, so which lookup near the write is the first to miss is
        free within the transfer, as for a flush.
    * - a DISABLE clear during lookups
-     - Lookups whose T1 is in the cycle after the one that performs the write
-       or later hit again when their block is valid. Lines queued before
-       DISABLE was set are installed after the clear.
+     - Let c be the core cycle that performs the write. Lookups whose T1 ends
+       in c+1 or later hit again when their block is valid. Lines queued
+       before DISABLE was set are then installed, unless a flush came between
+       or a probe finds the block valid and drops the line as
+       ``drop_duplicate``.
    * - a DISABLE write during a fill
      - Groups are taken and packed as before. A line that closes in cycle
        w+1 or later is dropped and not counted, unless the close decision
        drops it earlier as an overflow, a duplicate of a queued line or for a
        full queue, which are counted. A line that closed in w or earlier is
-       queued, waits while DISABLE is 1, and is installed after the clear
-       unless a flush comes between.
+       queued. If its write was granted in w or earlier it is installed at
+       once, and otherwise it waits while DISABLE is 1 and is installed after
+       the clear, unless a flush comes between.
    * - a DISABLE write during an install
-     - No slot is granted after cycle w+1. A probe or install write granted
-       in w+1 or earlier completes, and such a write installs its line, which
-       counts as ``installed`` and hits once DISABLE is cleared. The head
-       waits for its next grant until the clear.
+     - No slot is granted after cycle w. A probe or install write granted in
+       w or earlier completes. Such a write installs its line, counts as
+       ``installed`` and evicts its victim as usual, and the line hits once
+       DISABLE is cleared. The head waits for its next grant until the clear.
    * - DISABLE and FLUSH in one word
-     - Both take effect in cycle w+1. The cache and the queue are emptied,
-       and every line that closes later is dropped until DISABLE is cleared,
-       so the cache stays empty. A word with FLUSH and DISABLE at 0 flushes
-       and enables the cache in the same cycle.
+     - Both take effect in cycle w+1. A write granted in w is cancelled by
+       the flush, the cache and the queue are emptied, and every line that
+       closes later is dropped until DISABLE is cleared, so the cache stays
+       empty. A word of 0x1 flushes and enables the cache in the same cycle.
    * - a DISABLE write and a core reset
      - DISABLE is 0 after a core reset. A write caught by the reset ends with
        DISABLE as written or at 0, as for SENSOR_CTRL, and a FLUSH bit in the
@@ -469,8 +477,9 @@ Requests that meet
        reset discards a fill begun since.
    * - both resets during a transfer
      - The request is performed at most twice with the word as issued, or not
-       at all. A write of SENSOR_CTRL ends with the word written or with 0, and
-       a read result is lost.
+       at all. A write of SENSOR_CTRL or of DISABLE ends with the word written
+       or with 0, a FLUSH bit may be performed twice, and a read result is
+       lost.
    * - a STATUS read during traffic
      - The counters are read in the core cycle that performs the request. Its
        order against nearby installs and drops is free.

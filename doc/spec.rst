@@ -271,9 +271,11 @@ stage.
      - Tag bank ``v[2]`` is written with the held row, in which way v's entry
        is replaced by the new entry.
    * - T1
-     - Both rows are compared (below). Hit, way and count go to S2, the hit
-       only while DISABLE is 0. A miss writes a miss record.
-     - Same compare. A hit drops the line, otherwise the packer holds the rows.
+     - Both rows are compared (below). Hit, way and count go to S2, and the
+       hit goes as 0 while DISABLE is 1. A compare that finds no valid way
+       writes a miss record.
+     - Same compare, which DISABLE does not mask. A hit drops the line,
+       otherwise the packer holds the rows.
      - No action.
    * - T2
      - A hit touches the PLRU. Line index, hit and count go to S3.
@@ -407,8 +409,9 @@ Miss records
 There are two miss records (``MISS_RECORDS``), each holding a valid bit, a
 48-bit address and both tag rows as read. Two records cover the block being
 filled and the next miss that the fetch unit sends while that block is decoded.
-A lookup that misses writes a record at the end of its T1 unless a flush takes
-effect at that edge. It rewrites the record that holds the same address, or else
+A lookup whose compare finds no valid way writes a record at the end of its T1
+unless a flush takes effect at that edge. A lookup that misses only because
+DISABLE is 1 writes none. It rewrites the record that holds the same address, or else
 takes the lowest invalid record, or else replaces the older record. This write
 takes precedence over a patch or deletion of the same record at the same edge.
 Flush and core reset invalidate both records.
@@ -456,8 +459,8 @@ Arbitration
 Install slots take priority over lookups, because a fill follows a miss and the
 front end then runs from the decoders. The grant is a register. Its value for
 cycle n is computed in cycle n-1 and is high when the head will be in WANT_PROBE
-or HAVE_ROWS in cycle n and DISABLE is 0 in cycle n-1, the pipeline is not
-stalled in cycle n and the core is not in reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
+or HAVE_ROWS and DISABLE will be 0 in cycle n, the pipeline is not stalled in
+cycle n and the core is not in reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
 is, and ``fetch_ready`` is low in that cycle. A head spends at least one cycle
 in NEW or PROBING between grants, so grants never fall in two consecutive cycles
 and lookups get at least every other slot.
@@ -508,7 +511,7 @@ Status counters
 Four 8-bit wrapping counters count installs and drops: ``installed`` (an
 uncancelled install write in T2), ``drop_full``, ``drop_overflow`` and
 ``drop_duplicate`` (at close or by a probe hit). Lines dropped by a flush or by
-DISABLE are not counted. Core reset clears the counters, and flush leaves them. They are
+DISABLE (rule 5) are not counted. Core reset clears the counters, and flush leaves them. They are
 read over the ring as STATUS.
 
 Stall and skid buffer
@@ -561,16 +564,18 @@ Cache disable
 Bit 1 of CACHE_CTRL, DISABLE, takes the cache out of the front end's path, so
 that the front end runs from the decoders alone and a cache fault can be told
 from a decoder fault during bring-up. It was added by ECO 1 (release 1.1). While
-DISABLE is 1, every lookup that is taken gives a miss result and no line that
-closes is installed. Fills are taken as before, lookups are still taken one per
-cycle and the latency stays seven cycles.
+DISABLE is 1, every lookup that is taken gives a miss result and every line
+that closes is dropped. Fills are taken as before, lookups are still taken one
+per cycle and the latency stays seven cycles.
 
 DISABLE is a register in ``sensor_if`` on the ungated core clock, reset to 0 by
-a core reset only. A ring write to CACHE_CTRL performed in core cycle w (section
-Ring crossing) loads bit 1 of its word into DISABLE at the edge ending w, so the
-new value holds from cycle w+1. Bit 0 still produces the flush pulse, which is
-also in cycle w+1, so a word with both bits set flushes and disables in the same
-cycle. A read of CACHE_CTRL returns DISABLE in bit 1 and 0 elsewhere.
+a core reset. A ring reset leaves it alone. Every ring write to CACHE_CTRL
+loads bit 1 of its word into DISABLE. A write performed in core cycle w
+(section Ring crossing) takes effect at the edge ending w, so the new value
+holds from cycle w+1. Bit 0 still produces the flush pulse, which is also in
+cycle w+1. A word of 0x3 therefore flushes and disables in the same cycle, and
+a word of 0x1 flushes and enables. A read of CACHE_CTRL returns DISABLE in bit
+1 and 0 elsewhere.
 
 Each unit looks at DISABLE in one cycle of its own:
 
@@ -582,12 +587,15 @@ Each unit looks at DISABLE in one cycle of its own:
      - Cycle that decides
      - While DISABLE is 1
    * - lookup
-     - its T1 (when stalled, the last cycle of T1)
-     - The hit does not go to S2, so the result is a miss. No bank is read
-       and no PLRU tree is touched. A miss record is written only when the
-       block is absent, as for any miss.
+     - the last cycle of its T1
+     - The hit goes to S2 as 0. Later stages pass the count and the ops only
+       for a hit, so the result is a miss with ``op_count`` 0 and ``op_data``
+       zero, no bank is read and no PLRU tree is touched. The compare itself
+       is not masked, so a miss record is written only when no valid way
+       matches, and probes see the true result.
    * - slot grant
-     - cycle n-1, for the grant in cycle n
+     - cycle n, for the grant in cycle n (the grant register takes the value
+       that DISABLE will have)
      - No probe or install write is granted, and ``fetch_ready`` is low only
        in stalls and reset.
    * - closing line
@@ -595,40 +603,51 @@ Each unit looks at DISABLE in one cycle of its own:
      - A line that rules 1 to 4 of the close decision keep is dropped
        without being counted (rule 5).
 
-Nothing else changes. Valid bits, tags, banks, miss records and PLRU trees are
-written by DISABLE in no case, and probes, flushes, fills and the queue work as
-before. For a write that sets DISABLE in cycle w, this gives the following.
+Nothing else changes. DISABLE itself writes no valid bit, tag, bank, miss record
+or PLRU tree, and probes, flushes, fills and the queue work as before. For a
+write that sets DISABLE in cycle w, this gives the following.
 
-* A lookup whose T1 is in cycle w+1 or later misses. A lookup whose T1 is in w
-  or earlier keeps its hit and its data. Without stalls the first lookup to
-  miss is the one taken at the edge ending w-1.
-* The last slot that can be granted is the one in cycle w+1. A probe or
-  install write granted in w+1 or earlier completes as usual. Such a write
-  sets its valid bit, counts ``installed`` and patches the miss records in its
-  T2, up to cycle w+4 without stalls, although DISABLE is then 1.
-* A line whose close cycle is w+1 or later is dropped. Rules 1 to 4 still
-  come first, so overflows, duplicates of a queued line and lines that find
-  the queue full are counted as before.
-* Lines queued before w+1 stay queued. The head leaves NEW as usual and then
-  waits in WANT_PROBE or HAVE_ROWS. Because no write is granted while it waits,
-  the rows that it holds stay current.
+* A lookup whose T1 ends in cycle w+1 or later misses. A lookup whose T1 ends
+  in w or earlier keeps its hit and its data. Without stalls the first lookup
+  to miss is the one taken at the edge ending w-1.
+* The last slot that can be granted is the one in cycle w. A probe or install
+  write granted in w or earlier is in the pipeline when the bit is set and
+  completes as usual. Such a write sets its valid bit, counts ``installed``
+  and patches the miss records in its T2, by cycle w+3 without stalls, and
+  its victim is evicted as for any install.
+* A line whose close cycle is w+1 or later is dropped. Rules 1 to 4 still come
+  first (below).
+* Lines queued and not yet granted at w stay queued. The head leaves NEW as
+  usual and then waits in WANT_PROBE or HAVE_ROWS. Because no write is granted
+  while it waits, the rows that it holds stay current. Lines in the cache are
+  therefore changed only by the writes that were granted in w or earlier.
 
-A write that clears DISABLE in cycle c reverses this. A lookup whose T1 is in
-cycle c+1 or later hits again when its block is valid. The first grant can fall
-in cycle c+2, and the queued lines are then installed in order. A line whose
-close cycle is c+1 or later is pushed by the usual rules. A flush while DISABLE
-is 1 empties the cache and the queue as usual and leaves DISABLE unchanged, so
-lines installed before the set hit again after the clear unless a flush came
-between.
+A write that clears DISABLE in cycle c reverses this. A lookup whose T1 ends in
+cycle c+1 or later hits again when its block is valid. The first grant can
+fall in cycle c+1, and the queued lines are then installed in order, except
+that a probe which finds its block already valid drops the line as
+``drop_duplicate``. A line whose close cycle is c+1 or later is pushed by the
+usual rules. A flush while DISABLE stays 1 (a word of 0x3) empties the cache
+and the queue as usual. Lines installed before the set hit again after the
+clear unless a flush came between.
 
-Lines dropped by DISABLE are not counted, as for a flush. The STATUS counters
-then keep their meaning: ``installed`` counts lines that can hit, and the drop
-counters count lines that the cache itself turned away.
+Lines dropped by rule 5 are not counted. Rules 2 to 4 come first and count as
+usual. While lines queued before the set wait, a closing line of the same block
+therefore counts as ``drop_duplicate``, and with two lines waiting every
+closing line counts as ``drop_full``. With the queue empty, no drop counter
+moves while DISABLE is 1. ``installed`` also counts the writes granted in w or
+earlier, whose T2 can fall after the set.
+
+While DISABLE is 1 and a line waits in the queue, the packer's region clock
+runs in every cycle, because its enable holds while any queue entry is
+occupied (section Clock gating). The idle power figures are for DISABLE at 0.
+A write of 0x3 empties the queue as it disables the cache and avoids this
+state.
 
 For example, a write of 0x3 to CACHE_CTRL performed in cycle w flushes the cache
-in cycle w+1 and disables it from w+1 on. The lines that the decoders then fill
-are dropped as they close, so the cache stays empty until a write of 0 clears
-DISABLE.
+in cycle w+1 and disables it from w+1 on. The write granted in w, if any, is
+cancelled by the flush. The lines that the decoders then fill are dropped as
+they close, so the cache stays empty until a write of 0 clears DISABLE.
 
 Resets
 ======
@@ -795,7 +814,9 @@ synchronized request or its acknowledge is high.
      - core reset, a lookup in S3 to S6, an install write in S3, a result
        in E0, or the stall
 
-In idle with no register access to this node, no region clock runs. During
+In idle with no register access to this node, no region clock runs, except the
+packer's while DISABLE is 1 and a line waits in the queue (section Cache
+disable). During
 each access the packer and lookup clocks run for the cycles in which it is
 pending. Among register accesses only the flush changes registers behind these
 gates, and the flush pulse has its own term, so the ring term changes nothing
