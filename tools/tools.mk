@@ -19,12 +19,18 @@ rtl-lint:
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/libraries.tcl $(SRAM_VIEWS) views/thermal_droop_sensor_ss.lib
 
-SYNTH_RUN = rm -rf $(@D)/stages && $(GATESYN) tools/synth.tcl $(@D) $(THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+SYNTH_RUN = rm -rf $(@D)/stages && $(GATESYN) tools/synth.tcl $(@D) $(THREADS) $(1) > $(@D)/synth.log 2>&1 \
   || { grep ERROR $(@D)/synth.log; exit 1; }
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	@mkdir -p $(@D)
-	@$(call redo_if_changed,$(@D)/inputs.sha256,$(SYNTH_RUN))
+	@$(call redo_if_changed,$(@D)/inputs.sha256,$(call SYNTH_RUN,$(RTL_FILES)))
+	@grep FLOW-040 $(@D)/synth.log; cat $(@D)/summary.rpt
+
+# The ECO's patched RTL, resynthesized by the same script for its equivalence check
+$(ECO1_SYNTH_NETLIST): $(ECO1_RTL_FILES) $(filter-out $(RTL_FILES),$(SYNTH_INPUTS))
+	@mkdir -p $(@D)
+	@$(call redo_if_changed,$(@D)/inputs.sha256,$(call SYNTH_RUN,$(ECO1_RTL_FILES)))
 	@grep FLOW-040 $(@D)/synth.log; cat $(@D)/summary.rpt
 
 # Equivalence
