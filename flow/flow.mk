@@ -33,7 +33,7 @@ LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_SDC) $(wildcard constraints/*.sdc
 
 stage_script = $(FLOW_DIR)/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def clean-layout handoff-views FORCE
+.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def clean-layout handoff-views write-views FORCE
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/6_place.odb
@@ -68,6 +68,10 @@ HANDOFF_SENSOR_VIEWS = $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_TYPICAL_
   models/thermal_droop_sensor.v
 
 handoff-views: $(PNR_DIR)/9_finish.odb
+	@$(MAKE) --no-print-directory write-views
+
+# write-views takes the finished database as it stands, without bringing it up to date.
+write-views:
 	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for view in $(HANDOFF_VIEWS); do \
