@@ -189,6 +189,46 @@ $next_si disconnect
 $next_si connect $disable_n
 [$disable_flop findITerm SI] connect $chain_net
 puts "eco: DISABLE register stitched between [$flush_flop getName] and [[$next_si getInst] getName]"
+
+# Chains as they now stand, traced from each scan input through buffers, inverters
+# and hold cells to the next scan input, for the scan check's lengths.
+proc next_stage {net chain} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        lappend found scan_out
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan chain $chain branches or breaks after net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {[set stage [next_stage $net $chain]] ne "scan_out"} {
+    lappend flops $stage
+    set net [output_net $stage]
+  }
+  puts [format "scan_stitch: chain %2d, %5d flops, ends on %s" $chain [llength $flops] [[lindex $flops end] getName]]
+}
 puts "eco: [llength $new_cells] cells added"
 
 # Nets to reroute: every net that meets a new cell
