@@ -6,7 +6,7 @@ ECO1_CHECKS_DIR := $(ECO1_DIR)/checks
 ECO1_HANDOFF_DIR := build/handoff_eco1
 ECO1_SIGNOFF_DIR := build/signoff/uop_cache_eco1
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-signoff eco1-views eco1-check-views
+.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-signoff eco1-path-report eco1-views eco1-check-views
 
 # Patched copy of the sources
 # The release's RTL and bench stay as they are. Their copies in $(ECO1_DIR) get
@@ -56,7 +56,7 @@ eco1-finish: $(ECO1_PNR_DIR)/9_finish.odb $(ECO1_SYNTH_NETLIST)
 # Project checks on the ECO level
 # The same checks as the release's, on the patched RTL and bench, the ECO's
 # netlist and parasitics, and the chain lengths that the ECO stage logged.
-ECO1_CHECK_VARS = PNR_DIR=$(ECO1_PNR_DIR) SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
+ECO1_CHECK_VARS = PNR_DIR=$(ECO1_PNR_DIR) XPROP_NETLIST=$(ECO1_SYNTH_NETLIST) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
   SIM_RTL_FILES="$(filter-out %/thermal_droop_sensor.v,$(ECO1_RTL_FILES))" BENCH_FILES="$(ECO1_BENCH_FILES)" \
   STITCH_LOG=$(ECO1_PNR_DIR)/8_route.log IR_REPORT=$(ECO1_SIGNOFF_DIR)/report.json
 
@@ -65,6 +65,10 @@ eco1-checks: $(ECO1_SOURCE_STAMP)
 
 eco1-signoff: eco1-finish
 	signoff run signoff/uop_cache_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)
+
+# Worst paths of the ECO level's sign-off run, the ECO's own classes among them
+eco1-path-report:
+	@$(MAKE) --no-print-directory path-report PATHS_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) PATHS_DIR=$(ECO1_DIR)/paths
 
 # Hand-off views of the ECO level
 eco1-views: eco1-finish
