@@ -6,7 +6,7 @@ ECO1_CHECKS_DIR := $(ECO1_DIR)/checks
 ECO1_HANDOFF_DIR := build/handoff_eco1
 ECO1_SIGNOFF_DIR := build/signoff/uop_cache_eco1
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-signoff eco1-path-report eco1-views eco1-check-views
+.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-signoff eco1-path-report eco1-pictures eco1-views eco1-check-views
 
 # Patched copy of the sources
 # The release's RTL and bench stay as they are. Their copies in $(ECO1_DIR) get
@@ -69,6 +69,15 @@ eco1-signoff: eco1-finish
 # Worst paths of the ECO level's sign-off run, the ECO's own classes among them
 eco1-path-report:
 	@$(MAKE) --no-print-directory path-report PATHS_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) PATHS_DIR=$(ECO1_DIR)/paths
+
+# Pictures: the whole ECO layout, and a close-up with the new cells selected
+ECO1_PICTURE_WIDTH ?= 900
+
+eco1-pictures: $(ECO1_PNR_DIR)/9_finish.odb eco/eco1_picture.tcl
+	@$(MAKE) --no-print-directory layout-picture PNR_DIR=$(ECO1_PNR_DIR) LAYOUT_PICTURE=$(ECO1_PNR_DIR)/uop_cache_layout.png
+	env $(ECO1_ENV) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_PNR_DIR)/9_finish.def PICTURE_WIDTH=$(ECO1_PICTURE_WIDTH) \
+	  PICTURE=$(abspath $(ECO1_PNR_DIR))/eco1_close_up.png $(OPENROAD) -gui -no_init -exit eco/eco1_picture.tcl \
+	  > $(ECO1_PNR_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO1_PNR_DIR)/picture.log; exit 1; }
 
 # Hand-off views of the ECO level
 eco1-views: eco1-finish
