@@ -1,6 +1,6 @@
 # ECO 1 (release 1.1): CACHE_CTRL's DISABLE bit, made on the routed release database
 
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO1_PATCHES := eco/rtl.patch eco/bench.patch
 ECO1_PNR_DIR := $(ECO1_DIR)/pnr
 ECO1_CHECKS_DIR := $(ECO1_DIR)/checks
 ECO1_HANDOFF_DIR := build/handoff_eco1
