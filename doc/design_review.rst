@@ -4,8 +4,11 @@ Micro-op cache design review
 
 Each row gives a failing case that was found by working it through the design by
 hand, its severity, the fix or the reason why none was needed, and the run that
-covers it. Rows 1 to 7 come from the review of the plan, and rows 8 to 12 from
-the review of the pipeline, install and flush rules that the specification adds.
+covers it. Rows 1 to 7 come from the review of the plan, rows 8 to 12 from the
+review of the pipeline, install and flush rules that the specification adds,
+and rows 13 to 23 from the review of the cache-disable bit of ECO 1, held on the
+changed specification before the patch was written. The ECO's rows are covered
+by the patched bench runs of the ECO level.
 A ``test=`` entry is a run of the testbench. A ``make`` entry is one of the
 project's own checks, and the others are sign-off runs.
 
@@ -133,6 +136,99 @@ project's own checks, and the others are sign-off runs.
      - An install write in T2 deletes each record with the same address. The
        second line then probes, hits and is dropped.
      - ``test=sameset``
+   * - 13
+     - A set full of valid lines, its PLRU victim way 0, and a head in
+       HAVE_ROWS when DISABLE is written in cycle w. The grant for w+1 was
+       computed from DISABLE at 0, so a write granted in w+1 evicted way 0,
+       a line installed before DISABLE was set.
+     - high
+     - The grant register takes the value that DISABLE will have, so the
+       last grant falls in w. A write granted in w or earlier is already in
+       the pipeline and completes, which the specification states.
+     - ``test=ring_flush`` (sets stepped against install slots),
+       ``test=stall``
+   * - 14
+     - A lookup of a valid block while DISABLE is 1 sent hit 0 to S2 with the
+       way's count, and the documents did not say that the result then has
+       count 0 and zero ops.
+     - high
+     - The later stages already pass the count and the ops only for a hit.
+       The specification now says so in the effects of DISABLE.
+     - ``test=ring_flush``, ``test=random +seed=1``, ``test=random +seed=2``
+   * - 15
+     - The documents said both that every miss writes a record and that a
+       disabled lookup writes one only for an absent block. Under the first
+       reading a record of a valid block let a later line of that block skip
+       its probe and land in a second way.
+     - medium
+     - The compare is not masked. A record is written only when no valid way
+       matches, and probes see the true result, as the pipeline table and the
+       section Miss records now state.
+     - ``test=ring_flush``, ``test=stall``
+   * - 16
+     - With two lines waiting when DISABLE is set, every closing line counted
+       as ``drop_full``, and with the queue empty none did, so STATUS after a
+       disabled period depended on the queue at w.
+     - medium
+     - The rule order was kept and the counts are stated. Moving the DISABLE
+       rule ahead of rules 3 and 4 would change the enables of two 8-bit
+       counters in the ECO, for a difference that shows only while lines
+       from before the set wait.
+     - ``test=stall`` (lines held by a stall), ``test=ring_flush`` (queue
+       empty)
+   * - 17
+     - Older rows of the interface's table of requests that meet were no
+       longer true once DISABLE could change between two lookups or two fills.
+     - medium
+     - The table states that rows which do not name DISABLE assume it stays
+       0, and the row on two lookups of one block names a change of DISABLE.
+     - ``test=random +seed=1``, ``test=random +seed=2``
+   * - 18
+     - DISABLE at 1 with a line waiting in the queue keeps the packer's region
+       enable high, so its clock runs in idle, against the statement that no
+       region clock runs in idle.
+     - medium
+     - None in the ECO. The specification states the exception, and that a
+       write of 0x3 empties the queue and avoids it. The idle power of this
+       state is not measured and is listed as open.
+     - not covered
+   * - 19
+     - The probe column of the pipeline table could be read as masked by
+       DISABLE, so that a probe of a valid block missed and the line landed
+       in a second way after the clear.
+     - low
+     - The table says that DISABLE does not mask the probe's compare.
+     - ``test=ring_flush`` (probe in T1 at the set)
+   * - 20
+     - DISABLE at 1 and the interface's flush example word 0x1: bit 1 of that
+       word is 0, so the write also clears DISABLE, while the documents said
+       that a flush leaves DISABLE unchanged.
+     - low
+     - Both documents state that every CACHE_CTRL write loads DISABLE from
+       bit 1, so 0x1 flushes and enables and 0x3 flushes and disables.
+     - ``test=ring_flush`` (0x1 and 0x3 in turn)
+   * - 21
+     - A lookup stalled in S1 across cycles w and w+1 fell under both the
+       rule for T1 in w and the rule for T1 in w+1.
+     - low
+     - The rules name the cycle in which T1 ends.
+     - ``test=stall``
+   * - 22
+     - A line queued before the set whose write was granted in w+1 was
+       installed while DISABLE was 1, against the statements that queued
+       lines wait and that no line is installed.
+     - low
+     - With the grant fixed (row 13) the statements name the writes granted
+       in w or earlier, which install at once, and the lines that a probe
+       drops after the clear.
+     - ``test=ring_flush``
+   * - 23
+     - A write of 0x3 caught by both resets, and the test plan, did not say
+       what happens to DISABLE.
+     - low
+     - The row on both resets names DISABLE and a repeated flush, and the
+       test plan lists the DISABLE cases of each run.
+     - ``test=resets``, ``test=ring_resets``
 
 Corrected figures
 =================

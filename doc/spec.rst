@@ -1313,6 +1313,44 @@ wrote it. No reset in these runs meets a ring transfer, so each register has
 one expected value. Resets during transfers are the subject of
 ``test=ring_resets``.
 
+ECO 1 runs the same twelve runs with the patched model and bench, which add
+DISABLE. Every CACHE_CTRL write opens a window of 40 core cycles from its first
+data byte, and the model forks a copy for each cycle of the window in which the
+core side may perform it, as for a flush. A core or ring reset inside the
+window lets the copies take the write once or not at all.
+
+.. list-table:: DISABLE cases in the bench runs (ECO 1)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - ``test=ring_flush``
+     - CACHE_CTRL read back after writes of 0x2, 0xFFFF_FFFC, 0x8000_0002 and
+       0. Sets and clears during a lookup in every cycle, where the lookup
+       taken at the end of w-2 must hit and the one at the end of w-1 miss
+       (the reverse for a clear). Sets and clears stepped against a stream of
+       blocks, which reach a write and a probe granted in w, writes in T1 and
+       T2, a probe in T1, a waiting head, a line pushed in w and one closing
+       in w+1. Words 0x3 and 0x1 in turn, and STATUS with the queue empty.
+   * - ``test=stall``
+     - Sets and clears under back-pressure, and two lines held in the queue
+       by a stall when DISABLE is set. While they wait, a duplicate, a full
+       queue and an overflow are counted and other lines are not, and both
+       lines are installed and hit after the clear.
+   * - ``test=resets``
+     - A ring reset at 12 offsets of a DISABLE write in traffic, and a core
+       reset during a write of 0x3.
+   * - ``test=ring_resets``
+     - A core reset stepped through 56 cycles of writes of 0x2 and 0x3 with
+       lookups around them, where a block filled afterwards must hit exactly
+       when DISABLE ended at 0, and a ring reset stepped through 16 ring
+       cycles of a write.
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - DISABLE set and cleared at random among the random events, so that
+       every kind of reset finds it at 0 in some events and at 1 in others.
+       CACHE_CTRL is read after each event.
+
 When the region clocks run is not visible at the ports. Its effect shows in the
 idle power ratio, which is measured on the routed netlist.
 ``make check-region-clocks`` therefore runs ``test=idle`` and
