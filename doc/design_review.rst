@@ -212,7 +212,8 @@ project's own checks, and the others are sign-off runs.
        rule for T1 in w and the rule for T1 in w+1.
      - low
      - The rules name the cycle in which T1 ends.
-     - ``test=stall``
+     - ``test=stall`` (sets and clears under back-pressure, which does not
+       force a stall across w)
    * - 22
      - A line queued before the set whose write was granted in w+1 was
        installed while DISABLE was 1, against the statements that queued
