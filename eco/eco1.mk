@@ -11,9 +11,12 @@ ECO1_SIGNOFF_DIR := build/signoff/uop_cache_eco1
 # Patched copy of the sources
 # The release's RTL and bench stay as they are. Their copies in $(ECO1_DIR) get
 # the patches, and the copy of design.json names the copies.
+# The release's files are listed here, since the ECO's checks run make again with
+# the bench's file list pointing at the copies.
 ECO1_SOURCE_STAMP := $(ECO1_DIR)/source.stamp
+ECO1_BASE_FILES := $(wildcard rtl/*.v tb/*.sv) design.json
 
-$(ECO1_SOURCE_STAMP): $(RTL_FILES) $(BENCH_FILES) design.json $(ECO1_PATCHES) eco/eco1.mk
+$(ECO1_SOURCE_STAMP): $(ECO1_BASE_FILES) $(ECO1_PATCHES) eco/eco1.mk
 	@rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb && mkdir -p $(ECO1_DIR)
 	@cp -r rtl tb $(ECO1_DIR)/
 	@for patch in $(ECO1_PATCHES); do patch --quiet --forward -p1 -d $(ECO1_DIR) < $$patch || exit 1; done
