@@ -6,7 +6,7 @@ ECO1_CHECKS_DIR := $(ECO1_DIR)/checks
 ECO1_HANDOFF_DIR := build/handoff_eco1
 ECO1_SIGNOFF_DIR := build/signoff/uop_cache_eco1
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-signoff eco1-path-report eco1-pictures eco1-views eco1-check-views
+.PHONY: eco1-source eco1-synth eco1-layout eco1-finish eco1-checks eco1-idle-disabled eco1-signoff eco1-path-report eco1-pictures eco1-views eco1-check-views
 
 # Patched copy of the sources
 # The release's RTL and bench stay as they are. Their copies in $(ECO1_DIR) get
@@ -65,6 +65,14 @@ ECO1_CHECK_VARS = PNR_DIR=$(ECO1_PNR_DIR) XPROP_NETLIST=$(ECO1_SYNTH_NETLIST) CH
 
 eco1-checks: $(ECO1_SOURCE_STAMP)
 	@$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+
+# Idle power while DISABLE holds a line in the queue
+# The packer's region clock then runs in every cycle while the rest idles. This
+# prices the ECO's idle dump with that gate's tree toggling, as an estimate.
+eco1-idle-disabled:
+	@$(MAKE) --no-print-directory check-idle $(ECO1_CHECK_VARS) RUNNING_GATES=u_packer_gate.u_icg \
+	  POWER_DIR=$(ECO1_CHECKS_DIR)/power_disabled IDLE_VCD=$(ECO1_CHECKS_DIR)/power/idle_window.vcd \
+	  WORKLOAD_VCD=$(ECO1_CHECKS_DIR)/power/workload_window.vcd
 
 eco1-signoff: eco1-finish
 	signoff run signoff/uop_cache_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR)

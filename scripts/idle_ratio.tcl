@@ -71,8 +71,12 @@ proc cell_power {dump name} {
         fail [format "only %.1f%% of the pins took their activity from %s" $share [file tail $dump]]
     }
 
-    # Groups
-    # Macros and pads are left out, since the limit is on standard cells.
+    return [group_power $name]
+}
+
+# Groups
+# Macros and pads are left out, since the limit is on standard cells.
+proc group_power {name} {
     set path [file join $::env(REPORT_DIR) $name.power.rpt]
     report_power -digits 6 > $path
     set in [open $path r]
@@ -99,11 +103,51 @@ proc cell_power {dump name} {
     return [expr {1e3 * $total}]
 }
 
+# Gates taken as running in idle
+# RUNNING_GATES names clock gates whose output tree is to toggle in every cycle
+# of the idle window, for a state in which their enable stays high while the
+# registers behind them hold. The tree is followed through buffers and
+# inverters to the clock pins that it reaches, which include the clock inputs
+# of other gates, and those gates stay as the dump has them.
+proc clock_tree_pins {gate} {
+    set pin [get_pins -quiet $gate/GCLK]
+    if {$pin eq ""} {
+        fail "no clock gate output $gate/GCLK"
+    }
+    set found {}
+    set drivers [list $pin]
+    while {[llength $drivers] > 0} {
+        set drivers [lassign $drivers driver]
+        lappend found $driver
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            lappend found $load
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend drivers [get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    return $found
+}
+
+set running_pins {}
+if {[info exists ::env(RUNNING_GATES)]} {
+    foreach gate $::env(RUNNING_GATES) {
+        set running_pins [concat $running_pins [clock_tree_pins $gate]]
+    }
+}
+
 set idle_mw [cell_power $::env(IDLE_VCD) idle]
+if {[llength $running_pins] > 0} {
+    set_power_activity -pins $running_pins -activity 2.0 -duty 0.5
+    set idle_mw [group_power idle_running]
+    puts "idle: $::env(RUNNING_GATES) taken as running, [llength $running_pins] pins of their trees toggle in every cycle"
+}
 set workload_mw [cell_power $::env(WORKLOAD_VCD) workload]
 
 set ratio_percent [expr {100.0 * $idle_mw / $workload_mw}]
 set verdict [expr {$ratio_percent <= $limit_percent ? "PASS" : "FAIL"}]
-puts [format "IDLE %s: standard-cell power at %s %.3f mW idle against %.3f mW under the workload, %.1f%% (limit %g%%, %s)" \
-    $verdict $::env(CORNER) $idle_mw $workload_mw $ratio_percent $limit_percent $parasitics]
+set idle_state [expr {[llength $running_pins] > 0 ? "idle with $::env(RUNNING_GATES) running" : "idle"}]
+puts [format "IDLE %s: standard-cell power at %s %.3f mW %s against %.3f mW under the workload, %.1f%% (limit %g%%, %s)" \
+    $verdict $::env(CORNER) $idle_mw $idle_state $workload_mw $ratio_percent $limit_percent $parasitics]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
