@@ -189,9 +189,10 @@ project's own checks, and the others are sign-off runs.
        region clock runs in idle.
      - medium
      - None in the ECO. The specification states the exception, and that a
-       write of 0x3 empties the queue and avoids it. The idle power of this
-       state is not measured and is listed as open.
-     - not covered
+       write of 0x3 empties the queue and avoids it. Priced from the idle
+       dump with that region's clock tree toggling, the state stays within the
+       limit (9.2% at TT, 10.5% at SS, an estimate).
+     - ``make eco1-idle-disabled``
    * - 19
      - The probe column of the pipeline table could be read as masked by
        DISABLE, so that a probe of a valid block missed and the line landed

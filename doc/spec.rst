@@ -640,9 +640,11 @@ earlier, whose T2 can fall after the set.
 
 While DISABLE is 1 and a line waits in the queue, the packer's region clock
 runs in every cycle, because its enable holds while any queue entry is
-occupied (section Clock gating). The idle power figures are for DISABLE at 0.
-A write of 0x3 empties the queue as it disables the cache and avoids this
-state.
+occupied (section Clock gating). The measured idle power figures are for
+DISABLE at 0. Priced from the same idle activity with the packer's clock tree
+toggling in every cycle, this state gives 9.2% of full load at TT and 10.5% at
+SS (``make eco1-idle-disabled``, an estimate), within the limit of 15%. A write
+of 0x3 empties the queue as it disables the cache and avoids this state.
 
 For example, a write of 0x3 to CACHE_CTRL performed in cycle w flushes the cache
 in cycle w+1 and disables it from w+1 on. The write granted in w, if any, is
