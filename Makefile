@@ -4,8 +4,10 @@
 .DELETE_ON_ERROR:
 .PHONY: rtl-lint sim bench synth equiv views ci signoff
 
-# The ASAP7 platform of OpenROAD-flow-scripts
+# The ASAP7 platform of OpenROAD-flow-scripts, which the synthesis and layout
+# scripts also read from the environment
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # Sources
 RTL_FILES := $(sort $(wildcard rtl/*.v))
