@@ -8,7 +8,8 @@ showed and what followed.
 
 RTL freeze is at commit ``3387056``, the last change to ``rtl/``. From there
 on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. The frozen outline is 176.472 x 281.880 um (die
+named in its commit. ECO 1 leaves ``rtl/`` as it is and carries its RTL
+change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
 49,744 um2), core 175.392 x 280.800 um (49,250 um2).
 
 .. list-table::
@@ -104,3 +105,13 @@ named in its commit. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,350
      - ``b11700d``
+   * - `010 <010-eco1-release-1.1.rst>`_
+     - SIGNOFF PASS at the release and ECO 1 levels, whole run and views,
+       Release 1.1 (ECO level's figures)
+     - +62.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 9,352
+     - ``ea5a8ac``
