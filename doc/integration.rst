@@ -12,7 +12,58 @@ chains the sixteen caches on one register ring.
 
 The figures below that come from the layout were measured on the layout of run
 008 and are refreshed with each release. Each table names the command that
-gives its figures.
+gives its figures. Release 1.1 changes only what its section lists, and run
+010 gave the release 1.0 figures again for everything else.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional ECO, made on the routed
+database: bit 1 of CACHE_CTRL, DISABLE, which makes every lookup miss and drops
+every line that closes, so that the front end runs from the decoders alone
+(Micro-op cache interface, section Registers, and the specification, section
+Cache disable). The ports, the pins and their order, the outline, the supplies
+and bump points, the abstract and the sensor's views are those of release 1.0.
+Every cell of release 1.0 stands where it stood. The ECO adds 19 cells in free
+sites: the DISABLE register, its write decode beside the ring crossing's core
+side, and the gates that mask the S2 hit, the grant and pushes into the line
+queue beside their registers.
+
+For release 1.1 the chip takes every view from ``build/handoff_eco1/``, which
+``make views`` writes beside ``build/handoff/`` under the same file names.
+``make check-views`` reads back both folders.
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - register map
+     - CACHE_CTRL is read and write. Every write loads DISABLE from bit 1, so
+       a flush word with bit 1 at 0 (0x1) also enables the cache.
+   * - netlist, GDS, parasitics
+     - 19 more cells and the 49 nets that meet them or were routed again
+       beside them (run 010)
+   * - timing models
+     - The clock-to-output of ``fill_ready`` and ``op_valid``, both masked
+       by the reset, is up to 9.3 ps later at SS (``fill_ready`` 655.4 ps),
+       because the reset synchronizer drives two more gates. That of
+       ``fetch_ready`` moved by 3.8 ps, and every setup and hold check at
+       the inputs by at most 0.6 ps (run 010).
+   * - scan
+     - The DISABLE register is on chain 8, right after the flush register,
+       so chain 8 has 816 flops and returns its data at ``scan_out[8]`` not
+       inverted. Every other chain is as before.
+   * - power
+     - Unchanged at 62.7 mW on the hit workload at TT. Idle stays at 7.3% of
+       full load at TT. While DISABLE holds a line in the queue the packer's
+       clock runs, estimated at 9.2% at TT and 10.5% at SS (run 010).
+
+For bring-up we suggest a write of 0x3, which flushes the cache as it disables
+it and so leaves no line waiting in the queue, and a write of 0x1 to enable it
+again. A write of 0x2 keeps the lines already installed, and a later write of
+0x0 lets them hit again.
 
 Hand-off views
 ==============
@@ -483,7 +534,9 @@ the north edge on M5, with the clock and reset pins.
      - ``scan_in[15]`` to ``scan_out[15]``
 
 A shift therefore takes 815 cycles. ASAP7's scan flop has an inverting output,
-and every chain returns its data inverted at ``scan_out``. Chain 15 must not be
+and every chain returns its data inverted at ``scan_out``. In release 1.1 chain
+8 holds the DISABLE register as well, 816 flops, so it returns its data not
+inverted and a shift takes 816 cycles. Chain 15 must not be
 joined to a core chain, since it runs on the other clock.
 
 ``scan_en`` is held at 0 in functional mode, where the constraints fix it by

@@ -199,11 +199,11 @@ Views
 
 The release folder gave the same lines, so the known SS miss at ``op_ready``
 stands at both levels. Between the two levels' models the largest change is
-the clock-to-output of ``fill_ready``, 9.3 ps later at SS (646.1 to 655.4 ps),
-6.5 ps at TT and 4.3 ps at ``op_valid`` at FF. The reset synchronizer's output
-drives two more gates, and these outputs are masked by the reset. Every other
-figure moved by at most 3.8 ps (``fetch_ready``), and the port inputs by less
-than 0.2 ps.
+the clock-to-output of ``fill_ready`` and ``op_valid``, 9.3 ps later at SS
+(``fill_ready`` 646.1 to 655.4 ps), 6.5 ps at TT and 4.3 ps at FF. The reset
+synchronizer's output drives two more gates, and both outputs are masked by the
+reset. ``fetch_ready`` moved by 3.8 ps, and the setup and hold checks at the
+inputs by at most 0.6 ps.
 
 .. image:: img/uop_cache_eco1_close_up.png
    :width: 600
