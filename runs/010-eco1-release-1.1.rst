@@ -16,6 +16,13 @@ signoff`` took 57 minutes.
 The release level is the layout of runs 008 and 009. Its DEF is identical to
 run 009's, and so is every sign-off figure.
 
+Run 011 repeated ``make signoff`` without ``--record`` on a clean checkout of
+the release commit ``75c73bd``, then ``make views``, ``make -k check-views``
+and ``make eco1-idle-disabled``, in 65 minutes. Both levels gave SIGNOFF PASS
+again, now with the record check comparing every figure with
+``runs/signoff.csv`` (29 and 30 checks passed). Both DEFs, every sign-off
+figure, the project's checks and the read-back lines equal run 010's.
+
 The change
 ----------
 

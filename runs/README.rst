@@ -115,3 +115,13 @@ change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,352
      - ``ea5a8ac``
+   * - `011 <010-eco1-release-1.1.rst>`_
+     - SIGNOFF PASS at both levels with the record compared, whole run and
+       views, repeat at the release 1.1 commit
+     - +62.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 9,352
+     - ``75c73bd``
