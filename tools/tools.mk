@@ -1,6 +1,7 @@
 # Synthesis, equivalence and simulation with the team's tools
 GATESYN ?= gatesyn
 PNR ?= laypnr
+PNR_HOOKS ?= tools/layout_hooks.tcl
 POPPY ?= poppy
 TCLSH ?= tclsh
 THREADS ?= 4
