@@ -78,10 +78,15 @@ puts "cts: [llength $region_gates] region gates at the centroid of the clock sin
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == $sram_clock_pin"]
 set_clock_latency -source 0 [get_clocks core_clk]
 set_clock_latency $sram_clock_offset $sram_clock_pins
-clock_tree_synthesis \
-  -root_buf $cts_root_buffer \
-  -buf_list $cts_buffers \
-  -latency_as_skew
+
+# The fill bus registers are built early in the same way. Their hold against the port
+# budget's -min 0 then needs no delay cells, and their setup has the time to give.
+foreach gate $early_register_gates {
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  puts "cts: [llength $pins] clock pins behind $gate at $early_register_offset ps"
+  set_clock_latency $early_register_offset $pins
+}
+build_clock_tree
 set_propagated_clock [all_clocks]
 report_cts -out_file $results_dir/7_cts_tree.rpt
 

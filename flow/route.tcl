@@ -17,18 +17,16 @@ estimate_parasitics -global_routing
 # Clock balance on global routes
 # Legalizing and the global routes spread the gated branches apart again, by about
 # 15 ps at SS, so the tree is evened out before hold is repaired against it.
-repair_clock_tree -max_skew $cts_max_skew
+balance_clock_tree
 estimate_parasitics -global_routing
 
 # Repair on global routes
+# Hold waits for the extracted routes. On global routes the clock tree reads up to
+# 30 ps later at FF than once extracted, and a hold repair here padded the fill bus
+# by about 70 ps a bit where 25 ps served.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
-strengthen_macro_drivers
-repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/8_route_congestion_repair.rpt
 
@@ -40,23 +38,20 @@ detailed_route \
   -verbose 1
 
 # Hold on extracted wires
-# Hold reads up to 10 ps worse on extracted wires than on global routes, and sign-off
-# reads up to 9 ps worse again. A last hold repair on the extracted routes costs fewer
-# cells than a margin on the global routes wide enough to cover both.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/8_route_unrepaired.spef
 read_spef $results_dir/8_route_unrepaired.spef
 file delete $results_dir/8_route_unrepaired.spef
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin
 set_dont_use $hold_delay_cells
 
 # The new nets are priced by estimate, so the slew repair keeps a margin for extraction,
 # and the hold repair after it uses buffers alone.
 strengthen_macro_drivers
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/8_route_congestion_hold.rpt
 detailed_route \

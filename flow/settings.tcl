@@ -125,15 +125,19 @@ set region_gates {u_packer_gate.u_icg u_lookup_gate.u_icg u_output_gate.u_icg}
 set sram_clock_pin clk
 # Macro clocks come 70 ps ahead of the registers at SS, about 40 ps at FF.
 set sram_clock_offset -70
+# The F1 group registers come 90 ps ahead at SS (section Clock tree of the specification).
+set early_register_gates {u_fill_packer.u_f1_gate.u_icg}
+set early_register_offset -90
 # Setup is repaired to a 20 ps margin, which the hold cells and the last routing eat into.
 set setup_margin 20.0
 
-# Hold, repaired on global routes and again on the extracted routes
+# Hold, repaired on the extracted routes
+# Sign-off reads hold at FF up to 9.6 ps worse than the flow's own extraction, at the
+# F1 to F2 copies, and within 6.7 ps at 99% of the ends under 30 ps (run 012).
 # Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
 # logic and setup repair. They are smaller than buffers of the same delay, and
-# HB4xp67 gives about 34 ps at FF, nearly three BUFx2.
-set hold_margin 10.0
-set routed_hold_margin 8.0
+# HB4xp67 gives about 40 ps at FF, nearly three BUFx2.
+set routed_hold_margin 12.0
 set routed_limit_margin 25
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_macro_driver BUFx2_ASAP7_75t_R
@@ -237,4 +241,21 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   write_db $::results_dir/$stage.odb
   write_def $::results_dir/$stage.def
+}
+
+# Steps that routers differ in
+# The plain commands below build a tree without the planned skew and leave it as built.
+# The make include names a file that redefines them for the router in use.
+proc build_clock_tree {} {
+  clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers
+}
+
+proc balance_clock_tree {} {}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
 }
