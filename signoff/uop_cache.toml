@@ -36,6 +36,17 @@ lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
 model = ["models/thermal_droop_sensor.v"]
 
+# Early port registers
+# The F1 group registers capture the fill bus and are clocked about 90 ps ahead of the
+# mean arrival at SS (about 45 ps at FF), so that the bus meets hold against the
+# budget's -min 0 without delay cells. Their setup from the ports keeps room: the
+# 541.7 ps left inside the block less the port buffer and wire (about 45 ps), the
+# setup time (about 20 ps), the derates (about 40 ps) and the offset (about 95 ps)
+# leaves some 340 ps at SS (section Clock tree of the specification).
+[[timing.offset]]
+name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
+reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, and their setup from the ports keeps about 340 ps at SS"
+
 # Crossings between core_clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
