@@ -42,6 +42,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/8_route_unrepaired.spef
 read_spef $results_dir/8_route_unrepaired.spef
 file delete $results_dir/8_route_unrepaired.spef
+
+# The port budgets' reference register and mean arrival are taken again on the
+# extracted routes, as sign-off takes them. Kept from the placement, they put the
+# port ends up to 6 ps ahead of sign-off's reading at FF.
+read_constraints $::env(SDC_FILE)
+time_shift_paths
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_hold $routed_hold_margin
@@ -107,10 +114,11 @@ puts "route: $cells cells, $hold_cells of them hold cells"
 report_design_area
 
 # Report on extracted wires, in functional mode
-set_case_analysis 0 [get_ports scan_en]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/8_route.spef
 read_spef $results_dir/8_route.spef
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -35,6 +35,9 @@ time_shift_paths
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef $spef
+  read_constraints $::env(SDC_FILE)
+  time_shift_paths
+  set_propagated_clock [all_clocks]
   set parasitics "extracted, [file tail $spef]"
 } else {
   set_wire_rc -clock -layer $cts_clock_wire_layer
