@@ -6,9 +6,11 @@ Each row gives a failing case that was found by working it through the design by
 hand, its severity, the fix or the reason why none was needed, and the run that
 covers it. Rows 1 to 7 come from the review of the plan, rows 8 to 12 from the
 review of the pipeline, install and flush rules that the specification adds,
-and rows 13 to 23 from the review of the cache-disable bit of ECO 1, held on the
-changed specification before the patch was written. The ECO's rows are covered
-by the patched bench runs of the ECO level.
+rows 13 to 23 from the review of the cache-disable bit of ECO 1, held on the
+changed specification before the patch was written, and rows 24 to 28 from the
+review of release 1.2's clock tree and hold plan (specification, section Clock
+tree), held on a trial layout of the planned scripts before the release run.
+The ECO's rows are covered by the patched bench runs of the ECO level.
 A ``test=`` entry is a run of the testbench. A ``make`` entry is one of the
 project's own checks, and the others are sign-off runs.
 
@@ -231,6 +233,58 @@ project's own checks, and the others are sign-off runs.
      - The row on both resets names DISABLE and a repeated flush, and the
        test plan lists the DISABLE cases of each run.
      - ``test=resets``, ``test=ring_resets``
+
+   * - 24
+     - The route stage took the port budgets' reference register and the mean
+       arrival before any wire was priced, and sign-off takes them from the
+       extracted routes. On the same parasitics at FF the flow read 12.3 ps at
+       ``fetch_addr[7]`` and 14.9 ps at ``op_ready`` where sign-off's reading
+       gave 4.6 and 4.7 ps. With sign-off's own extraction on top, the F1 to
+       F2 copies were predicted at +2.0 to -1.1 ps against the 12 ps margin.
+     - high
+     - The route stage reads the constraints again once the extracted
+       parasitics are in, before hold is repaired, and so does the clock
+       report. On the trial layout, sign-off then read at most 7.9 ps worse
+       than the flow at any end under 30 ps (the F1 to F2 copies), inside
+       the 12 ps margin.
+     - run 012 (comparison), run 013 ``hold/func/FF``, ``hold/shift/FF``
+   * - 25
+     - The tree builder raised the F1 gate itself up the trunk, so
+       ``fill_valid`` into the gate's enable became the worst setup path at SS
+       (51.0 ps in the flow, 63.4 ps in sign-off's reading, from 88.9 ps).
+       The specification's 314 ps and the sign-off reason's 340 ps named one
+       data bit, and the worst data bit had 170.6 ps.
+     - medium
+     - No layout change, since the check keeps more slack than release 1.1's
+       worst path. The specification and the sign-off reason name the gate
+       enable check and the worst data bit with their slack.
+     - run 013 ``setup/func/SS``, ``make path-report``
+   * - 26
+     - The integration notes still said that every register is clocked within
+       52 ps of the mean, while the F1 registers are up to 99.8 ps ahead at SS.
+       The models' hold at every input rose by 24 to 50 ps and the fill setup
+       by 26 ps, and the lowest insertion delay is now an F1 register, not an
+       SRAM clock pin.
+     - high
+     - The notes take the models' figures and the insertion delays from run
+       013's read-back, name the F1 registers and their offset, and list
+       every model change in the release 1.2 section.
+     - ``make check-views`` in run 013
+   * - 27
+     - The 12 ps margin cited a run with no record, measured on a trial
+       without the F1 offset.
+     - medium
+     - The run record holds the comparison on the planned layout as well as
+       on that trial.
+     - run 012
+   * - 28
+     - Figures in the specification's hold table did not match the layout:
+       24 ps spare on the fill bus against 17.2 ps, a branch skew of 10 ps
+       where its own sum gives 12 ps, F1 45 ps ahead at FF against 48.5 ps on
+       average, and the flow's reference arrival quoted as sign-off's.
+     - low
+     - The table and text take their figures from run 013.
+     - run 013
 
 Corrected figures
 =================
