@@ -76,14 +76,14 @@ model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
 # The F1 group registers capture the fill bus and are clocked about 90 ps ahead of the
-# mean arrival at SS (about 45 ps at FF), so that the bus meets hold against the
-# budget's -min 0 without delay cells. Their setup from the ports keeps room: the
-# 541.7 ps left inside the block less the port buffer and wire (about 45 ps), the
-# setup time (about 20 ps), the derates (about 40 ps) and the offset (about 95 ps)
-# leaves some 340 ps at SS (section Clock tree of the specification).
+# mean arrival at SS (about 48 ps at FF), so that the bus meets hold against the
+# budget's -min 0 without delay cells. Their worst data bit keeps 191 ps of setup at SS
+# (fill_ops[118]). The tree builder moved the F1 gate up with them, and the gate's
+# enable from fill_valid keeps 66 ps, the fill ports' worst (specification, section
+# Clock tree).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, and their setup from the ports keeps about 340 ps at SS"
+reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, while their worst data bit keeps 191 ps of setup at SS and the F1 gate enable 66 ps"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
