@@ -132,8 +132,9 @@ set early_register_offset -90
 set setup_margin 20.0
 
 # Hold, repaired on the extracted routes
-# Sign-off reads hold at FF up to 9.6 ps worse than the flow's own extraction, at the
-# F1 to F2 copies, and within 6.7 ps at 99% of the ends under 30 ps (run 012).
+# With the constraints read after the extracted parasitics, sign-off read hold at FF at
+# most 7.9 ps worse than the flow, at the F1 to F2 copies, and within 4.7 ps at 99% of
+# the ends under 30 ps (run 012).
 # Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
 # logic and setup repair. They are smaller than buffers of the same delay, and
 # HB4xp67 gives about 40 ps at FF, nearly three BUFx2.
