@@ -8,7 +8,7 @@ Every trial ran the whole layout flow from the same synthesized netlist
 (release 1.0's RTL) in a folder of its own, with 4 threads, which takes about
 two minutes. Trial ``base`` is release 1.1's flow and gave release 1.1's layout
 again, cell for cell. The scripts of the last trial are those of commit
-``d540539``.
+``a6de4f6``.
 
 What the hold cells were for
 ----------------------------
@@ -200,6 +200,17 @@ sign-off's. The design area includes the macros.
      - 28,050
      - +34.0
      - +11.8
+   * - m6
+     - m3 with the constraints read again after the extracted parasitics,
+       before hold repair, the scripts of ``a6de4f6``
+     - 1,040
+     - 65
+     - 940
+     - 35
+     - 55,176
+     - 28,032
+     - +63.7
+     - +12.1
 
 The offsets are asked of the tree builder as pin latencies at SS, and it builds
 them as skew while it balances the rest. Under the old repair (offA, offB) the
@@ -221,13 +232,34 @@ of F2, and the 608 copies took 587 cells. Every copy brings 41 ps of
 clock-to-output that a port does not, so this costs fewer cells than the fill
 bus did (1,026 against 1,418 in all).
 
+The reference register moves with the parasitics
+------------------------------------------------
+
+A budget that counts from the mean arrival is bound to the register whose clock
+arrives nearest the mean, which the constraints pick when they are read. The
+route stage read them before any wire was priced, and sign-off reads them after
+its extraction. On m3's layout the two picked different registers, and the flow
+read hold at ``fetch_addr[7]`` 6.2 ps better than it would with sign-off's pick
+on the same parasitics. We ran sign-off's timing (``--only slack``) on m3 and
+timed its extraction at FF alone, parasitics first, which gave sign-off's worst
+hold to 0.03 ps (+3.0 ps at ``scan_in[13]``). Against that, the flow's reading
+at the 13,334 ends under 30 ps was up to 11.7 ps better (1% of ends by more
+than 7.5 ps). With the flow's own parasitics read before the constraints, the
+difference fell to at most 7.9 ps, at the F1 to F2 copies (1% by more than
+4.7 ps, median 0.5 ps), which the 12 ps margin covers. Trial m6 reads the
+constraints again after the extracted parasitics. Its layout is m3's up to the
+hold repair, and sign-off's timing (``--only slack``) gave +8.1 ps of hold at
+FF (``f1_ops[570]`` to ``f2_ops[570]``) and +63.8 ps of setup at SS
+(``op_ready`` into the skid gate's enable).
+
 What followed
 -------------
 
 Commit ``d540539`` builds the F1 registers 90 ps early at SS, repairs hold only
-on the extracted routes to a 12 ps margin without padding met ends, and lists
-the F1 registers as offset registers in the sign-off configurations (commit
-``c204b59``). Its layout is trial m3, and run 013 signs it off.
+on the extracted routes to a 12 ps margin without padding met ends, and commit
+``c204b59`` lists the F1 registers as offset registers in the sign-off
+configurations. Commit ``a6de4f6`` takes the port budgets' reference again on
+the extracted routes. Its layout is trial m6, and run 013 signs it off.
 
 Not tried: a hand-built trunk that would share the clock paths of the gate
 pairs that exchange data further down. The large pairs left cross region

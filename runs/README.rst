@@ -125,3 +125,23 @@ change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,352
      - ``75c73bd``
+   * - `012 <012-hold-trials.rst>`_
+     - layout trials to routing, with sign-off timing (``--only slack``) on
+       three of them
+     - +63.8 (m6, sign-off)
+     - 0
+     - +8.1 (m6, sign-off)
+     - 0
+     - 0
+     - as 013
+     - ``a6de4f6``
+   * - `013 <013-release-1.2.rst>`_
+     - SIGNOFF PASS at the release and ECO 1 levels, whole run and views,
+       Release 1.2 (ECO level's figures)
+     - +64.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,022
+     - ``16d2c2a``

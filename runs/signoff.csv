@@ -14,20 +14,20 @@ uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache,bench_lookups_per_kcycle_during_fills_double,601
 uop_cache,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache,cell_area_um2,9350.2
+uop_cache,cell_area_um2,9020.3
 uop_cache,core_area_um2,49250.1
 uop_cache,die_area_um2,49743.9
 uop_cache,excepted_endpoints,316
 uop_cache,exceptions,8
 uop_cache,hit_gops,7.67998
-uop_cache,hold_slack_ns,0.013697
+uop_cache,hold_slack_ns,0.008119
 uop_cache,max_delays_ns,1.04167
 uop_cache,period_ns,1.04167
-uop_cache,power_mw,62.6888
-uop_cache,setup_slack_ns,0.063311
+uop_cache,power_mw,61.8845
+uop_cache,setup_slack_ns,0.063759
 uop_cache,synth_cells,47589
 uop_cache,timed_endpoints,56254
-uop_cache,wire_length_um,668140
+uop_cache,wire_length_um,661307
 uop_cache_eco1,bench_cycles,3057
 uop_cache_eco1,bench_hit_latency_cycles,7
 uop_cache_eco1,bench_hit_lines_per_kcycle,1000
@@ -43,17 +43,17 @@ uop_cache_eco1,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache_eco1,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache_eco1,bench_lookups_per_kcycle_during_fills_double,601
 uop_cache_eco1,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache_eco1,cell_area_um2,9352.03
+uop_cache_eco1,cell_area_um2,9022.13
 uop_cache_eco1,core_area_um2,49250.1
 uop_cache_eco1,die_area_um2,49743.9
 uop_cache_eco1,excepted_endpoints,324
 uop_cache_eco1,exceptions,8
 uop_cache_eco1,hit_gops,7.67998
-uop_cache_eco1,hold_slack_ns,0.013699
+uop_cache_eco1,hold_slack_ns,0.008118
 uop_cache_eco1,max_delays_ns,1.04167
 uop_cache_eco1,period_ns,1.04167
-uop_cache_eco1,power_mw,62.6914
-uop_cache_eco1,setup_slack_ns,0.062537
+uop_cache_eco1,power_mw,61.887
+uop_cache_eco1,setup_slack_ns,0.063961
 uop_cache_eco1,synth_cells,47943
 uop_cache_eco1,timed_endpoints,56258
-uop_cache_eco1,wire_length_um,668492
+uop_cache_eco1,wire_length_um,661651
