@@ -838,18 +838,22 @@ pins a latency that the tree builder turns into skew:
 * the 24 macro clock pins, 70 ps ahead of the registers at SS (about 40 ps at
   FF), which gives the macro inputs their 50 ps of hold and the macro reads the
   same time;
-* the 661 registers behind the F1 gate, which capture the fill bus, 90 ps ahead
-  at SS (about 45 ps at FF), so that the fill bus meets hold against its
-  ``-min 0`` budget without delay cells.
+* the 661 registers behind the F1 gate, which capture the fill bus, asked
+  90 ps ahead at SS. As built they arrive at 312 ps at SS and 185 ps at FF
+  (nominal means), 83 ps and 45 ps before the register mean of 395 ps and
+  230 ps (run 013), so that the fill bus meets hold against its ``-min 0``
+  budget without delay cells.
 
 Hold is repaired once, on the extracted routes, to a margin of 12 ps, and ends
-that meet the margin get no further padding. In the layouts up to release 1.1,
-a first repair on the global routes placed most of the delay cells. There the
-clock tree reads up to 30 ps later at FF than once extracted, and the fill bus
-got about 70 ps of delay cells a bit where 25 ps served. The margin comes from
-comparing the flow's hold at FF with sign-off's on the same layout. Sign-off
-read up to 9.6 ps worse, at the F1 to F2 copies, and within 6.7 ps at 99% of
-the ends under 30 ps.
+that meet the margin get no further padding. Before the repair the
+constraints are read again, so that the port budgets count from the reference
+register and mean arrival that the extracted routes give, as in sign-off. Up
+to release 1.1 a first repair on the global routes placed most of the delay
+cells. There the clock tree read up to 30 ps later at FF than once extracted,
+and the fill bus got about 70 ps of delay cells a bit where 25 ps served. The
+margin comes from comparing the flow's hold at FF with sign-off's on the same
+layout. Sign-off read at most 7.9 ps worse, at the F1 to F2 copies, and within
+4.7 ps at 99% of the ends under 30 ps (run 012).
 
 Hold at FF
 ~~~~~~~~~~
@@ -860,9 +864,10 @@ clock's late arrival plus 8 ps of uncertainty and the flop's hold time (about
 the launch and late on the capture, on the part that they do not share. A
 register to register copy brings about 41 ps of clock-to-output and some wire.
 An input brings only the port buffer and its wire, about 16 ps, and its clock
-path shares nothing with the capture's, since the budget counts from the mean
-arrival. The table gives each class of hold cell, the arithmetic at FF that
-sets it, and what the tree does about it. Nominal arrivals are at FF.
+path shares nothing with the capture's, since the budget counts from the
+reference register's arrival. The table gives each class of hold cell, the
+arithmetic at FF that sets it, and what the tree does about it. Arrivals are
+at FF, and the slacks are sign-off's (run 013).
 
 .. list-table:: Hold requirement by class at FF
    :header-rows: 1
@@ -878,22 +883,23 @@ sets it, and what the tree does about it. Nominal arrivals are at FF.
        after the reference edge, and the port brings 16 ps. Every bit of the
        fill bus was 22 ps short before the repair margin, which took 2,152
        cells on ``fill_ops`` in release 1.1.
-     - The F1 registers arrive at about 186 ps, 45 ps ahead of the mean. The
-       fill bus then meets hold with about 24 ps to spare and no cell. The
-       cells left are on ``fetch_addr`` into S0, whose registers are not
-       moved, because S0 drives the tag macros' address pins.
+     - The F1 registers arrive 45 ps ahead of the mean, and the fill bus
+       meets hold by 11.3 ps or more without a cell. The cells left are
+       mostly on ``fetch_addr`` into S0, whose registers are not moved,
+       because S0 drives the tag macros' address pins.
    * - Between branches
      - Two branches part at the trunk, at a region gate or below one. Each
        side's unshared path U costs 0.05 U, so 0.1 U in all, besides the skew
-       between the branch means. For U = 140 ps that is 14 ps, and a copy
-       with 41 ps of clock-to-output is short only where the capture branch
-       is 10 ps or more later than the launch.
-     - F1 launches about 55 ps ahead of F2, on purpose, so the 608 copies
-       from F1 to F2 carry the offset: about 33 ps each, against 41 ps of
-       clock-to-output that the ports lack. The other pairs cross from a
-       region to another (tag records to the line queue's held rows, the held
-       rows to S0, the queue entries to the bank write registers), and the
-       region gates, which stay, set where their paths part.
+       between the branch means. For U = 140 ps that is 14 ps, and with 8 ps
+       of uncertainty and 7 ps of hold time a copy with 41 ps of
+       clock-to-output is short only where the capture branch is more than
+       12 ps later than the launch, less the margin.
+     - F1 launches 55 ps ahead of F2, on purpose, so the 608 copies from F1
+       to F2 carry the offset, about 33 ps each, against the 41 ps of
+       clock-to-output that a port lacks. The other pairs cross from a region
+       to another (tag records to the line queue's held rows, the held rows
+       to S0, the queue entries to the bank write registers), and the region
+       gates, which stay, set where their paths part.
    * - Macro inputs
      - The macro needs 50 ps of hold. With its clock 40 ps early and 41 ps of
        clock-to-output the input is met by about 25 ps.
@@ -902,6 +908,7 @@ sets it, and what the tree does about it. Nominal arrivals are at FF.
      - A chain hop is a copy without logic between neighbouring registers,
        which may belong to different branches, as above.
      - Chains are stitched by location, so most hops stay within a branch.
+       The F1 registers form one run on chain 0 and leave it once.
    * - Output ports
      - The output budget's ``-min 0`` counts from the reference register's
        late arrival, and the launching register's early arrival plus its
@@ -910,19 +917,23 @@ sets it, and what the tree does about it. Nominal arrivals are at FF.
 
 The insertion delay sets the derate that a port pays in full and that a pair of
 branches pays on its unshared part. Building the F1 and macro offsets as skew
-delays the rest of the tree a little, so the register branches lie between
-395 and 431 ps at SS, against 399 to 418 ps in release 1.1. Delay cells give
-the most delay for their area in the larger sizes (at FF, 15 ps for HB1xp67 at
-0.058 um2, 41 ps for HB4xp67 at 0.102 um2), and the repair mixes them by the
-delay that each end lacks.
+delays some of the other branches, so that their means lie between 399 and
+431 ps at SS, against 399 to 418 ps in release 1.1, with 756 clock buffers
+instead of 1,118.
+Delay cells give the most delay for their area in the larger sizes (at FF,
+15 ps for HB1xp67 at 0.058 um2, 41 ps for HB4xp67 at 0.102 um2), and the
+repair mixes them by the delay that each end lacks.
 
-Setup pays for the early F1 registers only at the fill ports. A fill input
-has 541.7 ps inside the block. The reference arrives at 439 ps late at SS and
-the F1 register at 280 ps early, so the offset and the derates take 159 ps.
-The port buffer and wire take 38 ps and the setup time 31 ps, which leaves
-314 ps (run 012, ``fill_ops[100]``). From F1, the group compare gains the same
-time. The F1 registers lie 95 ps from the mean at SS, beyond the 52 ps that
-the sign-off holds port registers to, and are listed as offset registers in the
+Setup pays for the early F1 registers at the fill ports. The tree builder also
+moved the F1 gate itself up the trunk, so the gate's enable, which
+``fill_valid`` computes, has 65.6 ps left at SS in sign-off, the fill ports'
+worst and within 2 ps of the block's (94.2 ps in release 1.1, run 010). The
+data bits keep more.
+A fill input has 541.7 ps inside the block, and the worst bit
+(``fill_ops[118]``) keeps 191.2 ps after its port buffer, wire, setup time and
+the F1 registers' offset. From F1, the group compare gains the same time. The
+F1 registers lie up to 92 ps from the mean at SS, beyond the 52 ps that
+sign-off holds port registers to, and are listed as offset registers in the
 sign-off configuration with this reason.
 
 Scan
@@ -1297,7 +1308,8 @@ between the driving registers and the gated macro clocks, and delay cells cover
 the rest. At up to five delay cells per input that could be about 10,800 cells
 (estimate), which come after synthesis and are not part of the sizing count.
 The layout of run 007 needed 44 of them at macro inputs, and 5,351 hold cells
-in all.
+in all. Release 1.2 needs none at macro inputs and 1,040 hold cells in all
+(run 013).
 SLVT cells are at most 35% of all cells.
 
 Sizing parameter
