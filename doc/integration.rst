@@ -10,10 +10,63 @@ macros and the thermal and droop sensor. The chip supplies two clocks, two
 resets, the logic supplies, a quiet sensor supply and the scan signals, and
 chains the sixteen caches on one register ring.
 
-The figures below that come from the layout were measured on the layout of run
-008 and are refreshed with each release. Each table names the command that
-gives its figures. Release 1.1 changes only what its section lists, and run
-010 gave the release 1.0 figures again for everything else.
+The figures below that come from the layout were measured on release 1.2's
+ECO level in run 013, the level that the chip takes, unless a table or a
+sentence names another run. Each table names the command that gives its
+figures.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 laid out again, with the same function, ports, pins
+and pin order, outline, macro and sensor placement, supplies, bump points,
+abstract and scan chains. Only the cells between the macros changed. The flow
+builds the 661 registers behind the F1 gate, which capture the fill bus,
+early on purpose, and repairs hold once on the extracted routes, which took
+the hold cells from 5,351 to 1,040 and the placed cells from 59,795 to 55,195
+(Micro-op cache specification, section Clock tree). The chip swaps the
+netlist, GDS, parasitics and timing models and keeps the rest.
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - abstract, pin order, supplies, scan chains
+     - Unchanged, byte for byte (``uop_cache.lef``, ``uop_cache.pins``, the
+       scan chain lists of run 013 against run 010).
+   * - netlist, GDS, parasitics
+     - 55,195 placed cells, 9,022 um2 of standard cells (59,795 and
+       9,352 um2).
+   * - port registers
+     - The F1 registers, which capture ``fill_*``, are clocked 83 ps ahead of
+       the register mean at SS on average (up to 92 ps) and 45 ps at FF (up
+       to 51 ps). Every other port register lies within 13.3 ps of the mean.
+   * - timing models, inputs
+     - The hold asked at the inputs rose, at SS by 13.6 ps at ``fetch_*``,
+       33.8 ps at ``fill_*`` and 26.5 ps at ``op_ready``, and at FF by 13 to
+       23 ps. The block no longer delays its inputs beyond what the budgets'
+       ``-min 0`` needs, so a chip register clocked near the mean still meets
+       the hold with no delay on its path, by 8 ps or more at FF. The setup
+       asked at ``fill_valid`` rose by 25.8 ps at SS, and at ``fetch_valid``
+       fell by 22.1 ps.
+   * - timing models, outputs
+     - The latest clock to output moved by at most 7.6 ps at SS
+       (``fetch_ready``, 739.3 ps). The earliest moved more, which the chip's
+       hold at those outputs sees: ``fetch_ready`` 29.8 ps later (612.6 ps)
+       and ``op_data[1215]`` 12.4 ps earlier (508.9 ps).
+   * - clock insertion
+     - ``core_clk`` mean 395.0 ps at SS and 229.2 ps at FF (398.6 and
+       231.2 ps). The lowest is now an F1 register, 272.6 ps at SS.
+   * - power
+     - 61.9 mW on the hit workload at TT (62.7 mW), of which 18.2 mW in the
+       standard cells (19.2 mW). Idle is 4.7% of full load at TT (7.3%), and
+       6.4% while DISABLE holds a line (9.2%, an estimate).
+
+For release 1.2 the chip takes every view from ``build/handoff_eco1/`` as
+before. Releases 1.1 and 1.0 build from their release commits, ``75c73bd``
+and ``b11700d``.
 
 Release 1.1
 ===========
@@ -194,13 +247,13 @@ phase relation between them.
 
 The insertion delay below runs from the clock pin, driven by a
 ``BUFx2_ASAP7_75t_R``, to the clock pins inside, with the 5% derates (early for
-the lowest, late for the highest). At SS the lowest ``core_clk`` value is at an
-SRAM clock pin. The mean is taken over the registers, midway between early and
+the lowest, late for the highest). The lowest ``core_clk`` value is at an F1
+register, which is built early on purpose (section Port budgets). The mean is taken over the registers, midway between early and
 late, and is the point from which the port budgets count. The timing models
 carry this insertion delay, so the chip's tree is balanced against the models
 rather than against the budgets alone.
 
-.. list-table:: Clock insertion delay in ps (``make check-views``, run 008)
+.. list-table:: Clock insertion delay in ps (``make check-views``, run 013)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -212,28 +265,28 @@ rather than against the budgets alone.
      - FF mean
      - FF high
    * - ``core_clk``
-     - 297.7
-     - 398.6
-     - 444.4
-     - 170.6
-     - 231.2
-     - 256.7
+     - 272.6
+     - 395.0
+     - 456.2
+     - 162.8
+     - 229.2
+     - 259.9
    * - ``ring_clk``
-     - 163.7
-     - 180.2
-     - 196.5
-     - 98.5
-     - 108.0
-     - 117.5
+     - 152.8
+     - 169.3
+     - 184.5
+     - 90.6
+     - 100.0
+     - 110.1
    * - sensor ``CLK``
-     - 370.6
+     - 374.8
      -
-     - 420.6
-     - 216.7
+     - 427.9
+     - 220.5
      -
-     - 244.7
+     - 250.2
 
-At TT the means are 292.3 ps on ``core_clk`` and 134.0 ps on ``ring_clk``.
+At TT the means are 289.2 ps on ``core_clk`` and 124.9 ps on ``ring_clk``.
 
 The sensor takes an ungated branch of ``core_clk``. The same branch feeds the
 sensor's CTRL and READING registers, the core side of the ring crossing, the
@@ -247,7 +300,10 @@ Port budgets
 
 The budgets below are the delays outside the block in functional mode. They
 count from the mean clock arrival at the block's registers, which are clocked
-within 52 ps (5% of the core period) of that mean. Minimum delays are zero at
+within 52 ps (5% of the core period) of that mean, except the 661 F1 registers
+that capture ``fill_*``. These are built up to 92 ps ahead at SS (51 ps at FF),
+so that the fill bus meets its hold without delay cells, and the fill budget
+of 470 ps still holds with 65.8 ps to spare at SS. Minimum delays are zero at
 every port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each
 output as loaded with 4 fF. A weaker driver or a heavier load must be timed at
 chip level with the timing models.
@@ -294,7 +350,7 @@ chip level with the timing models.
      - 420 ps
      - 520 ps
 
-For example, the mean ``core_clk`` arrival is 398.6 ps at SS. A fetch address
+For example, the mean ``core_clk`` arrival is 395.0 ps at SS. A fetch address
 launched by a chip register that is clocked at that same moment may take 420 ps
 to reach the pin. ``op_ready`` gets the budget of the ops because it comes back
 across the front end with them. In scan shift every port has 2.5 ns each way on
@@ -309,7 +365,7 @@ driving cell's input, and hold the time after the edge for which it must stay,
 both with the uncertainty. Clock to output runs from the edge at the clock pin to
 the output pin.
 
-.. list-table:: Port timing from the models in ps (``make check-views``, run 008)
+.. list-table:: Port timing from the models in ps (``make check-views``, run 013)
    :header-rows: 1
    :widths: 30 20 16 16 18
 
@@ -320,43 +376,43 @@ the output pin.
      - Worst bit
    * - ``fetch_valid``, ``fetch_addr``
      - setup, hold
-     - 39.4, 294.3
-     - 2.9, 179.4
-     - ``fetch_valid``, ``fetch_addr[10]`` (``fetch_addr[44]`` at FF)
+     - 17.4, 307.8
+     - -14.7, 196.9
+     - ``fetch_valid``, ``fetch_addr[4]`` (``fetch_addr[20]`` at FF)
    * - ``fill_*``
      - setup, hold
-     - 55.8, 288.4
-     - 17.5, 177.6
-     - ``fill_valid``, ``fill_addr[16]`` (``fill_addr[20]`` at FF)
+     - 81.8, 322.1
+     - 41.7, 200.2
+     - ``fill_valid``, ``fill_ops[0]`` (``fill_ops[445]`` at FF)
    * - ``op_ready``
      - setup, hold
-     - 35.4, 285.6
-     - 0.3, 180.0
+     - 31.2, 312.1
+     - 7.7, 192.8
      -
    * - ``ring_in``
      - setup, hold
-     - 543.9, 96.9
-     - 251.1, 69.6
-     - ``ring_in[1]``, ``ring_in[3]``
+     - 510.0, 88.1
+     - 237.2, 62.6
+     - ``ring_in[7]``, ``ring_in[3]``
    * - ``fetch_ready``
      - clock to output
-     - 582.8 to 728.0
-     - 329.5 to 391.4
+     - 612.6 to 739.3
+     - 335.8 to 404.1
      -
    * - ``fill_ready``
      - clock to output
-     - 556.8 to 646.1
-     - 310.7 to 353.6
+     - 568.3 to 661.0
+     - 322.8 to 367.0
      -
    * - ``op_valid``, ``op_data``
      - clock to output
-     - 521.3 to 672.5
-     - 290.2 to 369.6
+     - 508.9 to 680.2
+     - 280.6 to 366.0
      - ``op_data[1215]``, ``op_valid``
    * - ``ring_out``
      - clock to output
-     - 361.3 to 432.5
-     - 194.4 to 227.5
+     - 360.0 to 425.8
+     - 192.6 to 221.3
      - ``ring_out[0]``, ``ring_out[7]``
 
 The hold figures are large because the block's registers are clocked about
@@ -405,9 +461,9 @@ crossing inside the block, which both modes share.
 
 These paths run between registers inside the block, and a model holds no
 internal paths, so no arc of the models changes by leaving them out. Every
-model arc is related to its pin's own clock, and the models' minimum periods
-(978.3 ps on ``core_clk`` and 640.0 ps on ``ring_clk`` at SS) equal the
-block's own register-to-register figures (run 008). The chip's clocks must
+model arc is related to its pin's own clock. The models' minimum periods are
+968.7 ps on ``core_clk`` and 634.2 ps on ``ring_clk`` at SS (run 013), and in
+run 008 they equalled the block's own register-to-register figures. The chip's clocks must
 still be declared asynchronous in the same way, with these bounds and never
 with clock groups, for any chip path between them. A chip that times the block
 flat from its netlist and parasitics reads the four lines from the block's
@@ -416,9 +472,8 @@ constraints.
 The exceptions on the reset pins start at the pins and name no ``-to``, but a
 model cannot carry a bound that ignores clock latency. The models therefore give
 ``core_rst_n`` and ``ring_rst_n`` an ordinary setup check on their own clock
-(-112.4 ps and 6.5 ps at SS) and no hold check. Inside the block the path from
-each pin to its synchronizer uses 226.2 ps and 144.0 ps of its 1,041.7 ps bound
-at SS. The chip should treat both pins as asynchronous.
+and no hold check. Inside the block the path from each pin to its synchronizer
+uses 148.4 ps and 141.8 ps of its 1,041.7 ps bound at SS (run 013). The chip should treat both pins as asynchronous.
 
 No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
 the chip times it from the netlist, the parasitics and ``uop_cache_shift.sdc``.
@@ -444,19 +499,23 @@ an abstract without its M3 blockage and a model of the wrong corner.
   the parasitics and the functional constraints, with the chip's clocks,
   derates, drivers and loads. Setup and hold are compared at inputs of every
   interface and clock to output at its outputs, and a figure more than 5 ps off
-  fails. On run 008, 57 of the 58 figures at each corner agree within 1.1 ps.
+  fails. On run 013 every figure agrees within 2.5 ps at SS and 0.9 ps at TT
+  and FF (54, 56 and 56 figures), at both levels.
 
-The exception is the hold at ``op_ready``, which the models give as 285.6,
-220.6 and 180.0 ps at SS, TT and FF against the block's own 278.6, 216.2 and
-176.8 ps, so the read-back of run 008 fails at SS. In the block this hold is set
+Up to release 1.1 the hold at ``op_ready`` was the exception. The models gave
+it as 285.6, 220.6 and 180.0 ps at SS, TT and FF against the block's own
+278.6, 216.2 and 176.8 ps, so the read-back of run 008 failed at SS. In the block this hold is set
 by a register of the skid buffer, ``op_count[3]``, and not by a clock gate
 enable, through 154 ps of logic. The model's table lies 7.1 ps above the
 block's own check for falling data and 2.5 to 3.0 ps above it for rising data,
 from the smallest to the largest clock and data slews of the table, and a model
 written without derates is still 7.4 ps and 2.7 ps above. Every other input's
 table equals the block's check, so the cause lies in how the model writer
-characterizes this one pin, which we have not found. The error is on the safe side, because the chip is asked to hold
-``op_ready`` about 7 ps longer than the block needs.
+characterizes this one pin, which we have not found. The error was on the safe
+side, because the chip was asked to hold ``op_ready`` about 7 ps longer than
+the block needs. With release 1.2's layout the models and the block agree at
+``op_ready`` too (312.1 ps in the model and 309.6 ps in the block at SS), but
+the cause was not worked on and may come back with another layout.
 
 Resets
 ======
