@@ -12,6 +12,13 @@ check-floorplan-def``, ``make path-report``, ``make eco1-path-report``, ``make
 clock-report`` on both levels, ``make layout-picture``, ``make eco1-pictures``
 and ``make eco1-idle-disabled``. Every one of them exited 0.
 
+Run 014 repeated ``make signoff`` without ``--record`` on a clean checkout of
+the release commit ``d6de39b``, then ``make views``, ``make -k check-views``
+and ``make eco1-idle-disabled``, in 71 minutes. Both levels gave SIGNOFF PASS
+again, now with the record check comparing every figure with
+``runs/signoff.csv`` (29 and 30 checks passed). Both DEFs are identical to run
+013's, and so are the project's checks and the read-back lines.
+
 The release level's layout is that of trial m6 in run 012, cell for cell
 (55,176 cells, 1,039 named hold cells). ``eco/eco1_layout.tcl`` ran unchanged:
 its register queries found the same registers, it added the same 19 cells,

@@ -145,3 +145,13 @@ change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,022
      - ``16d2c2a``
+   * - `014 <013-release-1.2.rst>`_
+     - SIGNOFF PASS at both levels with the record compared, whole run and
+       views, repeat at the release 1.2 commit
+     - +64.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,022
+     - ``d6de39b``
