@@ -10,6 +10,7 @@ module fill_line_queue #(
     input  wire                        rst,
     input  wire                        scan_en,
     input  wire                        flush,
+    input  wire                        cache_disable,
     input  wire                        line_ending,
     input  wire                        line_close,
     input  wire                        line_overflow,
@@ -149,7 +150,9 @@ module fill_line_queue #(
             assign push_into[e] = push & push_target[e];
             assign write_into[e] = issue_write & (head == e);
             assign freed[e] = (write_free & (s2_entry == e)) | (probe_drop & (head == e));
-            assign occupied_next[e] = ~flush & (push_into[e] | (occupied[e] & ~freed[e]));
+            // While the cache is disabled a line that would be pushed is dropped without a count.
+            // The duplicate and full checks ahead of it still count as usual.
+            assign occupied_next[e] = ~flush & ((push_into[e] & ~cache_disable) | (occupied[e] & ~freed[e]));
         end
     endgenerate
 

@@ -11,6 +11,8 @@ module tag_lookup (
     input  wire         scan_en,
     input  wire         stall,
     input  wire         flush,
+    input  wire         cache_disable,
+    input  wire         cache_disable_next,
 
     input  wire         fetch_valid,
     input  wire [47:0]  fetch_addr,
@@ -59,7 +61,7 @@ module tag_lookup (
         if (rst)
             grant_request <= 1'b0;
         else
-            grant_request <= want_next;
+            grant_request <= want_next & ~cache_disable_next;
     end
 
     assign grant = grant_request & ~stall & ~rst;
@@ -352,7 +354,7 @@ module tag_lookup (
         s2_entry_reg <= s1_entry;
         s2_way_reg <= s1_is_write ? s1_way : hit_way;
         s2_count_reg <= s1_is_write ? s1_count : hit_count;
-        s2_hit_reg <= s1_lookup & s1_any_match & ~flush;
+        s2_hit_reg <= s1_lookup & s1_any_match & ~flush & ~cache_disable;
     end
 
     // S2 outputs

@@ -60,6 +60,8 @@ module uop_cache #(
     wire crossbar_busy;
     wire skid_busy;
     wire flush;
+    wire cache_disable;
+    wire cache_disable_next;
     wire ring_pending;
 
     // Region clock gates
@@ -142,6 +144,7 @@ module uop_cache #(
         .rst             (core_rst),
         .scan_en         (scan_en),
         .flush           (flush),
+        .cache_disable   (cache_disable),
         .fill_valid      (fill_valid),
         .fill_addr       (fill_addr),
         .fill_start      (fill_start),
@@ -182,6 +185,8 @@ module uop_cache #(
         .scan_en         (scan_en),
         .stall           (stall),
         .flush           (flush),
+        .cache_disable      (cache_disable),
+        .cache_disable_next (cache_disable_next),
         .fetch_valid     (fetch_valid),
         .fetch_addr      (fetch_addr),
         .fetch_ready     (fetch_ready),
@@ -309,6 +314,8 @@ module uop_cache #(
         .xrdata         (xrdata),
         .sensor_ctrl    (sensor_ctrl),
         .flush          (flush),
+        .cache_disable  (cache_disable),
+        .cache_disable_next (cache_disable_next),
         .ring_pending   (ring_pending)
     );
 
