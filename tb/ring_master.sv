@@ -20,7 +20,7 @@ module ring_master (
   bit        frame_done = 0;
   bit        frame_aborted = 0;
   bit [7:0]  returned [6];
-  bit        frame_flush = 0;
+  bit        frame_ctrl = 0;
 
   // Previous byte
   bit        last_checked = 0;
@@ -42,7 +42,8 @@ module ring_master (
   int        retry_gap = 2;
   int        checks = 0;
   int        errors = 0;
-  int        flush_writes = 0;
+  int        ctrl_writes = 0;
+  bit [31:0] ctrl_word = 0;
 
   initial begin
     ring_rst_n = 0;
@@ -155,8 +156,12 @@ module ring_master (
       if (frame_position >= 0) begin
         ring_in = frame_bytes[frame_position];
         last_position = frame_position;
-        if (frame_position == 5 && frame_flush && accepted)
-          flush_writes++;
+        // A CACHE_CTRL write counts from its first data byte, so that one cut short by a ring reset
+        // still opens a window.
+        if (frame_position == 2 && frame_ctrl && accepted) begin
+          ctrl_writes++;
+          ctrl_word = {frame_bytes[5], frame_bytes[4], frame_bytes[3], frame_bytes[2]};
+        end
         frame_position = frame_position == 5 ? -1 : frame_position + 1;
       end else begin
         ring_in = idle_byte();
@@ -195,7 +200,7 @@ module ring_master (
     frame_bytes[3] = data[15:8];
     frame_bytes[4] = data[23:16];
     frame_bytes[5] = data[31:24];
-    frame_flush = header[6:5] == OP_WRITE && header[4] == 0 && header[3:0] == 0 && address == 8'h02 && data[0];
+    frame_ctrl = header[6:5] == OP_WRITE && header[4] == 0 && header[3:0] == 0 && address == 8'h02;
     frame_aborted = 0;
     frame_done = 0;
     frame_pending = 1;
@@ -206,7 +211,7 @@ module ring_master (
     header_back = returned[0];
     address_back = returned[1];
     data_back = {returned[5], returned[4], returned[3], returned[2]};
-    frame_flush = 0;
+    frame_ctrl = 0;
   endtask
 
   // Status 0 done, 1 ended by a ring reset

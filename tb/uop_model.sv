@@ -13,6 +13,16 @@ package uop_model_pkg;
   typedef enum int {SLOT_NONE, SLOT_LOOKUP, SLOT_PROBE, SLOT_WRITE} slot_kind_t;
   typedef enum int {HEAD_NEW, HEAD_WANT_PROBE, HEAD_PROBING, HEAD_HAVE_ROWS, HEAD_ISSUED} head_state_t;
 
+  // Install state when a CACHE_CTRL write is performed
+  localparam int CONTEXT_WRITE_GRANTED = 0;
+  localparam int CONTEXT_PROBE_GRANTED = 1;
+  localparam int CONTEXT_WRITE_IN_FLIGHT = 2;
+  localparam int CONTEXT_PROBE_IN_FLIGHT = 3;
+  localparam int CONTEXT_HEAD_WAITING = 4;
+  localparam int CONTEXT_CLOSED = 5;
+  localparam int CONTEXT_CLOSING = 6;
+  localparam int CONTEXTS = 7;
+
   typedef struct {
     bit        known;
     bit [41:0] tag;
@@ -68,7 +78,6 @@ package uop_model_pkg;
 
   typedef struct {
     bit         rst;
-    bit         flush;
     bit         fetch_valid;
     bit [47:0]  fetch_addr;
     group_t     fill;
@@ -138,21 +147,36 @@ class line_store;
     bit           open_overflow;
     bit [1215:0]  open_data;
 
+    // CACHE_CTRL
+    bit           cache_disabled;
+    bit           flush_next;
+    bit [CONTEXTS-1:0] write_context;
+    bit [CONTEXTS-1:0] set_context;
+    longint       set_at;
+    bit           pushed;
+    int           disabled_drops;
+    int           disabled_counted;
+
     int           installed;
     int           drop_full;
     int           drop_overflow;
     int           drop_duplicate;
     bit [31:0]    status_offsets [$];
 
-    // Flush window bookkeeping
-    bit           window_flushed;
-    longint       flushed_at;
+    // Write window bookkeeping
+    bit           window_written;
+    longint       written_at;
     string        error;
 
     function new(line_store shared_store);
       store = shared_store;
       error = "";
-      window_flushed = 0;
+      window_written = 0;
+      written_at = -1;
+      disabled_drops = 0;
+      disabled_counted = 0;
+      set_context = 0;
+      set_at = -1;
       for (int s = 0; s < SETS; s++) begin
         plru[s] = 0;
         plru_known[s] = 0;
@@ -228,6 +252,35 @@ class line_store;
       drop_overflow = 0;
       drop_duplicate = 0;
       status_offsets = '{32'd0};
+      cache_disabled = 0;
+      flush_next = 0;
+      pushed = 0;
+    endfunction
+
+    // A CACHE_CTRL write performed in this cycle, after its edge
+    function void write_ctrl(bit [31:0] word);
+      write_context = 0;
+      write_context[CONTEXT_WRITE_GRANTED] = stage[0].kind == SLOT_WRITE;
+      write_context[CONTEXT_PROBE_GRANTED] = stage[0].kind == SLOT_PROBE;
+      write_context[CONTEXT_WRITE_IN_FLIGHT] = stage[1].kind == SLOT_WRITE || stage[2].kind == SLOT_WRITE;
+      write_context[CONTEXT_PROBE_IN_FLIGHT] = stage[1].kind == SLOT_PROBE;
+      write_context[CONTEXT_HEAD_WAITING] = head() >= 0;
+      write_context[CONTEXT_CLOSED] = pushed;
+      write_context[CONTEXT_CLOSING] = f2.valid && f2.stop && (open || f2.start);
+      if (word[1] && !cache_disabled) begin
+        set_context = write_context;
+        set_at = written_at;
+      end
+      cache_disabled = word[1];
+      flush_next = word[0];
+    endfunction
+
+    // Merged copies keep only what both had when DISABLE was set.
+    function void join_context(uop_model other);
+      write_context &= other.write_context;
+      set_context &= other.set_context;
+      if (set_at != other.set_at)
+        set_at = -1;
     endfunction
 
     // Queries
@@ -273,10 +326,11 @@ class line_store;
       return n;
     endfunction
 
+    // Queued lines wait while the cache is disabled.
     function bit fill_quiet();
       if (f1.valid || f2.valid || open)
         return 0;
-      if (occupied_count() != 0)
+      if (occupied_count() != 0 && !cache_disabled)
         return 0;
       for (int k = 0; k < 3; k++)
         if (stage[k].kind == SLOT_WRITE)
@@ -356,7 +410,7 @@ class line_store;
       bit stall;
       bit grant;
       stall = e1.valid;
-      grant = !rst && !stall && want();
+      grant = !rst && !stall && !cache_disabled && want();
       ports.fill_ready = !rst;
       ports.fetch_ready = !rst && !stall && !grant;
       ports.op_valid = !rst && e0.valid;
@@ -578,10 +632,12 @@ class line_store;
       end
 
       stall = e1.valid;
-      grant = !stall && want();
+      grant = !stall && !cache_disabled && want();
       fetch_accept = in.fetch_valid && !stall && !grant;
       delivered = e0.valid && in.op_ready;
-      flush = in.flush;
+      flush = flush_next;
+      flush_next = 0;
+      pushed = 0;
       head_entry = head();
 
       // Head leaves NEW
@@ -635,6 +691,8 @@ class line_store;
                   close_kind = 2;
               if (close_kind == 0 && occupied_count() == QUEUE_DEPTH)
                 close_kind = 3;
+              if (close_kind == 0 && cache_disabled)
+                close_kind = 4;
               if (close_kind == 0)
                 for (int q = QUEUE_DEPTH - 1; q >= 0; q--)
                   if (!queue[q].occupied)
@@ -675,7 +733,7 @@ class line_store;
         if (stage[1].kind == SLOT_LOOKUP || stage[1].kind == SLOT_PROBE) begin
           compare(1, flush, s1_hit, s1_way, s1_count);
           if (stage[1].kind == SLOT_LOOKUP) begin
-            stage[1].hit = s1_hit;
+            stage[1].hit = s1_hit && !cache_disabled;
             stage[1].way = s1_way;
             stage[1].count = s1_count;
             if (!s1_hit && !flush) begin
@@ -777,11 +835,15 @@ class line_store;
       // Line queue push and drop counters
       if (closing) begin
         open = 0;
+        if (cache_disabled && close_kind != 0 && close_kind != 4)
+          disabled_counted++;
         case (close_kind)
           1: drop_overflow++;
           2: drop_duplicate++;
           3: drop_full++;
+          4: disabled_drops++;
           default: begin
+            pushed = 1;
             push_clock++;
             queue[push_entry].occupied = 1;
             queue[push_entry].order = push_clock;
@@ -863,7 +925,10 @@ class line_store;
       hash = mix(hash, {open, open_overflow, 6'(open_ops), 6'(open_field_count), open_addr});
       for (int k = 0; k < 8; k++)
         hash = mix(hash, open_fields[k]);
-      hash = mix(hash, window_flushed);
+      hash = mix(hash, {cache_disabled, flush_next});
+      hash = mix(hash, window_written);
+      if (window_written)
+        hash = mix(hash, written_at);
       return hash;
     endfunction
 
