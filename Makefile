@@ -22,12 +22,6 @@ CORE_PERIOD_NS := 1.041667
 SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeram7_64x256.lib
 SYNTH_NETLIST := build/synth/uop_cache.v
 
-# ECO 1, on patched copies of the sources (eco/eco1.mk)
-ECO1_DIR := build/eco1
-ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_DIR)/rtl/%,$(RTL_FILES))
-ECO1_BENCH_FILES := $(patsubst tb/%,$(ECO1_DIR)/tb/%,$(BENCH_FILES))
-ECO1_SYNTH_NETLIST := $(ECO1_DIR)/synth/uop_cache.v
-
 # A stage runs again only when the sha256 of its prerequisites differs from
 # the sums that its last successful run recorded. Dates alone only wake the
 # rule up: an unchanged stage just touches its target. The sums are taken
@@ -39,7 +33,6 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/checks.mk
 include flow/paths.mk
-include eco/eco1.mk
 
 # SRAM views for sign-off and synthesis
 # The kit's Liberty gives each macro a clock energy of its own, so a copy
@@ -57,16 +50,14 @@ bench:
 	signoff run signoff/uop_cache.toml --only design,bench
 
 # Continuous integration
-# The function checks of both levels, the flow through placement with its own
-# stops, the placed netlist against the RTL, the early sign-off of the placed
-# DEF and the floorplan check. Each step fails the target on its own.
+# The function checks, the flow through placement with its own stops, the
+# placed netlist against the RTL, the early sign-off of the placed DEF and the
+# floorplan check. Each step fails the target on its own.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff run signoff/uop_cache.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	$(MAKE) eco1-source
-	signoff run signoff/uop_cache_eco1.toml --only $(CI_FUNCTION) --out build/signoff/ci-eco1-function -j $(SIGNOFF_JOBS)
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
 	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
@@ -74,19 +65,15 @@ ci:
 
 # Sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-# Both levels are rebuilt first, the release from the RTL to GDS and ECO 1 on
-# the release's database. Each level's verdict and the project's own checks on
-# it are all needed, so a failure of one still lets the others run, and the
-# target fails if any does.
-signoff: finish eco1-finish
+# The block is rebuilt from the RTL to GDS first. The verdict and the project's
+# own checks are all needed, so a failure of one still lets the others run, and
+# the target fails if any does.
+signoff: finish
 	@status=0; \
 	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/uop_cache_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels, in build/handoff/ and build/handoff_eco1/
-views: finish eco1-finish
+# Hand-off views, in build/handoff/
+views: finish
 	$(MAKE) handoff-views
-	$(MAKE) eco1-views

@@ -13,9 +13,9 @@ CHECKS_DIR ?= build/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-scan check-slvt check-idle check-ir check-selftest
+.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
 
-checks: check-xprop check-region-clocks check-scan check-slvt check-idle check-ir
+checks: check-xprop check-region-clocks check-scan check-slvt check-idle check-idle-disabled check-ir
 
 # Verdicts
 # Every check ends in one line "NAME PASS: ..." or "NAME FAIL: ...". A run
@@ -159,6 +159,13 @@ check-idle-%: $(IDLE_VCD) $(WORKLOAD_VCD)
 	  NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) \
 	  VCD_SCOPE=$(VCD_SCOPE) REPORT_DIR=$(POWER_DIR)/$* $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/idle_ratio.tcl, \
 	  $(POWER_DIR)/$*/ratio.log,IDLE)
+
+# Idle power while DISABLE holds a line in the queue
+# The packer's region clock then runs in every cycle while the rest idles. This
+# prices the idle dump with that gate's tree toggling, as an estimate.
+check-idle-disabled: $(IDLE_VCD) $(WORKLOAD_VCD)
+	@$(MAKE) --no-print-directory check-idle RUNNING_GATES=u_packer_gate.u_icg POWER_DIR=$(CHECKS_DIR)/power_disabled \
+	  IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD)
 
 # Static drop per net
 IR_REPORT ?= build/signoff/uop_cache/report.json

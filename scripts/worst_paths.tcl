@@ -226,13 +226,9 @@ if {$mode eq "func"} {
     class {setup hold} "sensor CTRL inputs" -to [pins_of {u_sensor/CTRL[*]}]
     class {setup hold} "sensor READING outputs" -through [pins_of {u_sensor/READING[*]}]
 
-    # ECO 1 adds the DISABLE register and its gates, named eco_*, to the release.
-    set disable_register [get_cells -quiet {u_sensor_if.cache_disable*}]
-    if {$disable_register ne ""} {
-        class {setup hold} "ECO 1 gates" -through [pins_of {eco_*/Y}]
-        class {setup hold} "ECO 1 DISABLE register out" -from $disable_register
-        class {setup hold} "ECO 1 DISABLE register in" -to [data_pins $disable_register]
-    }
+    set disable_register [get_cells {u_sensor_if.cache_disable*}]
+    class {setup hold} "DISABLE register out" -from $disable_register
+    class {setup hold} "DISABLE register in" -to [data_pins $disable_register]
 }
 
 if {$mode eq "shift"} {
