@@ -212,8 +212,8 @@ A lookup taken at edge e has its result on the outputs after edge e+7 when
 cycle delays it by one cycle. A lookup hits when its block is installed and
 valid in the lookup's T1 stage, by the rules of the specification, sections
 Pipeline and Installing lines, and DISABLE is 0 in the last cycle of that
-stage. While DISABLE is
-1 every result is a miss, with the timing and the throughput of a hit.
+stage. While DISABLE is 1 every result is a miss, with the timing and the
+throughput of a hit.
 
 Ring
 ====
@@ -274,10 +274,10 @@ right after the master is reached with a hop count of 0.
 A write or read request that the target accepts makes the crossing busy. The
 ring side raises its request one ring cycle after the frame's last byte, and the
 crossing is busy from that cycle until the request and its acknowledge are both
-low again on the ring side. While the core runs, a transfer takes
-up to about eight ``ring_clk`` cycles. A refused frame has no effect and is
-resent by the master. Read results are polled with read-data frames until the
-valid byte is 1.
+low again on the ring side. While the core runs, a transfer takes up to about
+eight ``ring_clk`` cycles. A refused frame has no effect and is resent by the
+master. Read results are polled with read-data frames until the valid byte
+is 1.
 
 For example, to flush the cache at hop 3 the master sends 0x83 0x02 0x01 0x00
 0x00 0x00. The first three nodes forward the header as 0x82, 0x81 and 0x80, and
@@ -315,8 +315,8 @@ on writes.
      - CACHE_CTRL
      - RW
      - ``[0]`` FLUSH, writing 1 flushes the cache, reads as 0.
-       ``[1]`` DISABLE, at 1 every lookup misses and lines that close are
-       dropped (release 1.1).
+       ``[1]`` DISABLE, at 1 every lookup misses and every line that closes
+       is dropped.
      - 0
    * - 0x03
      - STATUS
@@ -360,11 +360,11 @@ specification, section Resets. Each domain can be reset alone.
        Lookups taken before the reset whose results were not delivered get
        none, and open and queued fills are lost. In the first cycle after the
        reset ``fetch_ready`` and ``fill_ready`` are high, and a transfer
-       offered then is taken. The cache is empty, the STATUS counters and
-       SENSOR_CTRL are 0, DISABLE is 0, and the ring keeps forwarding. A ring request made
-       during the reset waits and is performed once the core side's hold-off
-       after the reset has passed (specification, section Resets). Later
-       requests to the node are refused until then.
+       offered then is taken. The cache is empty, the STATUS counters,
+       SENSOR_CTRL and DISABLE are 0, and the ring keeps forwarding. A ring
+       request made during the reset waits and is performed once the core
+       side's hold-off after the reset has passed (specification, section
+       Resets). Later requests to the node are refused until then.
    * - ring
      - ``ring_out`` is 0x00 and ``ring_in`` is ignored, and frames passing the
        node are lost. After the reset the node parses bytes afresh, and a data
@@ -430,7 +430,7 @@ Rows that do not name DISABLE assume that it stays 0.
        or a probe finds the block valid and drops the line as
        ``drop_duplicate``.
    * - a DISABLE write during a fill
-     - Groups are taken and packed as before. A line that closes in cycle
+     - Groups are taken and packed as usual. A line that closes in cycle
        w+1 or later is dropped and not counted, unless the close decision
        drops it earlier as an overflow, a duplicate of a queued line or for a
        full queue, which are counted. A line that closed in w or earlier is
@@ -471,10 +471,10 @@ Rows that do not name DISABLE assume that it stays 0.
      - A request that the core side had not performed is performed after the
        reset. One that it had performed is finished if the ring side had seen
        its acknowledge, and is otherwise performed again after the reset. A
-       write of SENSOR_CTRL therefore ends with the word written or with the
-       reset value 0, and so does a write of DISABLE. A read returns either the value from before the reset or
-       the value after it, never a mix of the two. A flush performed after the
-       reset discards a fill begun since.
+       write of SENSOR_CTRL or of DISABLE therefore ends with the word
+       written or with the reset value 0. A read returns either the value from
+       before the reset or the value after it, never a mix of the two. A flush
+       performed after the reset discards a fill begun since.
    * - both resets during a transfer
      - The request is performed at most twice with the word as issued, or not
        at all. A write of SENSOR_CTRL or of DISABLE ends with the word written

@@ -411,8 +411,8 @@ There are two miss records (``MISS_RECORDS``), each holding a valid bit, a
 filled and the next miss that the fetch unit sends while that block is decoded.
 A lookup whose compare finds no valid way writes a record at the end of its T1
 unless a flush takes effect at that edge. A lookup that misses only because
-DISABLE is 1 writes none. It rewrites the record that holds the same address, or else
-takes the lowest invalid record, or else replaces the older record. This write
+DISABLE is 1 writes none. The new record replaces the one that holds the same
+address, or else the lowest invalid record, or else the older record. This write
 takes precedence over a patch or deletion of the same record at the same edge.
 Flush and core reset invalidate both records.
 
@@ -460,10 +460,10 @@ Install slots take priority over lookups, because a fill follows a miss and the
 front end then runs from the decoders. The grant is a register. Its value for
 cycle n is computed in cycle n-1 and is high when the head will be in WANT_PROBE
 or HAVE_ROWS and DISABLE will be 0 in cycle n, the pipeline is not stalled in
-cycle n and the core is not in reset. A granted slot enters S0 at the end of its cycle whatever ``fetch_valid``
-is, and ``fetch_ready`` is low in that cycle. A head spends at least one cycle
-in NEW or PROBING between grants, so grants never fall in two consecutive cycles
-and lookups get at least every other slot.
+cycle n and the core is not in reset. A granted slot enters S0 at the end of its
+cycle whatever ``fetch_valid`` is, and ``fetch_ready`` is low in that cycle. A
+head spends at least one cycle in NEW or PROBING between grants, so grants never
+fall in two consecutive cycles and lookups get at least every other slot.
 
 Install rate
 ------------
@@ -511,8 +511,8 @@ Status counters
 Four 8-bit wrapping counters count installs and drops: ``installed`` (an
 uncancelled install write in T2), ``drop_full``, ``drop_overflow`` and
 ``drop_duplicate`` (at close or by a probe hit). Lines dropped by a flush or by
-DISABLE (rule 5) are not counted. Core reset clears the counters, and flush leaves them. They are
-read over the ring as STATUS.
+DISABLE (rule 5) are not counted. Core reset clears the counters, and flush
+leaves them. They are read over the ring as STATUS.
 
 Stall and skid buffer
 =====================
@@ -563,16 +563,16 @@ Cache disable
 
 Bit 1 of CACHE_CTRL, DISABLE, takes the cache out of the front end's path, so
 that the front end runs from the decoders alone and a cache fault can be told
-from a decoder fault during bring-up. It was added by ECO 1 (release 1.1). While
-DISABLE is 1, every lookup that is taken gives a miss result and every line
-that closes is dropped. Fills are taken as before, lookups are still taken one
-per cycle and the latency stays seven cycles.
+from a decoder fault during bring-up. While DISABLE is 1, every lookup that is
+taken gives a miss result and every line that closes is dropped. Fills are
+taken as usual, lookups are still taken one per cycle and the latency stays
+seven cycles.
 
 DISABLE is a register in ``sensor_if`` on the ungated core clock, reset to 0 by
 a core reset. A ring reset leaves it alone. Every ring write to CACHE_CTRL
 loads bit 1 of its word into DISABLE. A write performed in core cycle w
 (section Ring crossing) takes effect at the edge ending w, so the new value
-holds from cycle w+1. Bit 0 still produces the flush pulse, which is also in
+holds from cycle w+1. Bit 0 of the same word produces the flush pulse, also in
 cycle w+1. A word of 0x3 therefore flushes and disables in the same cycle, and
 a word of 0x1 flushes and enables. A read of CACHE_CTRL returns DISABLE in bit
 1 and 0 elsewhere.
@@ -603,9 +603,9 @@ Each unit looks at DISABLE in one cycle of its own:
      - A line that rules 1 to 4 of the close decision keep is dropped
        without being counted (rule 5).
 
-Nothing else changes. DISABLE itself writes no valid bit, tag, bank, miss record
-or PLRU tree, and probes, flushes, fills and the queue work as before. For a
-write that sets DISABLE in cycle w, this gives the following.
+DISABLE has no other effect. It writes no valid bit, tag, bank, miss record or
+PLRU tree, and probes, flushes, fills and the queue work as usual. For a write
+that sets DISABLE in cycle w, this gives the following.
 
 * A lookup whose T1 ends in cycle w+1 or later misses. A lookup whose T1 ends
   in w or earlier keeps its hit and its data. Without stalls the first lookup
@@ -640,11 +640,12 @@ earlier, whose T2 can fall after the set.
 
 While DISABLE is 1 and a line waits in the queue, the packer's region clock
 runs in every cycle, because its enable holds while any queue entry is
-occupied (section Clock gating). The measured idle power figures are for
-DISABLE at 0. Priced from the same idle activity with the packer's clock tree
-toggling in every cycle, this state gives 9.2% of full load at TT and 10.5% at
-SS (``make eco1-idle-disabled``, an estimate), within the limit of 15%. A write
-of 0x3 empties the queue as it disables the cache and avoids this state.
+occupied (section Clock gating). The idle power is measured with DISABLE at 0,
+so ``make check-idle-disabled``, which is part of ``make checks``, prices the
+same idle window with the packer gate's tree toggling in every cycle. This
+estimate gave 6.4% of full load at TT and 8.6% at SS on the layout of run 013,
+within the limit of 15%. A write of 0x3 empties the queue as it disables the
+cache and avoids this state.
 
 For example, a write of 0x3 to CACHE_CTRL performed in cycle w flushes the cache
 in cycle w+1 and disables it from w+1 on. The write granted in w, if any, is
@@ -818,11 +819,10 @@ synchronized request or its acknowledge is high.
 
 In idle with no register access to this node, no region clock runs, except the
 packer's while DISABLE is 1 and a line waits in the queue (section Cache
-disable). During
-each access the packer and lookup clocks run for the cycles in which it is
-pending. Among register accesses only the flush changes registers behind these
-gates, and the flush pulse has its own term, so the ring term changes nothing
-at the ports and costs only power.
+disable). During each access the packer and lookup clocks run for the cycles in
+which it is pending. Among register accesses only the flush changes registers
+behind these gates, and the flush pulse has its own term, so the ring term
+changes nothing at the ports and costs only power.
 
 Clock tree
 ----------
