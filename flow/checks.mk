@@ -13,9 +13,9 @@ CHECKS_DIR ?= build/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
+.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
 
-checks: check-xprop check-region-clocks check-scan check-slvt check-idle check-idle-disabled check-ir
+checks: check-xprop check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir
 
 # Verdicts
 # Every check ends in one line "NAME PASS: ..." or "NAME FAIL: ...". A run
@@ -76,6 +76,25 @@ check-region-clocks-%: $(NETLIST_CELL_MODELS)
 	@echo "region clocks: test=$*"
 	@$(call verdict,$(SIM) -f $(CHECKS_DIR)/region/$*.f --top uop_cache_tb --top region_clock_check \
 	  +test=$* +period_ns=$(CORE_PERIOD_NS),$(CHECKS_DIR)/region/$*.log,REGION)
+
+# Pseudo-LRU trees after reset
+# Another top module beside the bench reads all 64 trees inside the design in
+# every cycle of each core reset, and all must be zero. A tree that is already
+# zero shows nothing, so a run fails unless some tree was set before a reset.
+# A run is named TEST or TEST.SEED.
+PLRU_RTL_FILES ?= $(SIM_RTL_FILES)
+PLRU_RUNS ?= resets random.1 random.2
+plru_plusargs = +test=$(word 1,$(subst ., ,$*)) $(addprefix +seed=,$(word 2,$(subst ., ,$*)))
+
+check-plru-reset: $(addprefix check-plru-reset-,$(PLRU_RUNS))
+
+check-plru-reset-%: $(NETLIST_CELL_MODELS)
+	$(need_sim)
+	@mkdir -p $(CHECKS_DIR)/plru
+	@printf '%s\n' "-v $(NETLIST_CELL_MODELS)" $(PLRU_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tests/plru_reset_check.sv > $(CHECKS_DIR)/plru/$*.f
+	@echo "PLRU reset: $(strip $(plru_plusargs))"
+	@$(call verdict,$(SIM) -f $(CHECKS_DIR)/plru/$*.f --top uop_cache_tb --top plru_reset_check \
+	  $(plru_plusargs) +period_ns=$(CORE_PERIOD_NS),$(CHECKS_DIR)/plru/$*.log,PLRU)
 
 # Scan shift
 # Chain lengths and polarity come from tracing the netlist, and must agree
@@ -210,6 +229,8 @@ check-selftest:
 	  XPROP_RTL_FILES="$(filter-out rtl/reset_sync.v,$(SIM_RTL_FILES)) $(CASES)/reset_sync_open.v",xprop,XPROP FAIL: rtl, [1-9])
 	@$(call expect_fail,check-region-clocks CHECKS_DIR=$(CHECKS_DIR)/selftest/region \
 	  REGION_RTL_FILES="$(filter-out rtl/sensor_if.v,$(SIM_RTL_FILES)) $(CASES)/sensor_if_ring_inverted.v",region,REGION FAIL: [1-9][0-9]* mismatches)
+	@$(call expect_fail,check-plru-reset CHECKS_DIR=$(CHECKS_DIR)/selftest/plru \
+	  PLRU_RTL_FILES="$(filter-out rtl/plru_tree.v,$(SIM_RTL_FILES)) $(CASES)/plru_tree_reset_skip.v",plru,PLRU FAIL: [1-9][0-9]* trees not at zero)
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_se \
 	  SCAN_NETLIST=$(CASES)/scan_se_stuck.v STITCH_LOG=,scan_se,SCAN FAIL: 1 of 16 chains)
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_crossed \

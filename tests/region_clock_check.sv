@@ -163,15 +163,16 @@ module region_clock_check;
                            edges_seen[OUTPUT], cycles_enabled[OUTPUT]);
 
         // The output region has no ring term, so only the packer and lookup
-        // regions must show edges while a ring access is pending.
+        // regions must show edges that the ring term alone enabled. Edges
+        // that other terms give during a ring access show nothing of it.
         if (mismatches > 0)
             failure = $sformatf("%0d mismatches, first %s", mismatches, first_mismatch);
         else if (cycles_checked == 0)
             failure = "no cycle checked";
         else if (ring_cycles == 0)
             failure = "no ring access was pending in any checked cycle";
-        else if (ring_edges[PACKER] == 0 || ring_edges[LOOKUP] == 0)
-            failure = "no packer or lookup edge during the ring accesses";
+        else if (ring_only_edges[PACKER] == 0 || ring_only_edges[LOOKUP] == 0)
+            failure = "no packer or lookup edge on the ring term alone";
         else if (edges_seen[OUTPUT] == 0)
             failure = "no output edge in the run";
         else if (uop_cache_tb.errors != 0)

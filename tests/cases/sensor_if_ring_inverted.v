@@ -14,6 +14,8 @@ module sensor_if (
     output reg  [31:0] xrdata,
     output reg  [8:0]  sensor_ctrl,
     output reg         flush,
+    output reg         cache_disable,
+    output wire        cache_disable_next,
     output wire        ring_pending
 );
 
@@ -86,6 +88,18 @@ module sensor_if (
             flush <= write_access & (address == ADDR_CACHE_CTRL) & xword[0];
     end
 
+    // Cache disable
+    wire cache_ctrl_write = write_access & (address == ADDR_CACHE_CTRL);
+
+    assign cache_disable_next = cache_ctrl_write ? xword[1] : cache_disable;
+
+    always @(posedge clk) begin
+        if (rst)
+            cache_disable <= 1'b0;
+        else
+            cache_disable <= cache_disable_next;
+    end
+
     // Read data
     reg [31:0] read_value;
     wire       read_clk;
@@ -94,6 +108,7 @@ module sensor_if (
         case (address)
             ADDR_SENSOR_CTRL:    read_value = {23'd0, sensor_ctrl};
             ADDR_SENSOR_READING: read_value = {19'd0, reading_q};
+            ADDR_CACHE_CTRL:     read_value = {30'd0, cache_disable, 1'b0};
             ADDR_STATUS:         read_value = status;
             default:             read_value = 32'd0;
         endcase
