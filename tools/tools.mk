@@ -45,6 +45,31 @@ $(EQUIV_PASS): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.tcl tools/eqcheck.yam
 	@$(call redo_if_changed,$(@D)/inputs.sha256,$(EQCHECK_RUN))
 	@cat $@
 
+# Proofs between RTL versions
+# Fault 17 of the mutants check changes option 1 of the wide immediate's field
+# compare, which no input can reach. The selftest moves the same change to
+# option 0, which the outputs show, and must see the proof fail on a difference.
+.PHONY: prove-fault-17 prove-fault-17-selftest
+PROVE_DIR ?= build/prove/fault17
+PROVE_CANDIDATE ?= tests/cases/fill_occupancy_option1.v
+
+prove-fault-17:
+	$(if $(value verdict),,$(error verdict, the macro of the project checks, is not set: include flow/checks.mk))
+	@mkdir -p $(PROVE_DIR)
+	@$(call verdict,$(TCLSH) tools/prove_module.tcl $(PROVE_DIR) fill_occupancy $(THREADS) rtl/fill_occupancy.v $(PROVE_CANDIDATE),$(PROVE_DIR)/run.log,PROOF)
+
+PROVE_SELFTEST_LOG := build/prove/fault17-selftest.log
+PROVE_SELFTEST_FAIL := PROOF FAIL: tests/cases/fill_occupancy_option0.v differs from rtl/fill_occupancy.v
+
+prove-fault-17-selftest:
+	@mkdir -p $(dir $(PROVE_SELFTEST_LOG))
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) prove-fault-17 PROVE_DIR=build/prove/fault17-selftest \
+	  PROVE_CANDIDATE=tests/cases/fill_occupancy_option0.v > $(PROVE_SELFTEST_LOG) 2>&1; then \
+	  echo "PROOF SELFTEST FAIL: option 0 was proved equal"; exit 1; fi; \
+	  grep -q "$(PROVE_SELFTEST_FAIL)" $(PROVE_SELFTEST_LOG) || { echo "PROOF SELFTEST FAIL: no difference found, see $(PROVE_SELFTEST_LOG)"; \
+	  tail -n 5 $(PROVE_SELFTEST_LOG); exit 1; }; \
+	  echo "PROOF SELFTEST PASS: failed as expected, $$(grep -o "differs from.*" $(PROVE_SELFTEST_LOG) | head -n 1)"
+
 # Simulation
 # SIM runs one simulation from a file list and plusargs; netlists run without
 # their cells' timing.
