@@ -376,3 +376,8 @@ foreach row $rows {
 puts $channel ""
 close $channel
 puts "path report: [llength $rows] classes in $table"
+
+# Hold slack of each endpoint, for the comparison with the flow's own timing
+if {$check eq "hold"} {
+    report_checks -path_delay min -group_path_count 20000 -format end -digits 4 > $report_dir/ends.rpt
+}
