@@ -45,6 +45,11 @@ module ring_master (
   int        ctrl_writes = 0;
   bit [31:0] ctrl_word = 0;
 
+  // Ring edge that raises the request of the last CACHE_CTRL write
+  int        ctrl_requests = 0;
+  realtime   ctrl_request_ns = 0;
+  int        request_edges_left = 0;
+
   initial begin
     ring_rst_n = 0;
     ring_in = 8'h00;
@@ -145,6 +150,7 @@ module ring_master (
         frame_pending = 0;
       end
       ring_in = 8'h00;
+      request_edges_left = 0;
       last_checked = 0;
       last_position = -1;
       last_byte = 8'h00;
@@ -162,6 +168,9 @@ module ring_master (
           ctrl_writes++;
           ctrl_word = {frame_bytes[5], frame_bytes[4], frame_bytes[3], frame_bytes[2]};
         end
+        // The node takes the last byte at the next rising edge and raises its request one edge later.
+        if (frame_position == 5 && frame_ctrl && accepted)
+          request_edges_left = 2;
         frame_position = frame_position == 5 ? -1 : frame_position + 1;
       end else begin
         ring_in = idle_byte();
@@ -175,10 +184,24 @@ module ring_master (
     pin_low_history[0] = pin_low;
   end
 
+  always @(posedge ring_clk)
+    if (request_edges_left > 0) begin
+      request_edges_left--;
+      if (request_edges_left == 0) begin
+        ctrl_request_ns = $realtime;
+        ctrl_requests++;
+      end
+    end
+
   // Tasks start at a rising edge so that the process above picks them up at the next falling one.
 
   task automatic pulse_reset(input int cycles);
     @(posedge ring_clk);
+    reset_left = cycles;
+  endtask
+
+  // From a core edge, the pin falls at the next falling edge of the ring clock.
+  task automatic pulse_reset_next(input int cycles);
     reset_left = cycles;
   endtask
 

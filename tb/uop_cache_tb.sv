@@ -5,6 +5,7 @@ module uop_cache_tb;
   import uop_model_pkg::*;
 
   localparam int CTRL_WINDOW = 40;
+  localparam int HOLD_OFF_CYCLES = 15;
   localparam int MAX_COPIES = 240;
   localparam int WATCHDOG_CYCLES = 120000;
 
@@ -20,6 +21,7 @@ module uop_cache_tb;
 
   // Clocks
   real  core_period_ns = 1.041667;
+  real  ring_period_ns = 5.0;
   logic core_clk = 0;
   logic ring_clk = 0;
 
@@ -32,7 +34,7 @@ module uop_cache_tb;
   // The ring clock starts off the core grid so that the two clocks drift against each other.
   initial begin
     #1.3;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // Design under test
@@ -108,6 +110,22 @@ module uop_cache_tb;
   int     cycles_checked = 0;
   int     ring_values_checked = 0;
 
+  // Last rising edges, and the core period as simulated after rounding to the time precision
+  realtime core_rise_ns = 0;
+  realtime core_step_ns = 0;
+  longint  core_rise_cycle = -1;
+  realtime ring_rise_ns = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rise_ns > 0)
+      core_step_ns = $realtime - core_rise_ns;
+    core_rise_ns = $realtime;
+    core_rise_cycle = core_cycle;
+  end
+
+  always @(posedge ring_clk)
+    ring_rise_ns = $realtime;
+
   // Random numbers of our own, so that both simulators see the same traffic.
   bit [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
 
@@ -162,6 +180,9 @@ module uop_cache_tb;
   longint    ctrl_cycles [$];
   bit        disable_now = 0;
   int        most_copies = 1;
+  int        requests_seen = 0;
+  longint    ctrl_due = -1;
+  int        ctrl_writes_timed = 0;
 
   initial begin
     uop_model first;
@@ -181,6 +202,7 @@ module uop_cache_tb;
   int          ready_mode = 0;
   int          ready_percent = 100;
   bit          ready_script [$];
+  longint      traffic_from = 0;
 
   longint fetch_accepts = 0;
   longint fill_refusals = 0;
@@ -361,6 +383,46 @@ module uop_cache_tb;
       end
       copies[i].window_written = 0;
     end
+    if (!ctrl_optional)
+      check_ctrl_cycle();
+  endfunction
+
+  // Cycle that performs a CACHE_CTRL write
+  // The first synchronizer stage takes the request at the first core edge after the ring edge that
+  // raises it, and the access is performed in the cycle that starts one edge later, or once the
+  // hold-off after a core reset has passed. Without delays in the simulation this is exact, so a write
+  // that lands a cycle early or late fails here even where no port has shown it yet. At a rising edge
+  // core_cycle still holds the cycle that the edge ends.
+  always @(posedge core_clk)
+    if (ring.ctrl_requests != requests_seen && ring.ctrl_request_ns < $realtime) begin
+      requests_seen = ring.ctrl_requests;
+      ctrl_due = core_cycle + 2;
+      if (ctrl_due < last_reset_cycle + 1 + HOLD_OFF_CYCLES)
+        ctrl_due = last_reset_cycle + 1 + HOLD_OFF_CYCLES;
+    end
+
+  // Copies that took the write in another cycle are dropped.
+  function automatic void check_ctrl_cycle();
+    uop_model kept [$];
+    string taken;
+    if (ctrl_due < 0) begin
+      fail("a CACHE_CTRL write raised no request on the ring");
+      return;
+    end
+    ctrl_writes_timed++;
+    taken = "";
+    foreach (ctrl_cycles[j])
+      taken = {taken, j > 0 ? " or " : "", $sformatf("%0d", ctrl_cycles[j])};
+    foreach (copies[i])
+      if (copies[i].written_at == ctrl_due)
+        kept.push_back(copies[i]);
+    if (kept.size() == 0) begin
+      fail($sformatf("CACHE_CTRL write performed in cycle %s, expected %0d from its request edge at %.3f ns",
+                     taken, ctrl_due, ring.ctrl_request_ns));
+      return;
+    end
+    copies = kept;
+    ctrl_cycles = '{ctrl_due};
   endfunction
 
   function automatic void drive_inputs(output inputs_t in);
@@ -371,7 +433,7 @@ module uop_cache_tb;
     // Lookup port
     in.fetch_valid = 0;
     in.fetch_addr = random64();
-    if (fetch_queue.size() > 0) begin
+    if (fetch_queue.size() > 0 && core_cycle >= traffic_from) begin
       if (fetch_queue[0].gap)
         void'(fetch_queue.pop_front());
       else begin
@@ -397,7 +459,7 @@ module uop_cache_tb;
       group.ops[64*i +: 64] = random64();
     group.addr = random64();
     group.count = 3'(random_below(8));
-    if (fill_queue.size() > 0 && (fill_wait[0] < 0 || fetch_accepts > fill_wait[0])) begin
+    if (fill_queue.size() > 0 && core_cycle >= traffic_from && (fill_wait[0] < 0 || fetch_accepts > fill_wait[0])) begin
       if (!fill_queue[0].valid) begin
         void'(fill_queue.pop_front());
         void'(fill_wait.pop_front());
@@ -528,6 +590,7 @@ module uop_cache_tb;
       ctrl_window_start = core_cycle;
       ctrl_word = ring.ctrl_word;
       ctrl_optional = 0;
+      ctrl_due = -1;
     end
     if (ctrl_window_left > 0 && !ctrl_optional && (ring_rst_n !== 1'b1 || ring.reset_left > 0)) begin
       ctrl_optional = 1;
@@ -580,6 +643,8 @@ module uop_cache_tb;
     $display("FIGURE cycles %0d", core_cycle);
     if (most_copies > 1)
       $display("model copies at most %0d around CACHE_CTRL writes", most_copies);
+    if (ctrl_seen > 0)
+      $display("CACHE_CTRL writes %0d, of which %0d performed in the cycle that their request edge gives", ctrl_seen, ctrl_writes_timed);
     if (ring.errors > 0)
       errors += ring.errors;
     if (responses_checked == 0 || cycles_checked == 0 || ring.checks == 0) begin
@@ -818,6 +883,39 @@ module uop_cache_tb;
     while (ctrl_window_left > 0 || ctrl_seen != ring.ctrl_writes)
       @(posedge core_clk);
     disable_now = word[1];
+  endtask
+
+  // Aimed CACHE_CTRL writes
+  // A frame started at a ring edge raises its request eight ring cycles later: one edge to start,
+  // six bytes, and one edge more. With the last edges of both clocks this gives the cycle that will
+  // perform a write started at any later ring edge. The traffic queued next is held back until lead
+  // cycles before that cycle, so that the write lands at the same point of the traffic at any clock
+  // ratio.
+  localparam int REQUEST_RING_CYCLES = 8;
+  localparam int FLUSH_LEAD = 44;
+  localparam int DISABLE_LEAD = 30;
+
+  longint aimed_cycle = -1;
+
+  task automatic aim_ctrl_write(int lead, output int ring_edges);
+    realtime request_ns;
+    longint first_edge;
+    @(posedge core_clk);
+    ring_edges = 0;
+    do begin
+      ring_edges++;
+      request_ns = ring_rise_ns + (ring_edges + REQUEST_RING_CYCLES) * ring_period_ns;
+      first_edge = core_rise_cycle + longint'($floor((request_ns - core_rise_ns) / core_step_ns)) + 1;
+      aimed_cycle = first_edge + 2;
+    end while (aimed_cycle - lead <= core_cycle);
+    traffic_from = aimed_cycle - lead;
+  endtask
+
+  task automatic aimed_ctrl_write(bit [31:0] word, int ring_edges);
+    repeat (ring_edges) @(posedge ring_clk);
+    ctrl_write(word);
+    if (ctrl_due != aimed_cycle)
+      fail($sformatf("CACHE_CTRL write aimed at cycle %0d is due in cycle %0d", aimed_cycle, ctrl_due));
   endtask
 
   // Keeps DISABLE as it is
@@ -1727,6 +1825,8 @@ module uop_cache_tb;
   endtask
 
   // Random traffic
+  bit events_running = 0;
+
   task automatic random_traffic(int cycles);
     bit [47:0] working [$];
     int version;
@@ -1744,7 +1844,7 @@ module uop_cache_tb;
     stop_cycle = core_cycle + cycles;
     fork
       begin
-        while (core_cycle < stop_cycle) begin
+        while (core_cycle < stop_cycle || events_running) begin
           @(posedge core_clk);
           if ((core_cycle % 500) == 0) begin
             case (random_below(4))
@@ -1813,9 +1913,9 @@ module uop_cache_tb;
     realtime ring_low;
     core_low = core_pin_rose - core_pin_fell;
     ring_low = ring_pin_rose - ring_pin_fell;
-    if (kind != EVENT_RING && (core_low < 0.99 * CORE_RESET_MIN * core_period_ns || core_low > 1.01 * CORE_RESET_MIN * core_period_ns))
+    if (kind != EVENT_RING && (core_low < 0.99 * CORE_RESET_MIN * core_step_ns || core_low > 1.01 * CORE_RESET_MIN * core_step_ns))
       fail($sformatf("core_rst_n was low for %.3f ns", core_low));
-    if (kind != EVENT_CORE && (ring_low < 0.99 * RING_RESET_MIN * 5.0 || ring_low > 1.01 * RING_RESET_MIN * 5.0))
+    if (kind != EVENT_CORE && (ring_low < 0.99 * RING_RESET_MIN * ring_period_ns || ring_low > 1.01 * RING_RESET_MIN * ring_period_ns))
       fail($sformatf("ring_rst_n was low for %.3f ns", ring_low));
     if (kind == EVENT_BOTH && (core_pin_fell >= ring_pin_rose || ring_pin_fell >= core_pin_rose))
       fail($sformatf("resets did not overlap: core low %.3f to %.3f ns, ring low %.3f to %.3f ns",
@@ -1849,12 +1949,22 @@ module uop_cache_tb;
     endcase
   endtask
 
+  // Events go on past the end of the traffic until every kind has met DISABLE at 0 and at 1, and
+  // three times in all, because a faster core clock fits fewer ring accesses into the same cycles.
+  function automatic bit events_complete();
+    foreach (events_done[kind])
+      if (events_done[kind] < 3 || events_disabled[kind] == 0 || events_disabled[kind] == events_done[kind])
+        return 0;
+    return 1;
+  endfunction
+
   task automatic random_events(longint stop_cycle);
     int index;
     int kind;
     bit [63:0] draw;
     index = 0;
-    while (core_cycle < stop_cycle - 600) begin
+    events_running = 1;
+    while (core_cycle < stop_cycle - 600 || !events_complete()) begin
       bit target;
       index++;
       draw = mix64(64'(index) ^ (64'(seed) << 32));
@@ -1869,7 +1979,7 @@ module uop_cache_tb;
       if (disable_now != target)
         ctrl_write({30'd0, target, 1'b0});
       wait_cycles(50 + int'(draw[63:58]) * 3);
-      if (core_cycle >= stop_cycle - 600)
+      if (core_cycle >= stop_cycle - 600 && events_complete())
         break;
       if (disable_now)
         events_disabled[kind]++;
@@ -1894,8 +2004,10 @@ module uop_cache_tb;
           ring_first_access(int'(draw[47:46]), draw);
         end
         default: begin
-          // The ring pin is low for 20 ns, and a core pin that falls up to 18 ns after it overlaps. The
-          // core pin is low for 8.3 ns, and the ring pin falls 3 to 8 ns after it.
+          // The ring pin is low for 20 ns, and the core pin falls at most 17.5 core cycles after it
+          // (18.2 ns at 1.041667 ns). The core pin is low for eight core cycles (7.5 ns at 0.9375 ns),
+          // and the ring pin falls at the first ring falling edge after it, at most half a core cycle
+          // and a ring cycle later (5.5 ns).
           if (draw[48])
             fork
               begin
@@ -1915,7 +2027,7 @@ module uop_cache_tb;
               begin
                 while (core_rst_n)
                   @(posedge core_clk);
-                ring.pulse_reset(RING_RESET_MIN);
+                ring.pulse_reset_next(RING_RESET_MIN);
                 ring_first_access(int'(draw[47:46]), draw);
               end
             join
@@ -1930,6 +2042,7 @@ module uop_cache_tb;
       check_ctrl({30'd0, disable_now, 1'b0});
       ring_settle();
     end
+    events_running = 0;
   endtask
 
   task automatic test_random();
@@ -2056,8 +2169,12 @@ module uop_cache_tb;
 
     // Lines in flight at a flush
     // The flush is stepped against the install slots, which come every few cycles, so that some round
-    // has a write in each of S0, S1 and S2 when it lands.
+    // has a write in each of S0, S1 and S2 when it lands. Each round aims it one cycle later into a
+    // stream whose draws are its own, so the rounds are the same at any clock ratio.
     for (int round = 0; round < 16; round++) begin
+      int ring_edges;
+      aim_ctrl_write(FLUSH_LEAD + round, ring_edges);
+      random_state = mix64(64'(round) ^ 64'h3c5a_0f96_1e2d_4b78) | 64'h1;
       stream.delete();
       for (int b = 0; b < 32; b++) begin
         stream.push_back(line_addr(b + 16 * (round % 2), 1000 + 10 * round + b / 64));
@@ -2065,8 +2182,7 @@ module uop_cache_tb;
         if (round % 3 == 1)
           queue_lookup(stream[b]);
       end
-      wait_cycles(8 + round);
-      flush_cache();
+      aimed_ctrl_write({30'd0, disable_now, 1'b1}, ring_edges);
       wait_drained();
       lookup_all(stream, hits);
       foreach (stream[b])
@@ -2100,17 +2216,21 @@ module uop_cache_tb;
     // Blocks close about every other cycle while the write lands, so that some round sets DISABLE with
     // a write or probe granted in w, slots in flight, a head waiting and lines closing in w and w+1.
     // Lookups of warm lines in every free slot show the cycle w. Every fourth round sets FLUSH in the
-    // same word, and every fourth clears with FLUSH.
+    // same word, and every fourth clears with FLUSH. As for the flushes above, w is aimed one cycle
+    // later in each round, and the streams take draws of their own.
     for (int t = 0; t < 4; t++)
       kept.push_back(line_addr(1 + 16 * t, 2090 + t));
     for (int round = 0; round < 16; round++) begin
       bit [31:0] word_set;
       bit [31:0] word_clear;
       int waiting;
+      int ring_edges;
       word_set = round % 4 == 3 ? 32'h3 : 32'h2;
       word_clear = round % 4 == 1 ? 32'h1 : 32'h0;
       warm(kept, 1, 4, PROFILE_MIXED);
       check_status(earlier);
+      aim_ctrl_write(DISABLE_LEAD + round, ring_edges);
+      random_state = mix64(64'(round) ^ 64'h7d3e_91c4_a5f0_2b68) | 64'h1;
       stream.delete();
       for (int b = 0; b < 48; b++) begin
         stream.push_back(line_addr((b + 16 * (round % 2)) % 64, 2100 + 10 * round + b / 64));
@@ -2124,8 +2244,7 @@ module uop_cache_tb;
       end
       for (int i = 0; i < 250; i++)
         queue_lookup(kept[i % kept.size()]);
-      wait_cycles(round);
-      ctrl_write(word_set);
+      aimed_ctrl_write(word_set, ring_edges);
       wait_drained();
       check_status(status);
       waiting = copies[0].occupied_count();
@@ -2330,7 +2449,7 @@ module uop_cache_tb;
 
   // Four wide immediates need eight fields, so the block closes as an overflow.
   localparam int OVERFLOW_STREAM = 40;
-  localparam int HOLD_OFF_CYCLES = 15;
+  localparam int TRANSFER_RING_CYCLES = 12;
 
   function automatic void queue_overflow_block(bit [47:0] addr);
     bit [151:0] ops [$];
@@ -2350,9 +2469,15 @@ module uop_cache_tb;
     bit [47:0] lines [$];
     string outcomes;
     int fewest_overflows;
+    int reset_steps;
     for (int t = 0; t < 4; t++)
       lines.push_back(line_addr(12 + t, 1200 + t));
     warm(lines, 1, 8, PROFILE_MIXED);
+
+    // The core resets below are stepped a core cycle at a time through the twelve ring cycles from the
+    // call until the core side has dropped its acknowledge, so that they cover the whole transfer at
+    // any clock ratio.
+    reset_steps = int'($ceil(TRANSFER_RING_CYCLES * ring_period_ns / core_step_ns));
 
     // Ring reset against a write
     for (int offset = 0; offset < 16; offset++) begin
@@ -2392,7 +2517,7 @@ module uop_cache_tb;
 
     // Core reset against a write
     // The write is done after the reset, or it was done before and the reset cleared it.
-    for (int offset = 0; offset < 56; offset += 1) begin
+    for (int offset = 0; offset < reset_steps; offset++) begin
       ring_write(REG_SENSOR_CTRL, 32'h0a5);
       fork
         ring.write_register(REG_SENSOR_CTRL, 32'h15a, ring_status);
@@ -2413,7 +2538,7 @@ module uop_cache_tb;
     // Core reset against a CACHE_CTRL write
     // Lookups run around it, every other word also flushes, and a block filled afterwards hits only if
     // DISABLE ended at 0.
-    for (int offset = 0; offset < 56; offset++) begin
+    for (int offset = 0; offset < reset_steps; offset++) begin
       bit [47:0] marker;
       marker = line_addr(46, 1270 + offset);
       for (int i = 0; i < 60; i++)
@@ -2458,7 +2583,7 @@ module uop_cache_tb;
       ctrl_write(32'h0);
 
     // Core reset against a read
-    for (int offset = 0; offset < 56; offset += 1) begin
+    for (int offset = 0; offset < reset_steps; offset++) begin
       ring_write(REG_SENSOR_CTRL, 32'h0c7);
       reading_before = reading_for(9'h0c7);
       fork
@@ -2482,7 +2607,7 @@ module uop_cache_tb;
     // fewer than HOLD_OFF_CYCLES - 2 overflows.
     outcomes = "";
     fewest_overflows = 255;
-    for (int offset = 0; offset < 56; offset++) begin
+    for (int offset = 0; offset < reset_steps; offset++) begin
       bit [31:0] earlier;
       longint released;
       // One installed line marks the value from before the reset
