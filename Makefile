@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include flow/checks.mk
 include flow/paths.mk
+include flow/bench.mk
 
 # SRAM views for sign-off and synthesis
 # The kit's Liberty gives each macro a clock energy of its own, so a copy
@@ -51,8 +52,10 @@ bench:
 
 # Continuous integration
 # The function checks, the flow through placement with its own stops, the
-# placed netlist against the RTL, the early sign-off of the placed DEF and the
-# floorplan check. Each step fails the target on its own.
+# placed netlist against the RTL, the early sign-off of the placed DEF, the
+# floorplan check, the whole bench at the next speed grade's period and the
+# proof of the one mutant that sign-off leaves undecided, each with its
+# selftest. Each step fails the target on its own.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
@@ -62,16 +65,21 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
 	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan
+	$(MAKE) bench-fast
+	$(MAKE) bench-fast-selftest
+	$(MAKE) prove-fault-17
+	$(MAKE) prove-fault-17-selftest
 
 # Sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-# The block is rebuilt from the RTL to GDS first. The verdict and the project's
-# own checks are all needed, so a failure of one still lets the others run, and
-# the target fails if any does.
+# The block is rebuilt from the RTL to GDS first. The verdict, the project's own
+# checks and the bench at the next speed grade's period are all needed, so a
+# failure of one still lets the others run, and the target fails if any does.
 signoff: finish
 	@status=0; \
 	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) bench-fast || status=1; \
 	exit $$status
 
 # Hand-off views, in build/handoff/
