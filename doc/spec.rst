@@ -686,14 +686,74 @@ while ``op_valid`` is high.
      - What it covers
    * - ``core_rst_n``
      - 8 core_clk cycles
-     - the synchronizer and the clearing edge, and an acknowledge held low for
-       8.3 ns, longer than one ring_clk period, which the ring side is sure to
-       sample
+     - the synchronizer and the clearing edge, and an acknowledge held low
+       long enough for the ring side to sample it
    * - ``ring_rst_n``
      - 4 ring_clk cycles
-     - the synchronizer and the clearing edge, and a request held low for
-       20 ns, long enough for the core side to see it and drop its
-       acknowledge before the ring side leaves reset
+     - the synchronizer and the clearing edge, and a request held low long
+       enough for the core side to see it and drop its acknowledge, and for
+       the ring side to see that, before the ring side leaves reset
+
+Both lengths are counted in cycles of the pin's own clock, so the synchronizer
+and the clearing edge are covered at any period. The handshake arguments are
+in nanoseconds and are worked out below for both core periods. A pin edge that
+falls on a clock edge can lose one cycle of the pulse in the synchronizer, so a
+core reset of 8 cycles holds the core domain in reset for at least 7.
+
+After a core reset the acknowledge stays low through the reset and the 15-cycle
+hold-off (section Ring crossing), since only a performed access raises it. That
+is at least 23 core cycles, from the first edge in reset to the edge that ends
+the first cycle that may perform an access. The ring side is sure to sample it low if the low
+time, less one core period by which the crossing bound lets its two edges move
+apart, is longer than one ring period. The reset alone, 7 cycles less that core
+period, is already longer than one ring period at both core periods.
+
+A ring reset clears the request at its first edge in reset and holds it low for
+4 ring cycles. The fall reaches the core side within one core period, passes
+its synchronizer in two core edges, and the acknowledge falls at the next one.
+The ring side's synchronizer shows that fall within one more core period and two
+ring cycles.
+
+.. list-table:: Reset lengths at both core periods
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Cycles
+     - 1.041667 ns
+     - 0.9375 ns
+   * - ``core_rst_n`` minimum
+     - 8 core
+     - 8.33 ns
+     - 7.50 ns
+   * - acknowledge low after a core reset, at least
+     - 23 core
+     - 23.96 ns
+     - 21.56 ns
+   * - core reset alone, less one core period of skew
+     - 6 core
+     - 6.25 ns
+     - 5.63 ns
+   * - needed: longer than one ring period
+     - 1 ring
+     - 5.00 ns
+     - 5.00 ns
+   * - ``ring_rst_n`` minimum, request held low
+     - 4 ring
+     - 20.00 ns
+     - 20.00 ns
+   * - core side drops its acknowledge, after the ring's first reset edge
+     - 4 core
+     - 4.17 ns
+     - 3.75 ns
+   * - ring side sees the acknowledge low, after the same edge
+     - 5 core, 2 ring
+     - 15.21 ns
+     - 14.69 ns
+
+All these hold at 0.9375 ns. The tightest is the core reset alone, with 0.63 ns
+over one ring period, and the hold-off adds at least 15 core cycles to it. A
+faster core clock only shortens the core side's part of a ring reset.
 
 Ring crossing
 -------------
@@ -710,6 +770,40 @@ read word, sets its valid flag and drops the request, and the core side drops
 the acknowledge when it sees that. Each word is therefore stable whenever the
 other side may read it.
 
+The request rises at a ring edge t_R, one ring cycle after the edge that takes
+the frame's last byte and six ring cycles after the edge that takes its header.
+The core side's first synchronizer stage takes the request at the first core
+edge after t_R, and the second stage one core edge later. The access is
+performed in the core cycle w that starts at that second edge, and a write of
+CACHE_CTRL loads DISABLE and the flush pulse at the edge that ends w (section
+Cache disable). Outside the hold-off after a core reset, w is therefore the
+cycle that starts at the second core edge after t_R.
+
+.. list-table:: Cycle w after the ring edge that raises the request
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - Start of w
+     - 1.041667 ns
+     - 0.9375 ns
+   * - without delays, as simulated
+     - 2nd core edge after t_R
+     - 1.04 to 2.08 ns
+     - 0.94 to 1.88 ns
+   * - in the chip
+     - 2nd to 4th core edge after t_R
+     - 1.04 to 4.17 ns
+     - 0.94 to 3.75 ns
+
+In the chip the request's path may take up to one core period (section Clocks
+and modes), and the first stage may resolve either way when the request arrives
+near a core edge, so each can move w one cycle later. The ports do not show w,
+and the interface document leaves the cycle of a DISABLE change free within the
+transfer. For example, at 0.9375 ns with t_R at 100.00 ns and core edges at
+100.30, 101.24 and 102.18 ns, the first stage takes the request at 100.30 ns, w
+starts at 101.24 ns, and DISABLE has its new value from 102.18 ns on.
+
 Reset clears only the requests, acknowledges and state, not the words. A request
 caught by a ring reset is therefore performed once or not at all, with the word
 as issued.
@@ -720,17 +814,49 @@ reset and is performed once the hold-off below has passed. A request that it had
 performed ends in one of two ways. If the ring side had already seen the
 acknowledge, the request is finished and is not repeated. A read has then
 returned the value from before the reset, and a write of SENSOR_CTRL or of
-DISABLE ends at the reset value 0, because the reset cleared the register after the write. If the
-ring side had not seen the acknowledge, the request is still high after the
-reset and is performed again, and a write then ends with the word written.
+DISABLE ends at the reset value 0, because the reset cleared the register after
+the write. If the ring side had not seen the acknowledge, the request is still
+high after the reset and is performed again, and a write then ends with the
+word written.
 
 An acknowledge cut short by a core reset can still pass the ring side's
-synchronizer and be taken up to about two ring cycles later. The core side
-therefore ignores requests for 15 core cycles after a core reset ends (15.6 ns,
-about three ring cycles). A repeated read then cannot load the read word while
-the ring side may still be taking it, and a request that the ring side has
-finished has fallen before the core side looks at it again. The outcomes at the
-ports are listed in the interface document.
+synchronizer. The last ring edge that samples it high comes at most one core
+period after the first edge of the core reset, and the ring side takes the read
+word and drops its request two ring cycles after that. The core side therefore
+ignores requests for 15 core cycles after a core reset ends, and w falls no
+earlier than the 16th cycle after the last cycle in reset. A repeated read then
+cannot load the read word while the ring side may still be taking it, and a
+request that the ring side has finished has fallen before the core side looks
+at it again. The outcomes at the ports are listed in the interface document.
+
+.. list-table:: Hold-off after a core reset
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, from the first edge of the core reset
+     - Cycles
+     - 1.041667 ns
+     - 0.9375 ns
+   * - ring side takes a cut-short acknowledge, at the latest
+     - 1 core, 2 ring
+     - 11.04 ns
+     - 10.94 ns
+   * - finished request seen low at the core side, at the latest
+     - 4 core, 2 ring
+     - 14.17 ns
+     - 13.75 ns
+   * - hold-off alone
+     - 15 core
+     - 15.63 ns
+     - 14.06 ns
+   * - first cycle that may perform a request, at the earliest
+     - 22 core
+     - 22.92 ns
+     - 20.63 ns
+
+The hold-off alone is 3.1 ring cycles at 1.041667 ns and 2.8 at 0.9375 ns, and
+with the reset in front of it the first access comes 8.8 ns (at 1.041667 ns) and
+6.9 ns (at 0.9375 ns) after the latest point that it must wait for.
 
 Clocks and modes
 ================
@@ -1340,6 +1466,14 @@ only if no check failed and every port was checked. The sign-off command runs
 the same twelve runs on the RTL and on the synthesized and routed netlists,
 there from random start states.
 
+The testbench takes its core period from ``+period_ns`` and keeps the ring
+clock at 5 ns. Where a run needs a register write at a given point of the
+traffic, the write is aimed from the last edges of both clocks, and the traffic
+around it takes random draws of its own, so that those rounds are the same at
+any core period. Reset sweeps across a transfer are counted in ring cycles.
+``make bench-fast`` runs all twelve runs on the RTL at 0.9375 ns, and every run
+must pass there too.
+
 .. list-table:: Bench runs
    :header-rows: 1
    :widths: 24 76
@@ -1379,15 +1513,18 @@ there from random start states.
        turn at random gaps (below).
    * - ``test=ring_flush``
      - Register accesses in idle at every spacing, frames for other nodes, a
-       flush and a core reset in idle, and flushes stepped against install
-       slots in flight.
+       flush and a core reset in idle, and 16 flushes, each aimed one cycle
+       later into a stream of blocks, so that install writes in S0, S1 and S2
+       meet them.
    * - ``test=resets``
      - A core reset alone, a ring reset during a read, both together, and a
        core reset during a write, all in traffic.
    * - ``test=ring_resets``
      - A ring reset stepped through 16 ring cycles of a write and of a read,
-       and a core reset stepped through 56 core cycles of a write, a read and a
-       STATUS read. The STATUS read also checks the 15-cycle hold-off.
+       and a core reset stepped, one core cycle at a time, through the 12 ring
+       cycles of a write, a read and a STATUS read (58 steps at 1.041667 ns
+       and 64 at 0.9375 ns). The STATUS read also checks the 15-cycle
+       hold-off.
    * - ``test=fill_lookup``
      - Fills without records while lookups run. It prints the lookup rate, and
        ``fetch_ready`` must never be low for two cycles in a row.
@@ -1396,12 +1533,15 @@ In both random runs the power-up reset also releases each pin after its minimum
 number of clock cycles, starting from the power-up state, which the netlist
 runs draw at random. After that the runs take turns among four events, each at
 a random cycle of the traffic: a flush, a core reset alone, a ring reset alone,
-and both resets overlapping, with either pin falling first. Every reset is at
-its minimum length from section Resets, which the bench measures at the pins,
-and the bench also checks that the pins overlap. Each seed gives at least three
-events of each kind. The model follows each core reset from the cycle that the
-synchronizer gives, so every response before and after it is checked. A ring
-reset must change nothing at the core ports.
+and both resets overlapping, with either pin falling first. Where the core pin
+falls first, the ring pin falls at the next falling edge of the ring clock, so
+that the two overlap at any core period. Every reset is at its minimum length
+from section Resets, which the bench measures at the pins against the periods
+that the run applies, and the bench also checks that the pins overlap. The
+events go on past the 12,000 cycles, with the traffic, until each kind has come
+at least three times and has found DISABLE at 0 and at 1. The model follows each
+core reset from the cycle that the synchronizer gives, so every response before
+and after it is checked. A ring reset must change nothing at the core ports.
 
 Each reset is followed by an access in the first cycle after it ends. After a
 core reset a lookup and a fill group, offered through the reset, must both be
@@ -1413,13 +1553,18 @@ wrote it. No reset in these runs meets a ring transfer, so each register has
 one expected value. Resets during transfers are the subject of
 ``test=ring_resets``.
 
-ECO 1 runs the same twelve runs with the patched model and bench, which add
-DISABLE. Every CACHE_CTRL write opens a window of 40 core cycles from its first
-data byte, and the model forks a copy for each cycle of the window in which the
-core side may perform it, as for a flush. A core or ring reset inside the
-window lets the copies take the write once or not at all.
+Every CACHE_CTRL write opens a window of 40 core cycles from its first data
+byte, and the model forks a copy for each cycle of the window in which the core
+side may perform it, as for a flush. When the window closes, the bench takes
+the ring edge that raised the request from its own ring clock and frame timing,
+and the cycle w that section Ring crossing gives for a simulation without
+delays. Some surviving copy must have taken the write in exactly that cycle,
+or the run fails, and the copies that took it in another cycle are dropped. A
+DISABLE that takes effect a cycle early or late therefore fails even where no
+port has shown it yet. A core or ring reset inside the window lets the copies
+take the write once or not at all, and its cycle is then not checked.
 
-.. list-table:: DISABLE cases in the bench runs (ECO 1)
+.. list-table:: DISABLE cases in the bench runs
    :header-rows: 1
    :widths: 24 76
 
@@ -1429,10 +1574,11 @@ window lets the copies take the write once or not at all.
      - CACHE_CTRL read back after writes of 0x2, 0xFFFF_FFFC, 0x8000_0002 and
        0. Sets and clears during a lookup in every cycle, where the lookup
        taken at the end of w-2 must hit and the one at the end of w-1 miss
-       (the reverse for a clear). Sets and clears stepped against a stream of
-       blocks, which reach a write and a probe granted in w, writes in T1 and
-       T2, a probe in T1, a waiting head, a line pushed in w and one closing
-       in w+1. Words 0x3 and 0x1 in turn, and STATUS with the queue empty.
+       (the reverse for a clear). Sets in 16 rounds, each aimed one cycle
+       later into a stream of blocks, which must reach a write and a probe granted in w,
+       writes in T1 and T2, a probe in T1, a waiting head, a line pushed in w
+       and one closing in w+1. Each of these is met in 3 to 16 of the 16
+       rounds. Words 0x3 and 0x1 in turn, and STATUS with the queue empty.
    * - ``test=stall``
      - Sets and clears under back-pressure, and two lines held in the queue
        by a stall when DISABLE is set. While they wait, a duplicate, a full
@@ -1442,20 +1588,125 @@ window lets the copies take the write once or not at all.
      - A ring reset at 12 offsets of a DISABLE write in traffic, and a core
        reset during a write of 0x3.
    * - ``test=ring_resets``
-     - A core reset stepped through 56 cycles of writes of 0x2 and 0x3 with
-       lookups around them, where a block filled afterwards must hit exactly
-       when DISABLE ended at 0, and a ring reset stepped through 16 ring
-       cycles of a write.
+     - A core reset stepped through the 12 ring cycles of writes of 0x2 and
+       0x3 with lookups around them, where a block filled afterwards must hit
+       exactly when DISABLE ended at 0, and a ring reset stepped through 16
+       ring cycles of a write.
    * - ``test=random +seed=1``, ``test=random +seed=2``
      - DISABLE set and cleared at random among the random events, so that
        every kind of reset finds it at 0 in some events and at 1 in others.
        CACHE_CTRL is read after each event.
+
+``make bench-fast-selftest`` runs ``make bench-fast`` with two sensor
+interfaces whose DISABLE takes effect a cycle late and a cycle early, and both
+must fail on the cycle of the write.
 
 When the region clocks run is not visible at the ports. Its effect shows in the
 idle power ratio, which is measured on the routed netlist.
 ``make check-region-clocks`` therefore runs ``test=idle`` and
 ``test=ring_flush`` on the RTL with a second top module that checks, in every
 core cycle, that each region clock gives an edge exactly when its enable in
-section Clock gating is high. It builds the ring term from the crossing's
-synchronized request and acknowledge, and it fails if no packer or lookup edge
-falls within a ring access.
+section Clock gating is high. An edge in a cycle whose enable is low fails in
+the same way as a missing edge. The module builds the ring term from the
+crossing's synchronized request and acknowledge, and a run fails unless the
+packer and lookup clocks run in some cycle on the ring term alone. An edge
+that another term gives during a ring access shows nothing of the ring term.
+
+Checks inside the design
+------------------------
+
+Two rules of this specification cannot be seen at the ports, so the testbench
+cannot check them. Each has its own top module, which runs beside the
+testbench, reads registers inside the design and ends with one verdict line.
+
+.. list-table:: Checks inside the design
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Check
+     - Runs
+     - Fails when
+   * - ``make check-region-clocks``
+     - ``test=idle``, ``test=ring_flush``
+     - a region clock gives an edge while its enable is low or none while it
+       is high, or no packer or lookup edge comes from the ring term alone
+   * - ``make check-plru-reset``
+     - ``test=resets``, ``test=random +seed=1``, ``test=random +seed=2``
+     - a PLRU tree is not zero after an edge in core reset, or no tree held
+       ones just before a reset
+
+A core reset clears the 64 PLRU trees (section Resets). From the first edge of
+each core reset to its end, all 64 trees must be zero. A tree that was already
+zero shows nothing, so the module notes which trees held ones just before each
+reset, and a run in which none did fails. ``test=resets`` sets the trees of
+nine sets before its resets, and the random runs set eight and ten sets before
+their eight core resets each.
+
+Both checks are part of ``make checks``. ``make check-selftest`` runs each one
+on a design with a single fault and expects it to fail. The faults are the
+ring term inverted (``tests/cases/sensor_if_ring_inverted.v``) and set 35 left
+out of the tree reset (``tests/cases/plru_tree_reset_skip.v``).
+
+Both modules read registers by their RTL names, so they run on the RTL only.
+Synthesis keeps the flip-flop names with a suffix of its own (such as
+``u_tag_lookup.u_plru.node_bits[35][3]``), and either check could be pointed at
+a netlist through a list of those names. We do not do this, because the
+equivalence checks prove the netlists equal to this RTL, the tree reset and
+the gate enables included.
+
+Faults that the ports cannot show
+---------------------------------
+
+The mutants check of the sign-off command draws 30 faults over all modules and
+20 in control logic. Three of them pass all twelve bench runs. None of them can
+change a port, for the reasons below, so each is answered by a check inside the
+design or by a proof.
+
+**A tree that the core reset misses** (fault 29, in which the reset clears the
+tree of set 33 twice and never clears set 35). A tree is read only to choose a
+victim, and only when all eight ways of its set are valid (section Victim and
+PLRU). A core reset clears the valid bits, and a valid bit is set only by an
+uncancelled install write, which touches the same way of the same set at the
+same edge. By the time a victim comes from the tree, every way of the set has
+therefore been touched since the last reset. Node 1 is written by every touch,
+nodes 2 and 3 by touches of ways 0 to 3 and of ways 4 to 7, and nodes 4 to 7
+by touches of their pair. Touches of all eight ways write all seven nodes, and
+each node keeps its last write, so the tree no longer depends on what it held
+at the reset. A flush clears the valid bits and keeps the trees, which only
+adds touches before the next choice. The head copies the valid bits and the
+tree in the same cycle, from the same forwarded install. For example, if set
+35 holds 000_1011 when a reset misses it, the next eight installs of the set
+still take ways 0 to 7 as the lowest invalid ways, their touches leave all
+nodes at 0, and the ninth line evicts way 0. ``make check-plru-reset`` fails
+on this fault in all three runs.
+
+**The ring term of the region clocks** (fault 93, ``ring_pending`` inverted).
+The term opens the packer and lookup clocks while a register access is
+pending, but no register behind those gates needs it. DISABLE, SENSOR_CTRL,
+the read word, the grant register and the crossing are on the ungated branch,
+and STATUS is read from the counters without a clock. The flush is the only
+access that changes registers behind the gates, and it has its own term. Every
+other register behind the two gates either holds while the other terms of its
+region are low, or is loaded again before it is next read, at the edge that
+brings the next group into F2 or the next slot into S1. That edge is opened by
+the F1 or S0 valid term (for example ``old_valid`` and ``landed_low`` in the
+packer, or the S1 payload). With the term inverted, stuck at 0 or stuck at 1,
+``test=idle`` and ``test=ring_flush`` still pass, and inverted it passes all
+twelve runs. ``make check-region-clocks`` fails on all three faults in both
+runs.
+
+**A landing option that cannot be reached** (fault 17 in ``fill_occupancy``,
+where the high half of the immediate of op 1 is compared with field 1 without
+the added one, in option 1). The high half of a wide immediate lands at field
+k when the position of its low half plus one equals k. The position of the
+immediate of op 1 is picked among options 0 to 4 by the number of wide
+immediates ahead of it in the group, and option m is the line's field count,
+plus the narrow requests ahead of it, plus 2m. Option 1 is picked only when op
+0 is wide, and it is then at least 2, so the term for field 1 is zero whether
+the comparison adds one or not. ``make prove-fault-17`` proves the changed
+module (``tests/cases/fill_occupancy_option1.v``) equal to ``fill_occupancy``
+at every output with every input free, with the equivalence checker. The
+sign-off command proves on the whole design and runs out of time there, so the
+fault stays a survivor. The same fault in option 0, where op 0 is not wide,
+changes the fields and is caught by ten of the twelve runs, and
+``make prove-fault-17-selftest`` requires the proof to fail on it.
