@@ -132,13 +132,13 @@ set early_register_offset -90
 set setup_margin 20.0
 
 # Hold, repaired on the extracted routes
-# With the constraints read after the extracted parasitics, sign-off read hold at FF at
-# most 7.9 ps worse than the flow, at the F1 to F2 copies, and within 4.7 ps at 99% of
-# the ends under 30 ps (run 012).
+# Sign-off read hold at FF at most 4.1 ps worse than the flow at the ends under 30 ps
+# (the F1 to F2 copies), and within 3.2 ps at 99% of them, on the layout of the folded
+# RTL with a 12 ps margin (make hold-compare, run 015). The margin keeps twice that.
 # Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
 # logic and setup repair. They are smaller than buffers of the same delay, and
 # HB4xp67 gives about 40 ps at FF, nearly three BUFx2.
-set routed_hold_margin 12.0
+set routed_hold_margin 9.0
 set routed_limit_margin 25
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_macro_driver BUFx2_ASAP7_75t_R
