@@ -6,13 +6,16 @@ Each row gives a failing case that was found by working it through the design by
 hand, its severity, the fix or the reason why none was needed, and the run that
 covers it. Rows 1 to 7 come from the review of the plan, rows 8 to 12 from the
 review of the pipeline, install and flush rules that the specification adds,
-rows 13 to 23 from the review of the cache-disable bit of ECO 1, held on the
-changed specification before the patch was written, and rows 24 to 28 from the
-review of release 1.2's clock tree and hold plan (specification, section Clock
-tree), held on a trial layout of the planned scripts before the release run.
-The ECO's rows are covered by the patched bench runs of the ECO level.
-A ``test=`` entry is a run of the testbench. A ``make`` entry is one of the
-project's own checks, and the others are sign-off runs.
+rows 13 to 23 from the review of the cache-disable bit, held on the changed
+specification before the change was written (release 1.1), and rows 24 to 28
+from the review of release 1.2's clock tree and hold plan (specification,
+section Clock tree), held on a trial layout of the planned scripts before the
+release run. Rows 29 to 33 come from release 1.3: a run of the bench at the
+next speed grade's core period of 0.9375 ns, and the three faults of the
+sign-off command's mutants check that the bench did not catch, with the bench's
+known gap on the cycle of a ring write. A ``test=`` entry is a run of the
+testbench. A ``make`` entry is one of the project's own checks, and the others
+are sign-off runs.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -285,6 +288,67 @@ project's own checks, and the others are sign-off runs.
      - low
      - The table and text take their figures from run 013.
      - run 013
+   * - 29
+     - With the core clock at 0.9375 ns (a ring period of 5.33 core cycles)
+       ``test=ring_flush`` failed its own stimulus check, ``DISABLE writes met
+       only install contexts 1110111``, because its writes were timed by
+       waits that suited one ratio of the two clocks. Every other run passed.
+     - medium
+     - The run aims each flush and DISABLE write from the last edges of both
+       clocks and holds its traffic back until the cycle that the write will
+       be performed in, so every context is met in 3 to 16 of 16 rounds at
+       either period. The random runs go on until each event kind has met
+       DISABLE at 0 and at 1, the ring pin of an overlapping reset falls at
+       the next ring edge, and the reset sweeps of ``test=ring_resets`` span
+       12 ring cycles. ``make bench-fast`` runs all twelve runs at 0.9375 ns
+       in CI and in ``make signoff``.
+     - ``make bench-fast``, sign-off ``bench`` (run 015)
+   * - 30
+     - The bench let every CACHE_CTRL write fall anywhere in a 40-cycle
+       window, so a DISABLE that took effect one core cycle late, or early,
+       passed every run that did not also meet a flush in the same word.
+     - medium
+     - The bench takes the ring edge that raises the request from its own
+       clock and frame timing, and a surviving model copy must have performed
+       the write in the cycle that section Ring crossing gives for a
+       simulation without delays. DISABLE a cycle late or early now fails
+       five runs at either period with ``CACHE_CTRL write performed in
+       cycle``.
+     - ``make bench-fast-selftest`` (``tests/cases/sensor_if_disable_late.v``,
+       ``sensor_if_disable_early.v``)
+   * - 31
+     - A core reset that misses the PLRU tree of one set (the sign-off
+       command's mutant 29) passed every run. No port can show it, because a
+       tree is read only once all eight ways of its set have been installed
+       since the reset, and those touches rewrite all seven nodes.
+     - low
+     - ``make check-plru-reset``, a module beside the bench, reads all 64
+       trees through each core reset in ``test=resets`` and both random runs,
+       and fails unless every tree is zero and some tree held ones before a
+       reset. The specification gives the argument.
+     - ``make check-plru-reset``, ``make check-selftest``
+   * - 32
+     - The ring term of the packer and lookup clock enables inverted (mutant
+       93) passed every run, since no register behind those gates needs it.
+       The region clock check passed on edges that other terms gave during a
+       ring access.
+     - low
+     - The region clock check also fails unless some packer or lookup edge
+       comes from the ring term alone, and its case was rebuilt from the
+       sensor interface with DISABLE. It fails on the term inverted, stuck at
+       0 and stuck at 1.
+     - ``make check-region-clocks``, ``make check-selftest``
+   * - 33
+     - Mutant 17, the high half of op 1's immediate compared with field 1
+       without the added one in landing option 1, stayed undecided in the
+       sign-off command's proof and counts as a survivor.
+     - low
+     - Option 1 is taken only when op 0 is wide, and its position is then at
+       least 2, so the compare is false either way. ``make prove-fault-17``
+       proves the changed module equal to ``fill_occupancy`` with every
+       input free, and fails on the same change in option 0, which ten runs
+       catch. The RTL stays as it is.
+     - ``make prove-fault-17``, ``make prove-fault-17-selftest``
 
 Corrected figures
 =================
