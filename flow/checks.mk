@@ -13,7 +13,7 @@ CHECKS_DIR ?= build/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
+.PHONY: idle-detail checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
 
 checks: check-xprop check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir
 
@@ -185,6 +185,17 @@ check-idle-%: $(IDLE_VCD) $(WORKLOAD_VCD)
 check-idle-disabled: $(IDLE_VCD) $(WORKLOAD_VCD)
 	@$(MAKE) --no-print-directory check-idle RUNNING_GATES=u_packer_gate.u_icg POWER_DIR=$(CHECKS_DIR)/power_disabled \
 	  IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD)
+
+# Idle power by kind of cell, and the wire after the input port buffers, with no
+# verdict: a report for reading the idle ratio at TT.
+idle-detail: $(IDLE_VCD)
+	$(need_pnr)
+	@mkdir -p $(POWER_DIR)
+	@env LEF="$(strip $(POWER_LEF))" LIBERTY="$(strip $(call power_liberty,TT))" NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+	  SDC=$(POWER_SDC) IDLE_VCD=$(IDLE_VCD) VCD_SCOPE=$(VCD_SCOPE) REPORT_DIR=$(POWER_DIR)/detail \
+	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/idle_detail.tcl > $(POWER_DIR)/detail.log 2>&1 \
+	  || { grep "idle detail" $(POWER_DIR)/detail.log || tail -n 5 $(POWER_DIR)/detail.log; exit 1; }
+	@grep "^idle detail" $(POWER_DIR)/detail.log
 
 # Static drop per net
 IR_REPORT ?= build/signoff/uop_cache/report.json
