@@ -6,10 +6,11 @@ Each row is a run that decided something. WNS and TNS are setup at SS in
 and DRC is the router's violation count. The record of each run says what it
 showed and what followed.
 
-RTL freeze is at commit ``3387056``, the last change to ``rtl/``. From there
-on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit. ECO 1 leaves ``rtl/`` as it is and carries its RTL
-change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
+RTL freeze is at commit ``3387056``. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+one change since is ``a9c54f3`` (release 1.3), which folds the DISABLE patch
+of release 1.1 into ``rtl/`` unchanged, so that a new tape-out takes it from
+the source. The frozen outline is 176.472 x 281.880 um (die
 49,744 um2), core 175.392 x 280.800 um (49,250 um2).
 
 .. list-table::
@@ -155,3 +156,13 @@ change as ``eco/rtl.patch``. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,022
      - ``d6de39b``
+   * - `015 <015-release-1.3.rst>`_
+     - SIGNOFF PASS, whole run, views and the bench at 0.9375 ns, Release 1.3,
+       with the layout trials on the folded RTL
+     - +17.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,036
+     - ``5e1d097``
