@@ -643,7 +643,7 @@ runs in every cycle, because its enable holds while any queue entry is
 occupied (section Clock gating). The idle power is measured with DISABLE at 0,
 so ``make check-idle-disabled``, which is part of ``make checks``, prices the
 same idle window with the packer gate's tree toggling in every cycle. This
-estimate gave 6.4% of full load at TT and 8.6% at SS on the layout of run 013,
+estimate gave 8.0% of full load at TT and 10.1% at SS on the layout of run 015,
 within the limit of 15%. A write of 0x3 empties the queue as it disables the
 cache and avoids this state.
 
@@ -965,12 +965,13 @@ pins a latency that the tree builder turns into skew:
   FF), which gives the macro inputs their 50 ps of hold and the macro reads the
   same time;
 * the 661 registers behind the F1 gate, which capture the fill bus, asked
-  90 ps ahead at SS. As built they arrive at 312 ps at SS and 185 ps at FF
-  (nominal means), 83 ps and 45 ps before the register mean of 395 ps and
-  230 ps (run 013), so that the fill bus meets hold against its ``-min 0``
-  budget without delay cells.
+  90 ps ahead at SS. As built they arrive at 295 ps at SS and 182 ps at FF
+  (nominal means), 81 ps and 38 ps before the nominal mean of the
+  ``core_clk`` registers, 375 ps and 220 ps (``make clock-report``, run
+  015), so that the fill bus meets hold against its ``-min 0`` budget with
+  few delay cells.
 
-Hold is repaired once, on the extracted routes, to a margin of 12 ps, and ends
+Hold is repaired once, on the extracted routes, to a margin of 9 ps, and ends
 that meet the margin get no further padding. Before the repair the
 constraints are read again, so that the port budgets count from the reference
 register and mean arrival that the extracted routes give, as in sign-off. Up
@@ -978,8 +979,11 @@ to release 1.1 a first repair on the global routes placed most of the delay
 cells. There the clock tree read up to 30 ps later at FF than once extracted,
 and the fill bus got about 70 ps of delay cells a bit where 25 ps served. The
 margin comes from comparing the flow's hold at FF with sign-off's on the same
-layout. Sign-off read at most 7.9 ps worse, at the F1 to F2 copies, and within
-4.7 ps at 99% of the ends under 30 ps (run 012).
+layout (``make hold-compare``). On the folded RTL's first layout, with release
+1.2's margin of 12 ps, sign-off read at most 4.1 ps worse, at the F1 to F2
+copies, and within 3.2 ps at 99% of the ends under 30 ps, and the margin keeps
+twice that. On the released layout the comparison gives 3.6 ps and 2.9 ps
+(run 015). Release 1.2 had measured 7.9 ps on its own layout and used 12 ps.
 
 Hold at FF
 ~~~~~~~~~~
@@ -993,7 +997,8 @@ An input brings only the port buffer and its wire, about 16 ps, and its clock
 path shares nothing with the capture's, since the budget counts from the
 reference register's arrival. The table gives each class of hold cell, the
 arithmetic at FF that sets it, and what the tree does about it. Arrivals are
-at FF, and the slacks are sign-off's (run 013).
+at FF, from the read-back of the hand-off views, and the slacks are
+sign-off's (run 015).
 
 .. list-table:: Hold requirement by class at FF
    :header-rows: 1
@@ -1003,16 +1008,18 @@ at FF, and the slacks are sign-off's (run 013).
      - Requirement
      - In the tree
    * - Input ports
-     - The reference register arrives early at 0.95 x 231 = 219 ps and a port
-       register on the mean late at 1.05 x 231 = 243 ps. With 8 ps of
-       uncertainty and 7 ps of hold time the register needs the data 38 ps
+     - The reference register arrives early at 0.95 x 215 = 204 ps and a port
+       register on the mean late at 1.05 x 215 = 226 ps. With 8 ps of
+       uncertainty and 7 ps of hold time the register needs the data 37 ps
        after the reference edge, and the port brings 16 ps. Every bit of the
-       fill bus was 22 ps short before the repair margin, which took 2,152
+       fill bus was 21 ps short before the repair margin, which took 2,152
        cells on ``fill_ops`` in release 1.1.
-     - The F1 registers arrive 45 ps ahead of the mean, and the fill bus
-       meets hold by 11.3 ps or more without a cell. The cells left are
-       mostly on ``fetch_addr`` into S0, whose registers are not moved,
-       because S0 drives the tag macros' address pins.
+     - The F1 registers arrive about 33 ps ahead of the mean. The fill bus
+       then meets hold by a few ps before repair, 3.3 ps at its worst bit,
+       so 128 of its bits take a cell to reach the 9 ps margin, and the bus
+       keeps 7.7 ps at FF in sign-off. The other cells are mostly on
+       ``fetch_addr`` into S0, whose registers are not moved, because S0
+       drives the tag macros' address pins.
    * - Between branches
      - Two branches part at the trunk, at a region gate or below one. Each
        side's unshared path U costs 0.05 U, so 0.1 U in all, besides the skew
@@ -1020,9 +1027,9 @@ at FF, and the slacks are sign-off's (run 013).
        of uncertainty and 7 ps of hold time a copy with 41 ps of
        clock-to-output is short only where the capture branch is more than
        12 ps later than the launch, less the margin.
-     - F1 launches 55 ps ahead of F2, on purpose, so the 608 copies from F1
-       to F2 carry the offset, about 33 ps each, against the 41 ps of
-       clock-to-output that a port lacks. The other pairs cross from a region
+     - F1 launches about 41 ps ahead of F2 at FF, on purpose, so the copies
+       from F1 to F2 carry the offset against the 41 ps of clock-to-output
+       that a port lacks (339 of the 499 sinks between branches in run 015). The other pairs cross from a region
        to another (tag records to the line queue's held rows, the held rows
        to S0, the queue entries to the bank write registers), and the region
        gates, which stay, set where their paths part.
@@ -1043,22 +1050,25 @@ at FF, and the slacks are sign-off's (run 013).
 
 The insertion delay sets the derate that a port pays in full and that a pair of
 branches pays on its unshared part. Building the F1 and macro offsets as skew
-delays some of the other branches, so that their means lie between 399 and
-431 ps at SS, against 399 to 418 ps in release 1.1, with 756 clock buffers
-instead of 1,118.
+delays some of the other branches. In run 015 the branch means lie between 295
+ps (F1) and 393 ps at SS, with 737 clock buffers (1,118 in release 1.1). A
+larger F1 offset did not bring the F1 registers earlier. The tree builder
+built the rest of the tree later instead, up to 493 ps at SS for an offset of
+120 ps, and the cells between branches rose with it.
 Delay cells give the most delay for their area in the larger sizes (at FF,
 15 ps for HB1xp67 at 0.058 um2, 41 ps for HB4xp67 at 0.102 um2), and the
 repair mixes them by the delay that each end lacks.
 
 Setup pays for the early F1 registers at the fill ports. The tree builder also
 moved the F1 gate itself up the trunk, so the gate's enable, which
-``fill_valid`` computes, has 65.6 ps left at SS in sign-off, the fill ports'
-worst and within 2 ps of the block's (94.2 ps in release 1.1, run 010). The
-data bits keep more.
-A fill input has 541.7 ps inside the block, and the worst bit
-(``fill_ops[118]``) keeps 191.2 ps after its port buffer, wire, setup time and
-the F1 registers' offset. From F1, the group compare gains the same time. The
-F1 registers lie up to 92 ps from the mean at SS, beyond the 52 ps that
+``fill_valid`` computes, is the block's worst setup path at SS, with 17.7 ps
+in sign-off (run 015). The hold repair put a delay cell on the part of
+``fill_valid`` that it shares with the F1 valid register, a cell of 39 ps at
+SS (55.6 ps on the layout with a 12 ps margin, 94.2 ps in release 1.1). The
+data bits keep more. A fill input has 541.7 ps inside the block, and the worst
+bit (``fill_count[2]``) keeps 220.5 ps after its port buffer, wire, setup time
+and the F1 registers' offset. From F1, the group compare gains the same time.
+The F1 registers lie up to 90 ps from the mean at SS, beyond the 52 ps that
 sign-off holds port registers to, and are listed as offset registers in the
 sign-off configuration with this reason.
 
@@ -1434,8 +1444,8 @@ between the driving registers and the gated macro clocks, and delay cells cover
 the rest. At up to five delay cells per input that could be about 10,800 cells
 (estimate), which come after synthesis and are not part of the sizing count.
 The layout of run 007 needed 44 of them at macro inputs, and 5,351 hold cells
-in all. Release 1.2 needs none at macro inputs and 1,040 hold cells in all
-(run 013).
+in all. Release 1.2 needed none at macro inputs and 1,040 hold cells in all
+(run 013), and release 1.3 none and 763 (run 015).
 SLVT cells are at most 35% of all cells.
 
 Sizing parameter
