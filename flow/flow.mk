@@ -24,7 +24,7 @@ LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_HOOKS) $(PNR_SDC) $(wildcard cons
 # Inputs of each stage, besides its script
 1_floorplan_INPUTS = $(PNR_NETLIST)
 2_macros_INPUTS = $(PNR_DIR)/1_floorplan.odb
-3_pins_INPUTS = $(PNR_DIR)/2_macros.odb
+3_pins_INPUTS = $(PNR_DIR)/2_macros.odb $(FLOW_DIR)/uop_cache.pins
 4_pdn_INPUTS = $(PNR_DIR)/3_pins.odb
 5_scan_swap_INPUTS = $(PNR_DIR)/4_pdn.odb
 6_place_INPUTS = $(PNR_DIR)/5_scan_swap.odb $(FLOW_DIR)/scan_stitch.tcl

@@ -8,12 +8,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # First global placement, for the scan order
-global_placement -density $place_density -skip_io
+# The pins stand at their frozen places from the start, so the placer takes them in.
+global_placement -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Placement with the chains
-global_placement -density $place_density -timing_driven -skip_io -incremental
+global_placement -density $place_density -timing_driven -incremental
 
 # Port buffers
 # Each port that switches keeps a buffer of its own to the end of the flow. Later

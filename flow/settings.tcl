@@ -132,9 +132,10 @@ set early_register_offset -90
 set setup_margin 20.0
 
 # Hold, repaired on the extracted routes
-# Sign-off read hold at FF at most 4.1 ps worse than the flow at the ends under 30 ps
-# (the F1 to F2 copies), and within 3.2 ps at 99% of them, on the layout of the folded
-# RTL with a 12 ps margin (make hold-compare, run 015). The margin keeps twice that.
+# Sign-off read hold at FF at most 4.2 ps worse than the flow at the ends under 30 ps,
+# and within 2.8 ps at 99% of them, on the folded RTL's layout (make hold-compare,
+# run 016), and 4.1 ps on its first layout with release 1.2's 12 ps margin. The margin
+# keeps twice that.
 # Hold repair alone may use the delay cells, which the bar on *xp* cells keeps out of
 # logic and setup repair. They are smaller than buffers of the same delay, and
 # HB4xp67 gives about 40 ps at FF, nearly three BUFx2.

@@ -37,15 +37,15 @@ lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_dro
 model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
-# The F1 group registers capture the fill bus and are clocked about 81 ps ahead of the
-# register mean at SS (about 38 ps at FF), so that the bus meets hold against the
-# budget's -min 0 with few delay cells. Their worst data bit keeps 220 ps of setup at SS
-# (fill_count[2]). The tree builder moved the F1 gate up with them, and the gate's
-# enable from fill_valid keeps 18 ps, the fill ports' worst (specification, section
+# The F1 group registers capture the fill bus and are clocked about 98 ps ahead of the
+# register mean at SS (about 51 ps at FF), so that the bus meets hold against the
+# budget's -min 0 without delay cells. Their worst data bit keeps 241 ps of setup at SS
+# (fill_addr[20]). The tree builder moved the F1 gate up with them, and the gate's
+# enable from fill_valid keeps 51 ps, the fill ports' worst (specification, section
 # Clock tree).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold with few delay cells, while their worst data bit keeps 220 ps of setup at SS and the F1 gate enable 18 ps"
+reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, while their worst data bit keeps 241 ps of setup at SS and the F1 gate enable 51 ps"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
