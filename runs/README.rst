@@ -156,9 +156,9 @@ the source. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,022
      - ``d6de39b``
-   * - `015 <015-release-1.3.rst>`_
-     - SIGNOFF PASS, whole run, views and the bench at 0.9375 ns, Release 1.3,
-       with the layout trials on the folded RTL
+   * - `015 <015-folded-rtl.rst>`_
+     - SIGNOFF PASS on the folded RTL, whole run, views and the bench at
+       0.9375 ns, with the layout trials; not released, since 752 pins moved
      - +17.7
      - 0
      - +6.7

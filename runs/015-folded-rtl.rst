@@ -1,5 +1,14 @@
-Release 1.3: DISABLE in the source, a bench for two clock ratios, the block laid out again
-==========================================================================================
+Run 015: the folded RTL signed off, with the pins placed afresh
+================================================================
+
+This run was meant as release 1.3's and is not released. The comparison of its
+hand-off views with release 1.2's, after the run, found 752 of the 1,989 pins
+elsewhere: the pin step placed them afresh for the folded netlist, while the
+pins and their order must stay those of release 1.2. Release 1.3 is run 016
+(``runs/016-release-1.3.rst``), with the pins placed from a frozen list. The
+bench, the mutants, the checks inside the design and the margin's first
+measurement below stand for release 1.3 as well, since they do not depend on
+the pins.
 
 Release 1.3 folds release 1.1's DISABLE patch into ``rtl/`` and ``tb/`` unchanged,
 so the block has one level again, makes the bench pass at the next speed
@@ -193,13 +202,13 @@ With the lower margin the repair put a delay cell on the part of
 Before and after
 ----------------
 
-.. list-table:: Release 1.2's ECO level (run 013) against release 1.3 (run 015)
+.. list-table:: Release 1.2's ECO level (run 013) against run 015
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - Run 015
    * - hold cells in all
      - 1,040
      - 763
@@ -308,7 +317,7 @@ changed for the chip.
 
 .. image:: img/uop_cache_layout.png
    :width: 300
-   :alt: the routed block of release 1.3
+   :alt: the routed block of run 015
 
 Unchecked and open
 ------------------
