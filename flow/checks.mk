@@ -275,9 +275,15 @@ VIEWS_MACRO_LEF = $(VIEWS_PLATFORM)/lef/fakeram_256x64.lef $(VIEWS_PLATFORM)/lef
 VIEWS_MACRO_LIB = $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 VIEWS_MODEL = $(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).lib
 
-.PHONY: check-views check-views-layout check-views-selftest
+.PHONY: check-views check-views-layout check-views-frozen-pins check-views-selftest
 
-check-views: check-views-layout $(addprefix check-views-model-,$(VIEWS_CORNERS))
+check-views: check-views-layout check-views-frozen-pins $(addprefix check-views-model-,$(VIEWS_CORNERS))
+
+# The abstract's pins against the frozen list that the pin step places from, so
+# that a pin that moved from release 1.2's place fails.
+check-views-frozen-pins:
+	@mkdir -p $(VIEWS_CHECKS_DIR)
+	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --sources $(VIEWS_SOURCES) --pins flow/uop_cache.pins,$(VIEWS_CHECKS_DIR)/frozen_pins.log,VIEWS)
 
 check-views-layout:
 	@mkdir -p $(VIEWS_CHECKS_DIR)
