@@ -13,7 +13,8 @@ section Clock tree), held on a trial layout of the planned scripts before the
 release run. Rows 29 to 33 come from release 1.3: a run of the bench at the
 next speed grade's core period of 0.9375 ns, and the three faults of the
 sign-off command's mutants check that the bench did not catch, with the bench's
-known gap on the cycle of a ring write. A ``test=`` entry is a run of the
+known gap on the cycle of a ring write, and row 34 from the comparison of
+run 015's hand-off views with release 1.2's. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -349,6 +350,19 @@ are sign-off runs.
        input free, and fails on the same change in option 0, which ten runs
        catch. The RTL stays as it is.
      - ``make prove-fault-17``, ``make prove-fault-17-selftest``
+   * - 34
+     - Laid out with release 1.2's pin step, the folded netlist got 752 of
+       its 1,989 pins at other places (run 015), because the pin placer
+       assigns the pins of a group afresh for each netlist. The chip's routes
+       to the block would have had to move, and the read-back compared the
+       pins only with the views of the same run.
+     - high
+     - The pin step places every pin from a frozen list, release 1.2's pin
+       order (``flow/uop_cache.pins``), and the global placer takes the pins
+       in from its first pass. ``make check-views`` reads the abstract's pins
+       against that list.
+     - ``make check-views-frozen-pins`` (run 016), which fails on run 015's
+       views
 
 Corrected figures
 =================
