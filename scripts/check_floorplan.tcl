@@ -303,7 +303,7 @@ proc scan_source {net} {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
