@@ -166,3 +166,13 @@ the source. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,036
      - ``5e1d097``
+   * - `016 <016-release-1.3.rst>`_
+     - SIGNOFF PASS, whole run, views and the bench at 0.9375 ns, Release 1.3,
+       with release 1.2's pins
+     - +50.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,112
+     - ``8febaac``

@@ -14,20 +14,20 @@ uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache,bench_lookups_per_kcycle_during_fills_double,601
 uop_cache,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache,cell_area_um2,9035.61
+uop_cache,cell_area_um2,9112.31
 uop_cache,core_area_um2,49250.1
 uop_cache,die_area_um2,49743.9
 uop_cache,excepted_endpoints,324
 uop_cache,exceptions,8
 uop_cache,hit_gops,7.67998
-uop_cache,hold_slack_ns,0.006738
+uop_cache,hold_slack_ns,0.007092
 uop_cache,max_delays_ns,1.04167
 uop_cache,period_ns,1.04167
-uop_cache,power_mw,62.3049
-uop_cache,setup_slack_ns,0.017669
+uop_cache,power_mw,61.8683
+uop_cache,setup_slack_ns,0.05078
 uop_cache,synth_cells,47943
 uop_cache,timed_endpoints,56258
-uop_cache,wire_length_um,679003
+uop_cache,wire_length_um,670135
 uop_cache_eco1,bench_cycles,3057
 uop_cache_eco1,bench_hit_latency_cycles,7
 uop_cache_eco1,bench_hit_lines_per_kcycle,1000
