@@ -643,7 +643,7 @@ runs in every cycle, because its enable holds while any queue entry is
 occupied (section Clock gating). The idle power is measured with DISABLE at 0,
 so ``make check-idle-disabled``, which is part of ``make checks``, prices the
 same idle window with the packer gate's tree toggling in every cycle. This
-estimate gave 8.0% of full load at TT and 10.1% at SS on the layout of run 015,
+estimate gave 6.4% of full load at TT and 8.4% at SS on the layout of run 016,
 within the limit of 15%. A write of 0x3 empties the queue as it disables the
 cache and avoids this state.
 
@@ -965,11 +965,11 @@ pins a latency that the tree builder turns into skew:
   FF), which gives the macro inputs their 50 ps of hold and the macro reads the
   same time;
 * the 661 registers behind the F1 gate, which capture the fill bus, asked
-  90 ps ahead at SS. As built they arrive at 295 ps at SS and 182 ps at FF
-  (nominal means), 81 ps and 38 ps before the nominal mean of the
-  ``core_clk`` registers, 375 ps and 220 ps (``make clock-report``, run
-  015), so that the fill bus meets hold against its ``-min 0`` budget with
-  few delay cells.
+  90 ps ahead at SS. As built they arrive at 325 ps at SS and 191 ps at FF
+  (nominal means), 98 ps and 51 ps before the nominal mean of the
+  ``core_clk`` registers, 423 ps and 242 ps (``make clock-report``, run
+  016), so that the fill bus meets hold against its ``-min 0`` budget without
+  delay cells.
 
 Hold is repaired once, on the extracted routes, to a margin of 9 ps, and ends
 that meet the margin get no further padding. Before the repair the
@@ -981,9 +981,10 @@ and the fill bus got about 70 ps of delay cells a bit where 25 ps served. The
 margin comes from comparing the flow's hold at FF with sign-off's on the same
 layout (``make hold-compare``). On the folded RTL's first layout, with release
 1.2's margin of 12 ps, sign-off read at most 4.1 ps worse, at the F1 to F2
-copies, and within 3.2 ps at 99% of the ends under 30 ps, and the margin keeps
-twice that. On the released layout the comparison gives 3.6 ps and 2.9 ps
-(run 015). Release 1.2 had measured 7.9 ps on its own layout and used 12 ps.
+copies, and within 3.2 ps at 99% of the ends under 30 ps (run 015), and the
+margin keeps twice that. On the released layout the comparison gives 4.2 ps
+and 2.8 ps (run 016). Release 1.2 had measured 7.9 ps on its own layout and
+used 12 ps.
 
 Hold at FF
 ~~~~~~~~~~
@@ -998,7 +999,7 @@ path shares nothing with the capture's, since the budget counts from the
 reference register's arrival. The table gives each class of hold cell, the
 arithmetic at FF that sets it, and what the tree does about it. Arrivals are
 at FF, from the read-back of the hand-off views, and the slacks are
-sign-off's (run 015).
+sign-off's (run 016).
 
 .. list-table:: Hold requirement by class at FF
    :header-rows: 1
@@ -1008,18 +1009,16 @@ sign-off's (run 015).
      - Requirement
      - In the tree
    * - Input ports
-     - The reference register arrives early at 0.95 x 215 = 204 ps and a port
-       register on the mean late at 1.05 x 215 = 226 ps. With 8 ps of
-       uncertainty and 7 ps of hold time the register needs the data 37 ps
+     - The reference register arrives early at 0.95 x 236 = 224 ps and a port
+       register on the mean late at 1.05 x 236 = 248 ps. With 8 ps of
+       uncertainty and 7 ps of hold time the register needs the data 39 ps
        after the reference edge, and the port brings 16 ps. Every bit of the
-       fill bus was 21 ps short before the repair margin, which took 2,152
+       fill bus was 23 ps short before the repair margin, which took 2,152
        cells on ``fill_ops`` in release 1.1.
-     - The F1 registers arrive about 33 ps ahead of the mean. The fill bus
-       then meets hold by a few ps before repair, 3.3 ps at its worst bit,
-       so 128 of its bits take a cell to reach the 9 ps margin, and the bus
-       keeps 7.7 ps at FF in sign-off. The other cells are mostly on
-       ``fetch_addr`` into S0, whose registers are not moved, because S0
-       drives the tag macros' address pins.
+     - The F1 registers arrive 45 ps ahead of the mean, and the fill bus
+       meets hold by 11.2 ps or more without a cell. The 39 cells left are
+       on ``fetch_addr`` into S0, whose registers are not moved, because S0
+       drives the tag macros' address pins, and on ``scan_in``.
    * - Between branches
      - Two branches part at the trunk, at a region gate or below one. Each
        side's unshared path U costs 0.05 U, so 0.1 U in all, besides the skew
@@ -1027,9 +1026,9 @@ sign-off's (run 015).
        of uncertainty and 7 ps of hold time a copy with 41 ps of
        clock-to-output is short only where the capture branch is more than
        12 ps later than the launch, less the margin.
-     - F1 launches about 41 ps ahead of F2 at FF, on purpose, so the copies
-       from F1 to F2 carry the offset against the 41 ps of clock-to-output
-       that a port lacks (339 of the 499 sinks between branches in run 015). The other pairs cross from a region
+     - F1 launches 52 ps ahead of F2 at FF, on purpose, so the copies from
+       F1 to F2 carry the offset against the 41 ps of clock-to-output that a
+       port lacks (744 of the 797 sinks between branches in run 016). The other pairs cross from a region
        to another (tag records to the line queue's held rows, the held rows
        to S0, the queue entries to the bank write registers), and the region
        gates, which stay, set where their paths part.
@@ -1050,9 +1049,9 @@ sign-off's (run 015).
 
 The insertion delay sets the derate that a port pays in full and that a pair of
 branches pays on its unshared part. Building the F1 and macro offsets as skew
-delays some of the other branches. In run 015 the branch means lie between 295
-ps (F1) and 393 ps at SS, with 737 clock buffers (1,118 in release 1.1). A
-larger F1 offset did not bring the F1 registers earlier. The tree builder
+delays some of the other branches. In run 016 the branch means lie between 325
+ps (F1) and 439 ps at SS, with 727 clock buffers (1,118 in release 1.1). On
+run 015's placement a larger F1 offset did not bring the F1 registers earlier. The tree builder
 built the rest of the tree later instead, up to 493 ps at SS for an offset of
 120 ps, and the cells between branches rose with it.
 Delay cells give the most delay for their area in the larger sizes (at FF,
@@ -1061,14 +1060,14 @@ repair mixes them by the delay that each end lacks.
 
 Setup pays for the early F1 registers at the fill ports. The tree builder also
 moved the F1 gate itself up the trunk, so the gate's enable, which
-``fill_valid`` computes, is the block's worst setup path at SS, with 17.7 ps
-in sign-off (run 015). The hold repair put a delay cell on the part of
-``fill_valid`` that it shares with the F1 valid register, a cell of 39 ps at
-SS (55.6 ps on the layout with a 12 ps margin, 94.2 ps in release 1.1). The
-data bits keep more. A fill input has 541.7 ps inside the block, and the worst
-bit (``fill_count[2]``) keeps 220.5 ps after its port buffer, wire, setup time
-and the F1 registers' offset. From F1, the group compare gains the same time.
-The F1 registers lie up to 90 ps from the mean at SS, beyond the 52 ps that
+``fill_valid`` computes, is the block's worst setup path at SS, with 50.8 ps
+in sign-off (run 016, 94.2 ps in release 1.1). On run 015's layout the hold
+repair had put a delay cell of 39 ps on the part of ``fill_valid`` that the
+gate shares with the F1 valid register, which left 17.7 ps. The data bits keep
+more. A fill input has 541.7 ps inside the block, and the worst bit
+(``fill_addr[20]``) keeps 241.3 ps after its port buffer, wire, setup time and
+the F1 registers' offset. From F1, the group compare gains the same time. The
+F1 registers lie up to 104 ps from the mean at SS, beyond the 52 ps that
 sign-off holds port registers to, and are listed as offset registers in the
 sign-off configuration with this reason.
 
@@ -1445,7 +1444,7 @@ the rest. At up to five delay cells per input that could be about 10,800 cells
 (estimate), which come after synthesis and are not part of the sizing count.
 The layout of run 007 needed 44 of them at macro inputs, and 5,351 hold cells
 in all. Release 1.2 needed none at macro inputs and 1,040 hold cells in all
-(run 013), and release 1.3 none and 763 (run 015).
+(run 013), and release 1.3 five and 1,176 (run 016).
 SLVT cells are at most 35% of all cells.
 
 Sizing parameter
