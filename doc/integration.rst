@@ -10,10 +10,110 @@ macros and the thermal and droop sensor. The chip supplies two clocks, two
 resets, the logic supplies, a quiet sensor supply and the scan signals, and
 chains the sixteen caches on one register ring.
 
-The figures below that come from the layout were measured on release 1.2's
-ECO level in run 013, the level that the chip takes, unless a table or a
-sentence names another run. Each table names the command that gives its
-figures.
+The figures below that come from the layout were measured on release 1.3 in
+run 016, which builds one level, ``uop_cache``. The sections on earlier
+releases give the figures of those releases, and a table or sentence that
+names another run gives that run's. Each table names the command that gives
+its figures.
+
+Release 1.3
+===========
+
+Release 1.3 has DISABLE in its RTL and testbench, so the block is one level
+again, ``uop_cache``, with the function and register map of release 1.2's ECO
+level (section Release 1.1). We synthesized the folded RTL and laid it out
+again from the floorplan with release 1.2's flow, changed in two places. The
+pin step places every pin from a fixed list, which is release 1.2's pin order,
+and the global placer takes the pins into account. The margin of the routed
+hold repair is 9 ps rather than 12 ps, because on a layout of the folded RTL
+sign-off read hold at FF at most 4.1 ps worse than the flow. On the release
+layout the difference is at most 4.2 ps. Run 016 signed the block off from a
+clean checkout of ``8febaac``, with 50.8 ps of setup at SS and 7.1 ps of hold
+at FF. An earlier layout of the folded RTL (run 015) was not released, because
+its pin step had placed 752 pins away from their places in release 1.2.
+
+The pins and their order, the whole abstract, the outline, the macro and
+sensor placement, the supplies, the bump points and the sensor's views are
+those of release 1.2. The netlist, GDS, parasitics, constraints, timing models
+and scan chains are new. The chip takes every view from ``build/handoff/``,
+and ``make views`` no longer writes ``build/handoff_eco1/``.
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - register map
+     - Unchanged. CACHE_CTRL bit 1 is DISABLE, as in releases 1.1 and 1.2,
+       now built from the RTL rather than added as an ECO.
+   * - pin order, abstract
+     - Unchanged, byte for byte. We compared ``uop_cache.pins`` with release
+       1.2's ``build/handoff_eco1/uop_cache.pins``, and ``uop_cache.lef``
+       with release 1.2's, including the PIN sections of the 1,989 signal
+       pins and of ``VDD``, ``VSS`` and ``VDD_SENSOR``, the outline and the
+       obstructions. Nothing differs. The abstract's pins also match the
+       fixed list from which the flow places them.
+   * - sensor views
+     - Unchanged, byte for byte (all five files).
+   * - netlist, GDS, parasitics
+     - 58,094 placed cells, 9,112 um2 of standard cells and 1,176 hold cells
+       (55,195, 9,022 um2 and 1,040). Of the hold cells, 1,112 sit between
+       clock branches and 39 at input ports (940 and 65).
+   * - constraints
+     - Both modes differ only in the reference registers from which the port
+       budgets count.
+   * - scan chains
+     - The same 12,315 flops in 16 chains, but 3,332 of them are on another
+       chain than in release 1.2 and the order within every chain changed,
+       chain 15 included, so the test patterns must be generated again from
+       this netlist. Chain 8 has 815 flops (816) and returns its data
+       inverted, and chain 14 has 812 (811) and returns it not inverted. The
+       DISABLE register is on chain 9, the 387th flop from ``scan_in[9]``.
+   * - port registers
+     - The F1 registers, which capture ``fill_*``, are clocked at a nominal
+       mean of 324.5 ps at SS and 191.0 ps at FF in the clock report. That
+       is 98 ps ahead of the mean of all core registers in the same report
+       at SS (up to 104 ps) and 51 ps at FF (up to 57 ps), against 95 and
+       50 ps in release 1.2. Against sign-off's register mean of 412.8 ps at
+       SS and 238.0 ps at FF, which section Release 1.2 uses, they are 88 and
+       47 ps ahead (83 and 45 ps). The fill inputs take no hold cells (6).
+       Every other port register lies within 12.0 ps of the mean (13.3 ps).
+   * - timing models, inputs
+     - The ``core_clk`` tree is 15.6 ps longer at SS and 7.1 ps at FF, so
+       most hold figures at the core inputs rose and most setup figures fell.
+       The largest hold asked rose from 322.1 to 341.4 ps at SS and from
+       200.2 to 208.9 ps at FF (``fetch_addr[27]``). That is still 27.4 ps
+       before the models' mean arrival at FF, so a chip register clocked near
+       the mean meets it with no delay on its path. The setup at
+       ``fill_valid``, the largest asked at a core input, stays at 81.2 ps at
+       SS (81.8 ps) and 42.7 ps at FF (41.7 ps). Its path to the F1 gate
+       enable is the block's tightest, with 50.8 ps to spare on the 470 ps
+       budget. At SS the setup at ``op_ready`` fell by 66.9 ps to -35.8 ps
+       and at ``fetch_valid`` by 35.2 ps to -17.9 ps.
+   * - timing models, outputs
+     - Most outputs leave later, which the chip's setup at those outputs
+       sees. At SS ``fill_ready`` leaves 661.7 to 775.6 ps after the edge
+       (568.3 to 661.0 ps), ``ring_out`` 416.6 to 525.3 ps (360.0 to
+       425.8 ps), ``fetch_ready`` at most 804.5 ps (739.3 ps) and the ops
+       518.5 to 725.8 ps (508.9 to 680.2 ps), with ``op_valid`` the latest.
+       At FF the same outputs leave up to 68.5 ps later than in release 1.2
+       (``fill_ready``).
+   * - clock insertion
+     - ``core_clk`` mean 410.6 ps at SS and 236.3 ps at FF (395.0 and
+       229.2 ps), from 287.2 to 464.9 ps at SS (272.6 to 456.2 ps). The
+       lowest is still an F1 register. ``ring_clk`` mean 162.5 ps at SS
+       (169.3 ps), sensor clock 384.7 to 435.0 ps at SS (374.8 to 427.9 ps).
+   * - power
+     - 61.9 mW on the hit workload at TT (61.9 mW), of which 18.3 mW in the
+       standard cells (18.2 mW). Idle is 4.6% of full load at TT (4.7%), and
+       6.4% while DISABLE holds a line, an estimate (6.4%).
+
+Because the pins stand where they stood, the chip keeps its floorplan and its
+routes to the block. It swaps the netlist, GDS, parasitics, constraints and
+timing models, times the paths at the block's ports again with the new models,
+and generates new scan patterns. Releases 1.2, 1.1 and 1.0 build from their
+release commits, ``d6de39b``, ``75c73bd`` and ``b11700d``.
 
 Release 1.2
 ===========
@@ -64,9 +164,9 @@ netlist, GDS, parasitics and timing models and keeps the rest.
        standard cells (19.2 mW). Idle is 4.7% of full load at TT (7.3%), and
        6.4% while DISABLE holds a line (9.2%, an estimate).
 
-For release 1.2 the chip takes every view from ``build/handoff_eco1/`` as
-before. Releases 1.1 and 1.0 build from their release commits, ``75c73bd``
-and ``b11700d``.
+For release 1.2 the chip took every view from ``build/handoff_eco1/``, as for
+release 1.1. That folder is built only from the release commits of those two
+releases.
 
 Release 1.1
 ===========
@@ -82,9 +182,10 @@ sites: the DISABLE register, its write decode beside the ring crossing's core
 side, and the gates that mask the S2 hit, the grant and pushes into the line
 queue beside their registers.
 
-For release 1.1 the chip takes every view from ``build/handoff_eco1/``, which
-``make views`` writes beside ``build/handoff/`` under the same file names.
-``make check-views`` reads back both folders.
+For release 1.1 the chip took every view from ``build/handoff_eco1/``, which
+``make views`` of the release commit ``75c73bd`` writes beside
+``build/handoff/`` under the same file names, and ``make check-views`` of that
+commit reads back both folders.
 
 .. list-table:: What changed for the chip
    :header-rows: 1
@@ -177,7 +278,7 @@ The block is built for bumps placed directly over it. Its abstract blocks every
 metal layer over the whole outline, so the chip routes nothing across the block
 and reaches its supplies only through bumps that land on its M9 straps.
 
-.. list-table:: Supplies (abstract of run 008 and ``signoff/power_sources.toml``)
+.. list-table:: Supplies (abstract of run 016 and ``signoff/power_sources.toml``)
    :header-rows: 1
    :widths: 14 30 30 26
 
@@ -248,12 +349,13 @@ phase relation between them.
 The insertion delay below runs from the clock pin, driven by a
 ``BUFx2_ASAP7_75t_R``, to the clock pins inside, with the 5% derates (early for
 the lowest, late for the highest). The lowest ``core_clk`` value is at an F1
-register, which is built early on purpose (section Port budgets). The mean is taken over the registers, midway between early and
-late, and is the point from which the port budgets count. The timing models
-carry this insertion delay, so the chip's tree is balanced against the models
-rather than against the budgets alone.
+register, which is built early on purpose (section Port budgets). The mean is
+taken over the registers, midway between early and late, and is the point from
+which the port budgets count. The timing models carry this insertion delay, so
+the chip's tree is balanced against the models rather than against the budgets
+alone.
 
-.. list-table:: Clock insertion delay in ps (``make check-views``, run 013)
+.. list-table:: Clock insertion delay in ps (``make check-views``, run 016)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -265,35 +367,35 @@ rather than against the budgets alone.
      - FF mean
      - FF high
    * - ``core_clk``
-     - 272.6
-     - 395.0
-     - 456.2
-     - 162.8
-     - 229.2
-     - 259.9
+     - 287.2
+     - 410.6
+     - 464.9
+     - 167.7
+     - 236.3
+     - 272.5
    * - ``ring_clk``
-     - 152.8
-     - 169.3
-     - 184.5
-     - 90.6
-     - 100.0
-     - 110.1
+     - 146.3
+     - 162.5
+     - 177.9
+     - 88.1
+     - 97.7
+     - 108.8
    * - sensor ``CLK``
-     - 374.8
+     - 384.7
      -
-     - 427.9
-     - 220.5
+     - 435.0
+     - 226.2
      -
-     - 250.2
+     - 254.9
 
-At TT the means are 289.2 ps on ``core_clk`` and 124.9 ps on ``ring_clk``.
+At TT the means are 299.1 ps on ``core_clk`` and 121.0 ps on ``ring_clk``.
 
 The sensor takes an ungated branch of ``core_clk``. The same branch feeds the
 sensor's CTRL and READING registers, the core side of the ring crossing, the
 logic that computes the region clock enables and the gates of the port input
 registers. No clock gate lies between the sensor and its registers, so the
 30 ps hold at ``CTRL`` sees no gate skew. The sensor's clock arrives within
-about 30 ps of the register mean, as the table shows.
+26 ps of the register mean, as the table shows.
 
 Port budgets
 ============
@@ -301,12 +403,12 @@ Port budgets
 The budgets below are the delays outside the block in functional mode. They
 count from the mean clock arrival at the block's registers, which are clocked
 within 52 ps (5% of the core period) of that mean, except the 661 F1 registers
-that capture ``fill_*``. These are built up to 92 ps ahead at SS (51 ps at FF),
-so that the fill bus meets its hold without delay cells, and the fill budget
-of 470 ps still holds with 65.8 ps to spare at SS. Minimum delays are zero at
-every port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each
-output as loaded with 4 fF. A weaker driver or a heavier load must be timed at
-chip level with the timing models.
+that capture ``fill_*``. These are built about 98 ps ahead at SS (51 ps at
+FF), so that the fill bus meets its hold without delay cells, and the fill
+budget of 470 ps still holds with 50.8 ps to spare at SS. Minimum delays are
+zero at every port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R``
+and each output as loaded with 4 fF. A weaker driver or a heavier load must be
+timed at chip level with the timing models.
 
 .. list-table:: Functional budgets
    :header-rows: 1
@@ -350,7 +452,7 @@ chip level with the timing models.
      - 420 ps
      - 520 ps
 
-For example, the mean ``core_clk`` arrival is 395.0 ps at SS. A fetch address
+For example, the mean ``core_clk`` arrival is 410.6 ps at SS. A fetch address
 launched by a chip register that is clocked at that same moment may take 420 ps
 to reach the pin. ``op_ready`` gets the budget of the ops because it comes back
 across the front end with them. In scan shift every port has 2.5 ns each way on
@@ -365,7 +467,7 @@ driving cell's input, and hold the time after the edge for which it must stay,
 both with the uncertainty. Clock to output runs from the edge at the clock pin to
 the output pin.
 
-.. list-table:: Port timing from the models in ps (``make check-views``, run 013)
+.. list-table:: Port timing from the models in ps (``make check-views``, run 016)
    :header-rows: 1
    :widths: 30 20 16 16 18
 
@@ -376,47 +478,47 @@ the output pin.
      - Worst bit
    * - ``fetch_valid``, ``fetch_addr``
      - setup, hold
-     - 17.4, 307.8
-     - -14.7, 196.9
-     - ``fetch_valid``, ``fetch_addr[4]`` (``fetch_addr[20]`` at FF)
+     - -17.9, 341.4
+     - -29.9, 208.9
+     - ``fetch_valid``, ``fetch_addr[27]``
    * - ``fill_*``
      - setup, hold
-     - 81.8, 322.1
-     - 41.7, 200.2
-     - ``fill_valid``, ``fill_ops[0]`` (``fill_ops[445]`` at FF)
+     - 81.2, 336.6
+     - 42.7, 208.4
+     - ``fill_valid``, ``fill_ops[523]`` (``fill_ops[588]`` at FF)
    * - ``op_ready``
      - setup, hold
-     - 31.2, 312.1
-     - 7.7, 192.8
+     - -35.8, 336.2
+     - -22.7, 198.8
      -
    * - ``ring_in``
      - setup, hold
-     - 510.0, 88.1
-     - 237.2, 62.6
-     - ``ring_in[7]``, ``ring_in[3]``
+     - 516.9, 78.7
+     - 240.1, 59.1
+     - ``ring_in[7]``, ``ring_in[0]`` (``ring_in[4]`` at FF)
    * - ``fetch_ready``
      - clock to output
-     - 612.6 to 739.3
-     - 335.8 to 404.1
+     - 612.5 to 804.5
+     - 336.2 to 445.4
      -
    * - ``fill_ready``
      - clock to output
-     - 568.3 to 661.0
-     - 322.8 to 367.0
+     - 661.7 to 775.6
+     - 378.6 to 435.5
      -
    * - ``op_valid``, ``op_data``
      - clock to output
-     - 508.9 to 680.2
-     - 280.6 to 366.0
+     - 518.5 to 725.8
+     - 284.8 to 412.1
      - ``op_data[1215]``, ``op_valid``
    * - ``ring_out``
      - clock to output
-     - 360.0 to 425.8
-     - 192.6 to 221.3
-     - ``ring_out[0]``, ``ring_out[7]``
+     - 416.6 to 525.3
+     - 216.7 to 264.3
+     - ``ring_out[7]``, ``ring_out[0]``
 
 The hold figures are large because the block's registers are clocked about
-400 ps after its clock pin at SS. A chip register clocked near the block's mean
+410 ps after its clock pin at SS. A chip register clocked near the block's mean
 arrival meets them with no delay on its path.
 
 Timing models
@@ -462,18 +564,19 @@ crossing inside the block, which both modes share.
 These paths run between registers inside the block, and a model holds no
 internal paths, so no arc of the models changes by leaving them out. Every
 model arc is related to its pin's own clock. The models' minimum periods are
-968.7 ps on ``core_clk`` and 634.2 ps on ``ring_clk`` at SS (run 013), and in
-run 008 they equalled the block's own register-to-register figures. The chip's clocks must
-still be declared asynchronous in the same way, with these bounds and never
-with clock groups, for any chip path between them. A chip that times the block
-flat from its netlist and parasitics reads the four lines from the block's
-constraints.
+981.0 ps on ``core_clk`` and 648.6 ps on ``ring_clk`` at SS (run 016), and in
+run 008 they equalled the block's own register-to-register figures. The chip's
+clocks must still be declared asynchronous in the same way, with these bounds
+and never with clock groups, for any chip path between them. A chip that times
+the block flat from its netlist and parasitics reads the four lines from the
+block's constraints.
 
 The exceptions on the reset pins start at the pins and name no ``-to``, but a
 model cannot carry a bound that ignores clock latency. The models therefore give
 ``core_rst_n`` and ``ring_rst_n`` an ordinary setup check on their own clock
 and no hold check. Inside the block the path from each pin to its synchronizer
-uses 148.4 ps and 141.8 ps of its 1,041.7 ps bound at SS (run 013). The chip should treat both pins as asynchronous.
+uses 203.8 ps and 95.6 ps of its 1,041.7 ps bound at SS (run 016). The chip
+should treat both pins as asynchronous.
 
 No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
 the chip times it from the netlist, the parasitics and ``uop_cache_shift.sdc``.
@@ -489,6 +592,9 @@ an abstract without its M3 blockage and a model of the wrong corner.
   and the models' pins.
 * Each signal pin against the pin order and the planned edge and layer, with
   the op lanes in order.
+* The abstract's pins against ``flow/uop_cache.pins``, the fixed list from
+  which the flow places them, so that a pin away from its place in releases
+  1.0 to 1.2 fails.
 * The blockage over the sensor and its 4 um halo on M1 to M5 in the abstract,
   and no shape there in the GDS.
 * The ``VDD_SENSOR`` pin over the sensor and apart from the logic straps, and
@@ -499,23 +605,24 @@ an abstract without its M3 blockage and a model of the wrong corner.
   the parasitics and the functional constraints, with the chip's clocks,
   derates, drivers and loads. Setup and hold are compared at inputs of every
   interface and clock to output at its outputs, and a figure more than 5 ps off
-  fails. On run 013 every figure agrees within 2.5 ps at SS and 0.9 ps at TT
-  and FF (54, 56 and 56 figures), at both levels.
+  fails. On run 016 every figure agrees within 1.51 ps at SS, 1.02 ps at TT
+  and 1.51 ps at FF (54, 56 and 56 figures).
 
 Up to release 1.1 the hold at ``op_ready`` was the exception. The models gave
-it as 285.6, 220.6 and 180.0 ps at SS, TT and FF against the block's own
-278.6, 216.2 and 176.8 ps, so the read-back of run 008 failed at SS. In the block this hold is set
-by a register of the skid buffer, ``op_count[3]``, and not by a clock gate
-enable, through 154 ps of logic. The model's table lies 7.1 ps above the
-block's own check for falling data and 2.5 to 3.0 ps above it for rising data,
-from the smallest to the largest clock and data slews of the table, and a model
-written without derates is still 7.4 ps and 2.7 ps above. Every other input's
-table equals the block's check, so the cause lies in how the model writer
-characterizes this one pin, which we have not found. The error was on the safe
-side, because the chip was asked to hold ``op_ready`` about 7 ps longer than
-the block needs. With release 1.2's layout the models and the block agree at
-``op_ready`` too (312.1 ps in the model and 309.6 ps in the block at SS), but
-the cause was not worked on and may come back with another layout.
+it as 285.6, 220.6 and 180.0 ps at SS, TT and FF against the block's own 278.6,
+216.2 and 176.8 ps, so the read-back of run 008 failed at SS. In the block this
+hold is set by a register of the skid buffer, ``op_count[3]``, and not by a
+clock gate enable, through 154 ps of logic. The model's table lies 7.1 ps above
+the block's own check for falling data and 2.5 to 3.0 ps above it for rising
+data, from the smallest to the largest clock and data slews of the table, and a
+model written without derates is still 7.4 ps and 2.7 ps above. Every other
+input's table equals the block's check, so the cause lies in how the model
+writer characterizes this one pin, which we have not found. The error was on
+the safe side, because the chip was asked to hold ``op_ready`` about 7 ps
+longer than the block needs. With the layouts of releases 1.2 and 1.3 the
+models and the block agree at ``op_ready`` too (336.2 ps in the model and
+335.9 ps in the block at SS in run 016, 312.1 and 309.6 ps in release 1.2),
+but the cause was not worked on and may come back with another layout.
 
 Resets
 ======
@@ -558,7 +665,7 @@ cache to 15 for the last. The caches are identical and need no strap pins. Each
 cache delays the byte stream by one ``ring_clk`` cycle.
 
 All sixteen caches and the master share ``ring_clk`` and ``ring_rst_n``.
-``ring_out`` leaves a register directly, 361.3 to 432.5 ps after the edge at the
+``ring_out`` leaves a register directly, 416.6 to 525.3 ps after the edge at the
 block's ``ring_clk`` pin at SS. A receiving cache needs ``ring_in`` at most 2.0
 ns after its mean clock arrival, so the wire between two neighbours and the skew
 of ``ring_clk`` between them must fit into 2.0 ns less the sender's
@@ -571,7 +678,7 @@ Scan
 The block has 16 scan chains with one shared ``scan_en``. The scan pins are on
 the north edge on M5, with the clock and reset pins.
 
-.. list-table:: Scan chains (``scripts/scan_chains.py`` on the netlist, run 008)
+.. list-table:: Scan chains (``scripts/scan_chains.py`` on the netlist, run 016)
    :header-rows: 1
    :widths: 22 22 18 38
 
@@ -585,7 +692,7 @@ the north edge on M5, with the clock and reset pins.
      - ``scan_in[i]`` to ``scan_out[i]``
    * - 14
      - ``core_clk``
-     - 811
+     - 812
      - ``scan_in[14]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``
@@ -593,10 +700,13 @@ the north edge on M5, with the clock and reset pins.
      - ``scan_in[15]`` to ``scan_out[15]``
 
 A shift therefore takes 815 cycles. ASAP7's scan flop has an inverting output,
-and every chain returns its data inverted at ``scan_out``. In release 1.1 chain
-8 holds the DISABLE register as well, 816 flops, so it returns its data not
-inverted and a shift takes 816 cycles. Chain 15 must not be
-joined to a core chain, since it runs on the other clock.
+so a chain of an odd number of flops returns its data inverted at
+``scan_out``. Every chain does so except chain 14, with 812 flops. The DISABLE
+register is on chain 9, the 387th flop from ``scan_in[9]``. In releases 1.1 and
+1.2 chain 8 held the DISABLE register, right after the flush register, so it
+had 816 flops and chain 14 had 811. Chain 8 was then the one returned not
+inverted, and a shift took 816 cycles.
+Chain 15 must not be joined to a core chain, since it runs on the other clock.
 
 ``scan_en`` is held at 0 in functional mode, where the constraints fix it by
 case analysis, so the chip must drive it low in functional operation. At 1 it
@@ -641,7 +751,7 @@ The GDS contains the SRAM and sensor cells as empty cells, because the kit and
 the analog team ship no layout for them. The chip's stream merge must replace
 each with its owner's layout, under the same cell name.
 
-.. list-table:: Empty cells in ``uop_cache.gds`` (``make check-views``, run 008)
+.. list-table:: Empty cells in ``uop_cache.gds`` (``make check-views``, run 016)
    :header-rows: 1
    :widths: 30 12 58
 
@@ -663,8 +773,7 @@ Estimates
 
 The SRAMs have one typical timing view, which the block uses at every corner
 with a 10% derate. Every figure that rests on it is therefore an estimate: the
-internal slack and the models' minimum periods, hold at the SRAM inputs, the
-lowest insertion delay in section Clocks (an SRAM clock pin), and the drop and
-power figures, which take 2 mW for each SRAM in place of a view.
+internal slack and the models' minimum periods, hold at the SRAM inputs, and
+the drop and power figures, which take 2 mW for each SRAM in place of a view.
 
 The sign-off status of the block is given in the README.
