@@ -197,8 +197,10 @@ are sign-off runs.
      - None in the ECO. The specification states the exception, and that a
        write of 0x3 empties the queue and avoids it. Priced from the idle
        dump with that region's clock tree toggling, the state stays within the
-       limit (9.2% at TT, 10.5% at SS, an estimate).
-     - ``make eco1-idle-disabled``
+       limit (9.2% at TT, 10.5% at SS, an estimate, in release 1.1; 6.4% and
+       8.4% in release 1.3, run 016).
+     - ``make check-idle-disabled`` (``make eco1-idle-disabled`` up to
+       release 1.2)
    * - 19
      - The probe column of the pipeline table could be read as masked by
        DISABLE, so that a probe of a valid block missed and the line landed
