@@ -26,6 +26,14 @@ new ``make check-views-frozen-pins``, also added after the run, passed on this
 run's views, and the abstract and pin order are byte for byte those of release
 1.2.
 
+Run 017 repeated ``make signoff`` without ``--record`` on a clean checkout of
+``63414eb``, after the release commit, then ``make views``, ``make -k
+check-views`` (with the frozen pins) and ``make check-floorplan-def``, in 42
+minutes. It gave SIGNOFF PASS again, now with the record check comparing every
+figure with ``runs/signoff.csv`` (29 checks passed, record 31 of 31 items).
+Its DEF is identical to run 016's, and so are the project's checks and the
+read-back lines. Every step exited 0.
+
 Sign-off
 --------
 

@@ -176,3 +176,13 @@ the source. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,112
      - ``8febaac``
+   * - `017 <016-release-1.3.rst>`_
+     - SIGNOFF PASS with the record compared, views, read-back and floorplan
+       check, repeat after the release 1.3 commit
+     - +50.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,112
+     - ``63414eb``
