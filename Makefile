@@ -16,7 +16,7 @@ MACRO_MODELS := models/fakeram_256x64.v models/fakeram7_64x256.v
 MODEL_FILES := $(MACRO_MODELS) models/thermal_droop_sensor.v
 BENCH_FILES := tb/uop_model.sv tb/ring_master.sv tb/uop_cache_tb.sv
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-CORE_PERIOD_NS := 1.041667
+CORE_PERIOD_NS := 0.9375
 
 # Stage outputs
 SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeram7_64x256.lib
@@ -53,7 +53,7 @@ bench:
 # Continuous integration
 # The function checks, the flow through placement with its own stops, the
 # placed netlist against the RTL, the early sign-off of the placed DEF, the
-# floorplan check, the whole bench at the next speed grade's period and the
+# floorplan check, the whole bench at the 0.96 GHz grade's period and the
 # proof of the one mutant that sign-off leaves undecided, each with its
 # selftest. Each step fails the target on its own.
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -65,21 +65,21 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
 	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan
-	$(MAKE) bench-fast
-	$(MAKE) bench-fast-selftest
+	$(MAKE) bench-960
+	$(MAKE) bench-960-selftest
 	$(MAKE) prove-fault-17
 	$(MAKE) prove-fault-17-selftest
 
 # Sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 # The block is rebuilt from the RTL to GDS first. The verdict, the project's own
-# checks and the bench at the next speed grade's period are all needed, so a
+# checks and the bench at the 0.96 GHz grade's period are all needed, so a
 # failure of one still lets the others run, and the target fails if any does.
 signoff: finish
 	@status=0; \
 	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) bench-fast || status=1; \
+	$(MAKE) bench-960 || status=1; \
 	exit $$status
 
 # Hand-off views, in build/handoff/

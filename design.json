@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.041667,
-      "target_ns": 1.041667
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "ring_clk",
@@ -58,18 +58,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=fill",
-      "+test=dedup",
-      "+test=sameset",
-      "+test=stall",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ring_flush",
-      "+test=resets",
-      "+test=ring_resets",
-      "+test=fill_lookup"
+      "+test=workload +period_ns=0.9375",
+      "+test=idle +period_ns=0.9375",
+      "+test=fill +period_ns=0.9375",
+      "+test=dedup +period_ns=0.9375",
+      "+test=sameset +period_ns=0.9375",
+      "+test=stall +period_ns=0.9375",
+      "+test=random +seed=1 +period_ns=0.9375",
+      "+test=random +seed=2 +period_ns=0.9375",
+      "+test=ring_flush +period_ns=0.9375",
+      "+test=resets +period_ns=0.9375",
+      "+test=ring_resets +period_ns=0.9375",
+      "+test=fill_lookup +period_ns=0.9375"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,7 +31,7 @@ set ring_io [at_mean_arrival ring_clk]
 # words are read only once the synchronized handshake qualifies them. Bounding
 # every crossing path to one core period keeps a held word settled before the
 # second synchronizer stage on either side can pass the handshake on.
-set crossing_limit 1041.667
+set crossing_limit 937.5
 
 # Core side to ring node: acknowledge and read-data word
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

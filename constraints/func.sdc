@@ -5,7 +5,7 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Clocks
-create_clock -name core_clk -period 1041.667 [get_ports core_clk]
+create_clock -name core_clk -period 937.5 [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # Scan shift is off in functional mode, so scan_en is held low.

@@ -1,56 +1,58 @@
-# Bench at the next speed grade
+# Bench at the 0.96 GHz grade
 
-# Every bench run listed in design.json is simulated again on the RTL with the
-# core clock at BENCH_FAST_PERIOD_NS and the ring clock at its own 5 ns. A run
+# Part of the 2.0 grade may run at 0.96 GHz, and the ring crossing depends on
+# the ratio of the clocks. Every bench run listed in design.json is simulated
+# again on the RTL with the core clock at BENCH_960_PERIOD_NS, in place of the
+# period that design.json gives it, and the ring clock at its own 5 ns. A run
 # passes only if it exits 0, its last line is BENCH PASS, and its log holds no
 # error or failed assertion, so a run that does not compile or stops early
 # fails. Each run is a target of its own, so make -j runs them side by side.
-BENCH_FAST_PERIOD_NS ?= 0.9375
-BENCH_DIR ?= build/bench_fast
+BENCH_960_PERIOD_NS ?= 1.041667
+BENCH_DIR ?= build/bench_960
 BENCH_RTL_FILES ?= $(SIM_RTL_FILES)
 PYTHON ?= python3
 
-bench_fast_count := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-bench_fast_logs := $(foreach run,$(shell seq 1 $(or $(bench_fast_count),0)),$(BENCH_DIR)/run$(run).log)
+bench_960_count := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+bench_960_logs := $(foreach run,$(shell seq 1 $(or $(bench_960_count),0)),$(BENCH_DIR)/run$(run).log)
 
-.PHONY: bench-fast bench-fast-inputs bench-fast-selftest
+.PHONY: bench-960 bench-960-inputs bench-960-selftest
 
-bench-fast: bench-fast-inputs $(bench_fast_logs)
-	@$(call verdict,$(bench_fast_judge),$(BENCH_DIR)/verdict.log,BENCH-FAST)
+bench-960: bench-960-inputs $(bench_960_logs)
+	@$(call verdict,$(bench_960_judge),$(BENCH_DIR)/verdict.log,BENCH-960)
 
-bench-fast-inputs:
+bench-960-inputs:
 	$(need_sim)
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' "-v $(CELL_MODELS)" $(BENCH_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	  > $(BENCH_DIR)/runs.txt || { echo "BENCH-FAST FAIL: cannot read the bench runs from design.json"; exit 1; }
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | sed 's/ *+period_ns=[0-9.]*//' \
+	  > $(BENCH_DIR)/runs.txt || { echo "BENCH-960 FAIL: cannot read the bench runs from design.json"; exit 1; }
 
 # Line N of runs.txt holds the plusargs of run N.
-$(BENCH_DIR)/run%.log: bench-fast-inputs
+$(BENCH_DIR)/run%.log: bench-960-inputs
 	@plusargs="$$(sed -n '$*p' $(BENCH_DIR)/runs.txt)"; \
-	$(SIM) -f $(BENCH_DIR)/bench.f --top uop_cache_tb $$plusargs +period_ns=$(BENCH_FAST_PERIOD_NS) > $@ 2>&1; \
+	$(SIM) -f $(BENCH_DIR)/bench.f --top uop_cache_tb $$plusargs +period_ns=$(BENCH_960_PERIOD_NS) > $@ 2>&1; \
 	echo $$? > $(BENCH_DIR)/run$*.exit; \
 	result="$$(grep '^BENCH ' $@ | tail -n 1)"; \
-	echo "bench-fast: $$plusargs: $${result:-$$(tail -n 1 $@)}$$(grep -m 1 '^ERROR' $@ | sed 's/^/, first /')"
+	echo "bench-960: $$plusargs: $${result:-$$(tail -n 1 $@)}$$(grep -m 1 '^ERROR' $@ | sed 's/^/, first /')"
 
-bench_fast_judge = ( failed=""; failures=0; count=0; \
+bench_960_judge = ( failed=""; failures=0; count=0; \
   while read -r plusargs; do \
     count=$$((count + 1)); log=$(BENCH_DIR)/run$$count.log; \
     if [ "$$(cat $(BENCH_DIR)/run$$count.exit 2>/dev/null)" != 0 ] || [ "$$(tail -n 1 $$log 2>/dev/null)" != "BENCH PASS" ] \
       || grep -q -e "BENCH FAIL" -e "ERROR" -e '$$error' -e "[Aa]ssertion" $$log; then \
       failures=$$((failures + 1)); failed="$$failed, $$plusargs ($$log)"; fi; \
   done < $(BENCH_DIR)/runs.txt; \
-  if [ $$count -eq 0 ]; then echo "BENCH-FAST FAIL: design.json lists no bench runs"; exit 1; fi; \
-  if [ $$failures -gt 0 ]; then echo "BENCH-FAST FAIL: $$failures of $$count runs at $(BENCH_FAST_PERIOD_NS) ns: $${failed\#, }"; exit 1; fi; \
-  echo "BENCH-FAST PASS: $$count runs at $(BENCH_FAST_PERIOD_NS) ns" )
+  if [ $$count -eq 0 ]; then echo "BENCH-960 FAIL: design.json lists no bench runs"; exit 1; fi; \
+  if [ $$failures -gt 0 ]; then echo "BENCH-960 FAIL: $$failures of $$count runs at $(BENCH_960_PERIOD_NS) ns: $${failed\#, }"; exit 1; fi; \
+  echo "BENCH-960 PASS: $$count runs at $(BENCH_960_PERIOD_NS) ns" )
 
 # Bench on bad designs
 # The bench must fail on a sensor interface whose DISABLE takes effect a cycle
 # late or a cycle early, and say that the write missed its cycle.
-bench-fast-selftest:
+bench-960-selftest:
 	@mkdir -p $(CHECKS_DIR)/selftest
-	@$(call expect_fail,bench-fast BENCH_DIR=$(CHECKS_DIR)/selftest/bench_late \
+	@$(call expect_fail,bench-960 BENCH_DIR=$(CHECKS_DIR)/selftest/bench_late \
 	  BENCH_RTL_FILES="$(filter-out rtl/sensor_if.v,$(SIM_RTL_FILES)) $(CASES)/sensor_if_disable_late.v",bench_late,CACHE_CTRL write performed in cycle [0-9]*)
-	@$(call expect_fail,bench-fast BENCH_DIR=$(CHECKS_DIR)/selftest/bench_early \
+	@$(call expect_fail,bench-960 BENCH_DIR=$(CHECKS_DIR)/selftest/bench_early \
 	  BENCH_RTL_FILES="$(filter-out rtl/sensor_if.v,$(SIM_RTL_FILES)) $(CASES)/sensor_if_disable_early.v",bench_early,CACHE_CTRL write performed in cycle [0-9]*)
-	@echo "BENCH-FAST SELFTEST PASS: the bench failed on a DISABLE a cycle late and a cycle early"
+	@echo "BENCH-960 SELFTEST PASS: the bench failed on a DISABLE a cycle late and a cycle early"

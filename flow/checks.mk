@@ -6,7 +6,7 @@ SYNTH_NETLIST ?= build/synth/uop_cache.v
 SIM_RTL_FILES ?= $(filter-out rtl/thermal_droop_sensor.v,$(sort $(wildcard rtl/*.v)))
 MODEL_FILES ?= models/fakeram_256x64.v models/fakeram7_64x256.v models/thermal_droop_sensor.v
 BENCH_FILES ?= tb/uop_model.sv tb/ring_master.sv tb/uop_cache_tb.sv
-CORE_PERIOD_NS ?= 1.041667
+CORE_PERIOD_NS ?= 0.9375
 PYTHON ?= python3
 
 CHECKS_DIR ?= build/checks

@@ -30,7 +30,7 @@ set fixed_ports {
     scan_in[0] scan_in[15] scan_out[0] scan_out[15]
 }
 set input_buses {fetch_addr fill_addr fill_ops ring_in}
-set reset_bound 1041.667
+set reset_bound 937.5
 set ring_ports {ring_rst_n ring_in[*] ring_out[*] scan_in[15] scan_out[15]}
 
 # Design
@@ -92,7 +92,7 @@ if {$role eq "block"} {
     # The block's clocks, derates, drivers, loads and uncertainty, as the chip would
     # apply them. The clocks are propagated: with ideal clocks the timer takes the
     # model's own clock insertion delay out as well.
-    create_clock -name core_clk -period 1041.667 [get_ports core_clk]
+    create_clock -name core_clk -period 937.5 [get_ports core_clk]
     create_clock -name ring_clk -period 5000 [get_ports ring_clk]
     set_propagated_clock [all_clocks]
     set_case_analysis 0 [get_ports scan_en]

@@ -16,7 +16,7 @@ MACROS = {"fakeram_256x64", "fakeram7_64x256", SENSOR}
 CORNERS = ("ss", "tt", "ff")
 MODES = {"func": "0", "shift": "1"}
 MODE_PERIODS = {
-    "func": {"core_clk": 1041.667, "ring_clk": 5000.0},
+    "func": {"core_clk": 937.5, "ring_clk": 5000.0},
     "shift": {"core_clk": 10000.0, "ring_clk": 10000.0},
 }
 # Layout layers of the platform's GDS map: drawing, pin and label datatypes

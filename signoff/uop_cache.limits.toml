@@ -26,10 +26,11 @@ name = "FF"
 role = "fast"
 
 # Clocks
+# 4/3 of the 800 MHz LPDDR5 clock
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.041667
+period_ns = 0.9375
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -79,10 +80,10 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Macro power for the drop analysis
+# Macro power for the drop analysis: 2 mW at 0.96 GHz scaled to 1.0667 GHz, rounded up
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x256 = 2.0
+macro_mw.fakeram_256x64 = 2.23
+macro_mw.fakeram7_64x256 = 2.23
 macro_mw.thermal_droop_sensor = 0.5
 
 # Hit latency and throughput
@@ -94,11 +95,11 @@ max = 7
 figure = "bench_hit_lines_per_kcycle"
 min = 1000
 
-# Eight ops a cycle at 0.96 GHz, less the period's rounding
+# Eight ops a cycle at 1.0667 GHz, less the rounding
 [[goal]]
 figure = "hit_gops"
 value = "bench_hit_ops_per_kcycle / period_ns / 1000"
-min = 7.679
+min = 8.533
 
 # Outline frozen at RTL freeze: 176.472 x 281.880 um, 1.6:1, from 53% utilization
 [[goal]]

@@ -74,5 +74,5 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 # Power
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.9375"
 # The bumps' feed points stand in signoff/power_sources.toml.

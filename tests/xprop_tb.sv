@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-    localparam realtime CORE_PERIOD = 1.041667ns;
+    localparam realtime CORE_PERIOD = 0.9375ns;
     localparam realtime RING_PERIOD = 5.0ns;
     localparam int CORE_RESET_CYCLES = 8;
     localparam int RING_RESET_CYCLES = 4;
