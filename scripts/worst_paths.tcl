@@ -217,6 +217,20 @@ if {$mode eq "func"} {
     class {setup hold} "op_ready input" -from [ports_of op_ready]
     class {setup hold} "ring_in inputs" -from [ports_of {ring_in[*]}]
 
+    # Packer stages
+    # The F2 update of the open line and its occupancy is the one-cycle loop.
+    set f1 [registers {^u_fill_packer\.f1_}]
+    set f2 [registers {^u_fill_packer\.f2_}]
+    set open_line [registers {^u_fill_packer\.(line_|landed_|old_valid)}]
+    set line_queue [registers {^u_fill_packer\.u_line_queue\.}]
+    set plru [registers {^u_tag_lookup\.u_plru\.}]
+    class {setup hold} "F1 to F2, group compare" -from $f1 -to [data_pins $f2]
+    class {setup hold} "F2 packer loop" -from [concat $f2 $open_line] -to [data_pins $open_line]
+    class {setup hold} "F2 to line queue" -from [concat $f2 $open_line] -to [data_pins $line_queue]
+    class {setup hold} "line queue" -from $line_queue
+    class {setup hold} "PLRU update" -to [data_pins $plru]
+    class {setup hold} "clock gate enables" -to [pins_of {*u_icg/ENA}]
+
     # The crossings and reset pins are bounded for setup only. The constraints
     # remove their hold checks, so they have no hold row.
     class setup "crossing core_clk to ring_clk" -from [get_clocks core_clk] -to [get_clocks ring_clk]
