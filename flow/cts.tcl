@@ -27,6 +27,67 @@ proc clock_sinks {gate} {
   return $sinks
 }
 
+# Port register gates, split by location
+# The enable of a gate is timed at the gate's own clock pin, which the tree builder puts
+# ahead of the registers by the whole tree behind the gate. Behind one gate the 661 F1
+# registers or the 152 registers of an output lane take two or three buffer levels, and
+# the enables from fill_valid and op_ready lose that time. Each such gate is therefore
+# copied until every copy drives one cluster of at most split_gate_sinks registers,
+# found by halving the sinks along the longer side of their box.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set coordinates [expr {$width >= $height ? $xs : $ys}]
+  set keyed {}
+  foreach sink $sinks coordinate $coordinates {
+    lappend keyed [list $coordinate $sink]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set clusters [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set cut [expr {(($clusters + 1) / 2) * [llength $sinks] / $clusters}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_sinks [lrange $sorted $cut end] $limit]]
+}
+
+set split_gates {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [regexp $split_gate_pattern [$gate getName]]} {
+    lappend split_gates $gate
+  }
+}
+set copies 0
+foreach gate $split_gates {
+  set clusters [split_sinks [clock_sinks $gate] $split_gate_sinks]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set copy 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr copy
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$copy"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_$copy"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $cluster {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+  incr copies $copy
+}
+puts "cts: [llength $split_gates] port register gates split, $copies copies added"
+
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
@@ -81,9 +142,12 @@ set_clock_latency $sram_clock_offset $sram_clock_pins
 
 # The fill bus registers are built early in the same way. Their hold against the port
 # budget's -min 0 then needs no delay cells, and their setup has the time to give.
-foreach gate $early_register_gates {
-  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
-  puts "cts: [llength $pins] clock pins behind $gate at $early_register_offset ps"
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || ![regexp $early_register_gate_pattern [$gate getName]]} {
+    continue
+  }
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction == input"]
+  puts "cts: [llength $pins] clock pins behind [$gate getName] at $early_register_offset ps"
   set_clock_latency $early_register_offset $pins
 }
 build_clock_tree

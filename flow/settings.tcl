@@ -125,8 +125,12 @@ set region_gates {u_packer_gate.u_icg u_lookup_gate.u_icg u_output_gate.u_icg}
 set sram_clock_pin clk
 # Macro clocks come 70 ps ahead of the registers at SS, about 40 ps at FF.
 set sram_clock_offset -70
+# The gates of the F1 registers and of the output lanes are copied so that each copy
+# drives at most 48 registers, about one buffer's cluster.
+set split_gate_pattern {^u_fill_packer\.u_f1_gate\.|^u_output_skid\.g_lane\\?\[\d\\?\]\.u_(output|skid)_gate\.}
+set split_gate_sinks 48
 # The F1 group registers come 90 ps ahead at SS (section Clock tree of the specification).
-set early_register_gates {u_fill_packer.u_f1_gate.u_icg}
+set early_register_gate_pattern {^u_fill_packer\.u_f1_gate\.}
 set early_register_offset -90
 # Setup is repaired to a 20 ps margin, which the hold cells and the last routing eat into.
 set setup_margin 20.0
