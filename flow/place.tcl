@@ -21,6 +21,34 @@ global_placement -density $place_density -timing_driven -incremental
 # repairs would resize, replace or remove these buffers, or put logic between a buffer
 # and its port, so the buffers and the port nets are kept from repair.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The buffer command leaves out the clock inputs and the ports that it takes to be
+# constant, and its choice of the latter changed with the netlist. Every other
+# signal port without a buffer of its own gets one here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $port_buffer} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    puts "place: buffer added on [$bterm getName]"
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+}
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
