@@ -62,9 +62,11 @@ module fill_packer #(
     reg [2:0] f1_count;
     reg [607:0] f1_ops;
 
+    // The gate opens on fill_valid alone, since its enable is the fill port's tightest
+    // path. In reset the group is loaded but f1_valid stays low, so F2 never takes it.
     clock_gate u_f1_gate (
         .clk(free_clk),
-        .enable(fill_take),
+        .enable(fill_valid),
         .test_enable(scan_en),
         .gated_clk(f1_clk)
     );
