@@ -37,15 +37,14 @@ lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_dro
 model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
-# The F1 group registers capture the fill bus and are clocked about 98 ps ahead of the
-# register mean at SS (about 51 ps at FF), so that the bus meets hold against the
-# budget's -min 0 without delay cells. Their worst data bit keeps 241 ps of setup at SS
-# (fill_addr[20]). The tree builder moved the F1 gate up with them, and the gate's
-# enable from fill_valid keeps 51 ps, the fill ports' worst (specification, section
-# Clock tree).
+# The F1 group registers capture the fill bus and are clocked about 95 ps ahead of the
+# register mean at SS (about 55 ps at FF), so that the bus meets hold against the
+# budget's -min 0 without delay cells. Their gate is split into copies of at most 48
+# registers, whose enables from fill_valid keep the fill ports' worst setup
+# (specification, sections Clock tree and Speed grade 2.0).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, while their worst data bit keeps 241 ps of setup at SS and the F1 gate enable 51 ps"
+reason = "the fill bus registers are built early on purpose, so that the fill bus meets hold without delay cells, while their data bits and the enables of their split gates keep positive setup slack at SS"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
