@@ -73,5 +73,5 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 # Power
 [power]
 mode = "func"
-workload = "test=workload +period_ns=0.9375"
+workload = "test=workload,period_ns=0.9375"
 # The bumps' feed points stand in signoff/power_sources.toml.
