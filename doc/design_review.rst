@@ -14,7 +14,11 @@ release run. Rows 29 to 33 come from release 1.3: a run of the bench at the
 next speed grade's core period of 0.9375 ns, and the three faults of the
 sign-off command's mutants check that the bench did not catch, with the bench's
 known gap on the cycle of a ring write, and row 34 from the comparison of
-run 015's hand-off views with release 1.2's. A ``test=`` entry is a run of the
+run 015's hand-off views with release 1.2's. Rows 35 and 36 come from the
+plan's section on the 1.0667 GHz grade, and rows 37 to 43 from the review of
+that grade, held on the plan's section and a draft of the specification's
+section Speed grade 2.0 with the first trial layouts, before the RTL change and
+the release run. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -365,6 +369,91 @@ are sign-off runs.
        against that list.
      - ``make check-views-frozen-pins`` (run 016), which fails on run 015's
        views
+   * - 35
+     - At 937.5 ps the enable of the F1 gate from ``fill_valid`` loses the
+       104.2 ps that the period takes. Release 1.3's +50.8 ps projects to
+       -53.4 ps, and run 018 (release 1.3's RTL laid out at the new period)
+       missed by 23.1 ps, with the gate's clock pin 300 ps ahead of the
+       reference register.
+     - high
+     - The F1 gate is split at the clock tree stage into copies of at most
+       48 registers at their centroid, and it opens on ``fill_valid`` alone
+       (specification, section Speed grade 2.0). No exception or budget
+       changes.
+     - sign-off ``slack``, ``make path-report`` class fill inputs, +37.4 ps
+       (run 020)
+   * - 36
+     - ``op_ready`` to the output lane gates projects from +117.4 ps to
+       +13.2 ps at 937.5 ps.
+     - medium
+     - None needed in the end. Run 018 kept 52.1 ps after repair at the new
+       period. The lane gates are split too, which gave the time back in the
+       enable's fan-out (row 39).
+     - ``make path-report`` class op_ready input, +43.3 ps (run 020)
+   * - 37
+     - The split alone leaves the F1 enable at +7.4 ps. The gate's clock pin
+       moves about 88 ps later, but the enable to 14 copies along 212 um of
+       edge costs 63 ps more and the later tree moves the reference by 26 ps.
+       The draft's sum implied about 95 ps.
+     - high
+     - The enable drops the AND with ``fill_ready``, and the specification
+       gives the three terms of the sum.
+     - sign-off ``slack`` (run 020), trials in run 019
+   * - 38
+     - The copies spread the F1 arrivals at FF by up to 16 ps and shrink the
+       F1 lead over the reference. The fill bus then meets hold within 1.8 ps
+       of the repair margin, and in trial layouts some 300 ``fill_ops`` bits
+       took delay cells.
+     - medium
+     - A larger F1 offset (-95 and -100 ps) moved the cells to the F1 to F2
+       copies and cost the enable 10 to 23 ps, so the offset stays at -90 ps.
+       The release layout needs no cell on the fill bus. The margin is listed
+       as a weakness and the F1 offset's reason no longer claims it.
+     - ``make clock-report`` hold cells by port (run 020),
+       ``runs/018-grade-2.0-trials.rst``
+   * - 39
+     - Splitting the output lane gates buys nothing on ``op_ready`` (43 to 60
+       ps across the trials against 52.1 ps unsplit), adds 48 clock gates and
+       adds hold cells on scan hops between the copies.
+     - medium
+     - Kept, because the layout with both splits had the best F1 enable and
+       the fewest hold cells of the trials, while the F1-only split lost 12.5
+       ps on the enable and took 284 fill bus cells. The specification says
+       that the lane split does not pay for itself on ``op_ready``.
+     - ``make path-report`` (run 020), ``runs/018-grade-2.0-trials.rst``
+   * - 40
+     - The projection leaves the line queue's own paths at -9.4 ps besides
+       the packer loop and the queue copy, and the split layouts keep less on
+       the loop (50 to 66 ps) than run 018 (78.8 ps).
+     - low
+     - The specification lists all four projected failures and quotes the
+       release layout's own figures.
+     - ``make path-report`` classes F2 packer loop, F2 to line queue, line
+       queue (run 020)
+   * - 41
+     - Subtracting 104.2 ps from every class is wrong for the ring's own
+       paths (``ring_in`` at 2,325.8 ps) and for hold.
+     - low
+     - The projection covers ``core_clk`` setup classes, the crossings, reset
+       pins and sensor pins only.
+     - specification, section Speed grade 2.0
+   * - 42
+     - Period figures left from 0.96 GHz: 1,011.7 ps per cycle and a 960 ps
+       packer loop budget that cannot fit in 907.5 ps, the port times of
+       591.7, 541.7 and 491.7 ps, the 52 ps port-register bound and the
+       integration notes' 1,041.667 ps constraints.
+     - low
+     - The specification's Budgets and the integration notes give the 937.5
+       ps figures (860 ps for the loop, 487.5, 437.5 and 387.5 ps for the
+       ports, 46.9 ps for the port registers).
+     - none needed, text
+   * - 43
+     - The idle ratio was said to keep its value at the new clock, but the 14
+       F1 copies put more of the tree on the ungated trunk and the ring logic
+       does not scale. The drop's scaling left out ``VSS`` and the sensor.
+     - low
+     - Both are measured on the release layout.
+     - ``make check-idle``, ``make check-ir`` and sign-off ``ir`` (run 020)
 
 Corrected figures
 =================

@@ -28,7 +28,7 @@ notes, section Port budgets.
      - in
      - 1
      -
-     - core clock, 1041.667 ps
+     - core clock, 937.5 ps
    * - ``core_rst_n``
      - in
      - 1

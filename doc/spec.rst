@@ -9,9 +9,10 @@ slots and keeps their immediates and displacements apart in a small pool of
 32-bit fields, where equal values share a field. The fetch unit sends one lookup
 per cycle and the decoders fill lines with up to four ops per cycle, both from
 the west. A hit leaves the east edge as eight full 152-bit ops in one cycle,
-which is 7.68 G ops/s at 0.96 GHz.
+which is 8.53 G ops/s at 1.0667 GHz.
 
-The block is built flat in ASAP7 at 0.96 GHz. It contains 24 SRAM macros, the
+The block is built flat in ASAP7 at 1.0667 GHz, the speed grade of release 2.0
+(section Speed grade 2.0). Releases up to 1.3 ran at 0.96 GHz. It contains 24 SRAM macros, the
 analog team's thermal and droop sensor as a black box, and about 47,600 standard
 cells. The top module is ``uop_cache``. Ports, transfers, the ring frame and the
 register map are specified in the Micro-op cache interface, and the views,
@@ -643,7 +644,7 @@ runs in every cycle, because its enable holds while any queue entry is
 occupied (section Clock gating). The idle power is measured with DISABLE at 0,
 so ``make check-idle-disabled``, which is part of ``make checks``, prices the
 same idle window with the packer gate's tree toggling in every cycle. This
-estimate gave 6.4% of full load at TT and 8.4% at SS on the layout of run 016,
+estimate gave 7.3% of full load at TT and 9.3% at SS on the layout of run 021,
 within the limit of 15%. A write of 0x3 empties the queue as it disables the
 cache and avoids this state.
 
@@ -871,21 +872,21 @@ Clocks and modes
      - shift
    * - core
      - ``core_clk``
-     - 1041.667 ps (0.96 GHz)
+     - 937.5 ps (1.0667 GHz)
      - 10 ns
    * - ring
      - ``ring_clk``
      - 5 ns (200 MHz)
      - 10 ns
 
-The core clock is 6/5 of the 800 MHz LPDDR5 clock, so the die's clocks stay
+The core clock is 4/3 of the 800 MHz LPDDR5 clock, so the die's clocks stay
 ratio-locked. The ring clock is asynchronous to it. The modes are functional
 (``func``) and scan shift (``shift``), with ``scan_en`` at 0 and 1. Setup
 uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup and hold are
 signed off in both modes at SS (0.63 V, 100 C) and at FF, with 5% early and late
 derates on cells and nets and 10% on the SRAMs, whose views are typical only.
 Paths between the two clocks and from the reset pins are bounded by a maximum
-delay of one core period (1,041.7 ps) without clock latency and have no hold
+delay of one core period (937.5 ps) without clock latency and have no hold
 check. The bound keeps a held word settled before the second synchronizer stage
 on either side can pass its handshake on. The clocks are not declared as
 exclusive groups.
@@ -904,9 +905,11 @@ with the test enable on ``scan_en``.
   flush and ring requests therefore take effect in idle.
 * The port input registers (the S0 payload and the F1 group) hang off the
   ungated trunk behind their own gates, enabled by the transfer of the same
-  cycle (a lookup taken or a grant for S0, a group taken for F1). Their valid
-  flops are on the ungated trunk. The first transfer after idle or reset
-  therefore finds its register clocked.
+  cycle (a lookup taken or a grant for S0) or by the offer of a group
+  (``fill_valid`` for F1). The F1 registers may therefore load a group that
+  a core reset refuses, and only ``f1_valid``, which takes the transfer,
+  decides whether F2 takes it. The valid flops are on the ungated trunk. The
+  first transfer after idle or reset therefore finds its register clocked.
 * Each wide register bank has a gate enabled by its load condition.
 * Each SRAM has a gate inside its wrapper.
 
@@ -964,12 +967,17 @@ pins a latency that the tree builder turns into skew:
 * the 24 macro clock pins, 70 ps ahead of the registers at SS (about 40 ps at
   FF), which gives the macro inputs their 50 ps of hold and the macro reads the
   same time;
-* the 661 registers behind the F1 gate, which capture the fill bus, asked
-  90 ps ahead at SS. As built they arrive at 325 ps at SS and 191 ps at FF
-  (nominal means), 98 ps and 51 ps before the nominal mean of the
-  ``core_clk`` registers, 423 ps and 242 ps (``make clock-report``, run
-  016), so that the fill bus meets hold against its ``-min 0`` budget without
+* the 661 registers behind the F1 gates, which capture the fill bus, asked
+  90 ps ahead at SS. As built they arrive at 350.7 ps at SS and 202.0 ps at
+  FF (nominal means), 85.4 ps and 47.7 ps before the nominal mean of the
+  ``core_clk`` registers, 436.1 ps and 249.7 ps (``make clock-report``, run
+  021), so that the fill bus meets hold against its ``-min 0`` budget without
   delay cells.
+
+The gates of the F1 registers and of the output lanes are copied before the
+tree is built, so that each copy drives at most 48 registers from their
+centroid (section Speed grade 2.0). The F1 gate has 14 copies and each lane's
+output and skid gates 4 each, 155 gates in all.
 
 Hold is repaired once, on the extracted routes, to a margin of 9 ps, and ends
 that meet the margin get no further padding. Before the repair the
@@ -982,9 +990,10 @@ margin comes from comparing the flow's hold at FF with sign-off's on the same
 layout (``make hold-compare``). On the folded RTL's first layout, with release
 1.2's margin of 12 ps, sign-off read at most 4.1 ps worse, at the F1 to F2
 copies, and within 3.2 ps at 99% of the ends under 30 ps (run 015), and the
-margin keeps twice that. On the released layout the comparison gives 4.2 ps
-and 2.8 ps (run 016). Release 1.2 had measured 7.9 ps on its own layout and
-used 12 ps.
+margin keeps twice that. On release 1.3's layout the comparison gave 4.2 ps
+and 2.8 ps (run 016), and on release 2.0's 4.4 ps and 2.4 ps (run 021), so
+the margin stays. Release 1.2 had measured 7.9 ps on its own layout and used
+12 ps.
 
 Hold at FF
 ~~~~~~~~~~
@@ -999,7 +1008,8 @@ path shares nothing with the capture's, since the budget counts from the
 reference register's arrival. The table gives each class of hold cell, the
 arithmetic at FF that sets it, and what the tree does about it. Arrivals are
 at FF, from the read-back of the hand-off views, and the slacks are
-sign-off's (run 016).
+sign-off's (run 016, release 1.3). Release 2.0's figures are given where they
+differ (run 021).
 
 .. list-table:: Hold requirement by class at FF
    :header-rows: 1
@@ -1015,10 +1025,11 @@ sign-off's (run 016).
        after the reference edge, and the port brings 16 ps. Every bit of the
        fill bus was 23 ps short before the repair margin, which took 2,152
        cells on ``fill_ops`` in release 1.1.
-     - The F1 registers arrive 45 ps ahead of the mean, and the fill bus
-       meets hold by 11.2 ps or more without a cell. The 39 cells left are
-       on ``fetch_addr`` into S0, whose registers are not moved, because S0
-       drives the tag macros' address pins, and on ``scan_in``.
+     - The F1 registers arrive about 48 ps ahead of the mean, and the fill
+       bus meets hold by 10.8 ps or more without a cell (run 021). The 67
+       cells left are on ``fetch_addr`` into S0, whose registers are not
+       moved, because S0 drives the tag macros' address pins, and on
+       ``scan_in`` and ``fill_valid``.
    * - Between branches
      - Two branches part at the trunk, at a region gate or below one. Each
        side's unshared path U costs 0.05 U, so 0.1 U in all, besides the skew
@@ -1050,7 +1061,9 @@ sign-off's (run 016).
 The insertion delay sets the derate that a port pays in full and that a pair of
 branches pays on its unshared part. Building the F1 and macro offsets as skew
 delays some of the other branches. In run 016 the branch means lie between 325
-ps (F1) and 439 ps at SS, with 727 clock buffers (1,118 in release 1.1). On
+ps (F1) and 439 ps at SS, with 727 clock buffers (1,118 in release 1.1). In
+run 021 the F1 mean is 350.7 ps and the tree has 848 clock buffers, 121 more
+for the trees behind the 61 gate copies. On
 run 015's placement a larger F1 offset did not bring the F1 registers earlier. The tree builder
 built the rest of the tree later instead, up to 493 ps at SS for an offset of
 120 ps, and the cells between branches rose with it.
@@ -1059,17 +1072,20 @@ Delay cells give the most delay for their area in the larger sizes (at FF,
 repair mixes them by the delay that each end lacks.
 
 Setup pays for the early F1 registers at the fill ports. The tree builder also
-moved the F1 gate itself up the trunk, so the gate's enable, which
-``fill_valid`` computes, is the block's worst setup path at SS, with 50.8 ps
-in sign-off (run 016, 94.2 ps in release 1.1). On run 015's layout the hold
+moves a gate up the trunk by the tree behind it, so the F1 gate's enable, which
+``fill_valid`` computes, was the block's worst setup path at SS, with 50.8 ps
+in sign-off at 1,041.7 ps (run 016, 94.2 ps in release 1.1). At 937.5 ps the
+F1 gate is split into 14 copies and keeps 37.4 ps (run 021, section Speed
+grade 2.0), still the worst path. On run 015's layout the hold
 repair had put a delay cell of 39 ps on the part of ``fill_valid`` that the
 gate shares with the F1 valid register, which left 17.7 ps. The data bits keep
-more. A fill input has 541.7 ps inside the block, and the worst bit
-(``fill_addr[20]``) keeps 241.3 ps after its port buffer, wire, setup time and
-the F1 registers' offset. From F1, the group compare gains the same time. The
-F1 registers lie up to 104 ps from the mean at SS, beyond the 52 ps that
-sign-off holds port registers to, and are listed as offset registers in the
-sign-off configuration with this reason.
+more. A fill input had 541.7 ps inside the block at 1,041.7 ps and has
+437.5 ps at 937.5 ps, and the worst bit kept 241.3 ps (``fill_addr[20]``, run
+016) after its port buffer, wire, setup time and the F1 registers' offset.
+From F1, the group compare gains the same time. The F1 registers lie up to
+about 90 ps from the mean at SS (run 021), beyond the 46.9 ps that sign-off
+holds port registers to at this period, and are listed as offset registers
+in the sign-off configuration with this reason.
 
 Scan
 ====
@@ -1369,15 +1385,317 @@ carry a placeholder clock energy (1.345 pJ per edge, 2.7 mW for a macro clocked
 every cycle), which would be counted on top of the 2 mW. Sign-off therefore
 reads a copy of each SRAM view made at build time without its power groups.
 
+Speed grade 2.0
+===============
+
+Release 2.0 runs ``core_clk`` at 937.5 ps (1.0667 GHz), 4/3 of the 800 MHz
+LPDDR5 clock, so that the die's clocks stay ratio-locked. It is a drop-in for
+release 1.3. The function, register map, ports, pins, pin order, abstract,
+outline, macro and sensor places, ring clock, scan clock, corners,
+uncertainty, derates and the absolute port delays are unchanged. A hit still
+takes seven cycles, and a line a cycle is now 8.53 G ops/s. Part of the grade
+may run at the 0.96 GHz grade's 1,041.7 ps, so the testbench passes at both
+periods, and the reset and crossing figures are given at both.
+
+Time per path class
+-------------------
+
+The table gives the time that each class of path has at 937.5 ps, at SS with
+the derates applied, and its worst slack in three layouts. Register to
+register paths have the period less 30 ps of setup uncertainty, 907.5 ps,
+less the capturing register's setup time and the skew between the two
+clocks. A port path has the period less its delay outside and the
+uncertainty, counted from the mean clock arrival at the registers, less the
+setup time at its first register or clock gate enable and the time by which
+that register or gate is clocked ahead of the mean. The crossings and the
+reset pins are bounded by one core period without clock latency. The
+sensor's ``CTRL`` pins need 150 ps of setup, and its ``READING`` is valid 250
+ps after its clock.
+
+Release 1.3 is run 016 at 1,041.7 ps. The projection subtracts the 104.2 ps
+that the shorter period takes from every ``core_clk`` class, and not from
+the ring's own paths. Run 018 is release 1.3's RTL and flow laid out again
+with the new period in the constraints, so that synthesis and repair worked
+to it. The last column is the release layout (run 020). Slacks are sign-off's
+(``make path-report``), and the packer classes of run 016 come from the same
+report run on that run's build.
+
+.. list-table:: Path classes at 937.5 ps, SS setup (slacks in ps)
+   :header-rows: 1
+   :widths: 32 16 13 13 13 13
+
+   * - Class
+     - Time at 937.5 ps
+     - 1.3, run 016
+     - Projected
+     - Run 018
+     - 2.0, run 020
+   * - T0 S0 to S1, tag banks
+     - 907.5 less setup
+     - 200.8
+     - 96.6
+     - 143.9
+     - 154.6
+   * - T1 S1, tag read to S2
+     - 907.5 less setup
+     - 179.3
+     - 75.1
+     - 179.7
+     - 129.7
+   * - T2 S2 to S3
+     - 907.5 less setup
+     - 333.0
+     - 228.8
+     - 193.1
+     - 244.6
+   * - T3 S3 to S4, data banks
+     - 907.5 less setup
+     - 322.4
+     - 218.2
+     - 260.1
+     - 240.5
+   * - T4 S4, bank read to S5
+     - 907.5 less setup
+     - 224.0
+     - 119.8
+     - 167.7
+     - 165.5
+   * - T5 S5 to S6 (crossbar)
+     - 907.5 less setup
+     - 204.6
+     - 100.4
+     - 142.5
+     - 130.9
+   * - T6 S6 to output register
+     - 907.5 less setup
+     - 556.8
+     - 452.6
+     - 482.1
+     - 449.5
+   * - SRAM read to S5
+     - 907.5 less setup
+     - 541.6
+     - 437.4
+     - 424.8
+     - 381.5
+   * - T7 output register to op_data
+     - 387.5
+     - 217.9
+     - 113.7
+     - 152.5
+     - 147.6
+   * - fetch inputs
+     - 487.5
+     - 200.9
+     - 96.7
+     - 148.6
+     - 88.7
+   * - fill inputs
+     - 437.5
+     - 50.8
+     - -53.4
+     - -23.1
+     - 37.4
+   * - op_ready input
+     - 387.5
+     - 117.4
+     - 13.2
+     - 52.1
+     - 43.3
+   * - ring_in inputs
+     - 2,970
+     - 2325.8
+     - -
+     - 2243.2
+     - 2333.5
+   * - F1 to F2, group compare
+     - 907.5 less setup
+     - 177.4
+     - 73.2
+     - 157.4
+     - 128.1
+   * - F2 packer loop
+     - 907.5 less setup
+     - 78.9
+     - -25.3
+     - 78.8
+     - 56.2
+   * - F2 to line queue
+     - 907.5 less setup
+     - 69.2
+     - -35.0
+     - 75.6
+     - 50.0
+   * - line queue
+     - 907.5 less setup
+     - 94.8
+     - -9.4
+     - 104.9
+     - 89.9
+   * - PLRU update
+     - 907.5 less setup
+     - 228.6
+     - 124.4
+     - 182.6
+     - 175.6
+   * - clock gate enables
+     - 387.5 to 907.5
+     - 50.8
+     - -53.4
+     - -23.1
+     - 37.7
+   * - crossing core_clk to ring_clk
+     - 937.5 bound
+     - 946.6
+     - 842.4
+     - 784.2
+     - 754.1
+   * - crossing ring_clk to core_clk
+     - 937.5 bound
+     - 470.6
+     - 366.4
+     - 453.4
+     - 456.3
+   * - reset pins
+     - 937.5 bound
+     - 850.2
+     - 746.0
+     - 764.0
+     - 724.6
+   * - sensor CTRL inputs
+     - 757.5
+     - 652.9
+     - 548.7
+     - 584.7
+     - 486.3
+   * - sensor READING outputs
+     - 657.5
+     - 594.5
+     - 490.3
+     - 519.0
+     - 462.6
+   * - DISABLE register out
+     - 907.5 less setup
+     - 628.8
+     - 524.6
+     - 432.0
+     - 531.3
+   * - DISABLE register in
+     - 907.5 less setup
+     - 512.5
+     - 408.3
+     - 380.9
+     - 403.2
+
+The projection fails four classes: the F1 gate's enable (-53.4 ps), the
+packer loop (-25.3 ps), the copy from F2 into the line queue (-35.0 ps) and
+the line queue's own paths (-9.4 ps). ``op_ready`` to the output gates would
+keep 13.2 ps. In run 018 synthesis and repair at the new period sized the
+packer cones up, and the loop itself is unchanged (22 levels from the F2
+registers to ``line_slots`` and the queue entries). The release layout keeps
+56.2 ps on the loop and 50.0 ps into the queue. The one class that failed in
+run 018 is the F1 gate's enable, which the next section explains.
+
+The table assumes the clock arrivals of the built tree. At SS the register
+mean is about 430 ps, the macro clock pins are built 70 ps ahead of the
+registers, and the F1 registers are asked 90 ps ahead and come about 83 ps
+ahead (section Clock tree). The SRAM
+views give 218 ps from clock to read data for both macro types, 240 ps with
+the 10% derate. An ICG's enable needs 63 to 81 ps of setup at SS, against
+about 25 ps at a flop's D pin.
+
+Port register gates
+-------------------
+
+A clock gate's enable is checked at the gate's own clock pin. The tree
+builder puts that pin ahead of the gate's registers by the gate's delay and
+the whole tree behind it, so an enable that comes from a port loses that
+time. Behind one gate the 661 F1 registers along the west edge took a root
+buffer and two levels of leaf buffers. In run 018 the F1 gate's clock pin
+stood at 151.7 ps, 300 ps ahead of the reference register (451.9 ps), and
+``fill_valid`` had 437.5 ps less those 300 ps and the enable's 68 ps of setup
+for its 92 ps of port buffer, AND gate and buffers. It missed by 23.1 ps.
+
+We made two changes, both at the gate.
+
+* At the clock tree stage the F1 gate is copied until each copy drives at
+  most 48 registers, found by halving the registers along the longer side of
+  their box, and each copy stands at the centroid of its registers. The F1
+  gate becomes 14 copies of 47 or 48 registers, and each copy's clock pin
+  moves about 110 ps later. The enable then reaches 14 gates along 212 um of
+  the edge, which costs about 35 ps more buffering, and the tree as a whole
+  came out about 20 ps later, which moves the reference by as much. The net
+  gain was 30 ps (+7.4 ps on a trial layout).
+* The F1 gate opens on ``fill_valid`` alone instead of ``fill_valid`` and
+  ``fill_ready``. ``fill_ready`` is the synchronized core reset, and
+  ``f1_valid`` still takes the transfer, so a group that the F1 registers
+  load in reset never reaches F2. This removes the AND gate from the enable.
+
+Together they give the F1 enable 37.4 ps in the release layout. The output
+lane gates (``u_output_gate`` and ``u_skid_gate`` of each lane) are split in
+the same way, into 4 copies of 38. On ``op_ready`` the later gate clock (about
+40 ps) is given back in the enable's fan-out to 64 gates, and the path keeps
+43.3 ps against 52.1 ps unsplit. The layout with both splits had the best F1
+enable and the fewest hold cells of the trials (``runs/018-grade-2.0-trials.rst``),
+so both stay. The copies share the original's clock, enable and test enable
+nets, and sign-off's equivalence check proves them as enables.
+
+We kept the gating rather than move the ports' enables into the data path.
+Clocking the F1 registers in every cycle with a hold multiplexer would put
+661 multiplexers on ``fill_valid`` and clock those registers and their tree
+in idle, by our estimate about 0.9 mW at TT, which would about double the idle
+ratio. Giving up the early F1 clock would cost a delay cell on most of the
+661 fill bus bits. No exception, budget or uncertainty is changed.
+
+The split moves the F1 arrivals apart by up to about 12 ps at FF, and the
+fill bus meets hold only by the F1 registers' lead over the reference. In the
+release layout it needs no delay cell and its worst hold is 10.8 ps in
+sign-off, 1.8 ps over the flow's repair margin. In three trial layouts some
+copies came later and the fill bus took about 300 delay cells, and a larger
+F1 offset moved those cells to the copies from F1 to F2 instead.
+
+Resets and ring crossing at 937.5 ps
+------------------------------------
+
+The minimum reset lengths are counted in cycles of each pin's own clock and
+do not change. Section Resets gives their nanosecond figures and the
+handshake arguments at both core periods, and all hold at 0.9375 ns. The
+tightest is a core reset alone, 5.63 ns against one ring period of 5 ns. The
+crossing bound is one core period, now 937.5 ps, and those arguments use it.
+The 15-cycle hold-off after a core reset is 14.06 ns, 2.8 ring cycles, and
+with the reset ahead of it the first access still comes 6.9 ns after the
+latest point that it must wait for (section Ring crossing). A ring access is
+performed in the cycle w that starts at the 2nd core edge after the ring
+edge that raises the request without delays, and at the 2nd to 4th in the
+chip, 0.94 to 3.75 ns after it.
+
+Power at 937.5 ps
+-----------------
+
+Switching power rises with the clock by 1.11 and leakage does not, so the
+ratio of idle to full load would fall slightly at TT, and more at SS where
+leakage is a larger share, if the idle clock tree stayed as it was. The 14
+F1 gate copies stand on the ungated trunk, and the trunk that reaches them
+toggles in idle. The ring's own logic runs on its own clock and does not
+scale. The idle ratio came to 5.5% at TT and 7.5% at SS, against 4.6% and 6.6%
+in release 1.3, and idle clock buffer power doubled to 0.45 mW at TT (run
+021, ``make idle-detail``).
+
+The static drop analysis charges each SRAM 2.23 mW (2 mW at 0.96 GHz scaled
+by frequency and rounded up) and the sensor 0.5 mW. The static drop came to 1.17% on ``VDD``, 1.34% on ``VSS`` and 0.10% on
+``VDD_SENSOR`` (run 021), against 1.32%, 1.11% and 0.10% in release 1.3.
+
 Budgets
 =======
 
 Stages
 ------
 
-A core cycle is 1,041.7 ps, and 1,011.7 ps remain after the setup uncertainty.
+A core cycle is 937.5 ps, and 907.5 ps remain after the setup uncertainty.
 Each budget below runs from the launching register or macro to the capturing
-register at SS with the derates applied. SRAM access times are derated by 10%.
+register at SS with the derates applied. SRAM access times are 218 ps in their
+views and 240 ps with the 10% derate. The worst slack of every path class at
+this period, in release 1.3 and in release 2.0, is in section Speed grade 2.0.
 
 .. list-table:: Stage budgets at SS
    :header-rows: 1
@@ -1395,10 +1713,12 @@ register at SS with the derates applied. SRAM access times are derated by 10%.
        select
      - 700 ps
    * - F2, packer loop
-     - 960 ps
+     - 860 ps
 
-The packer loop is the hardest path and leaves 52 ps. The longest wires are in
-T2 and T5, and both fit their budgets.
+The packer loop is the hardest path. Release 1.3's layout left it 78.9 ps at
+1,041.7 ps, so it needed about 25 ps more speed at this period, which
+synthesis and repair found without a change to the loop (run 018). The longest
+wires are in T2 and T5, and both fit their budgets.
 
 Ports and sensor
 ----------------
@@ -1408,31 +1728,33 @@ port (section Port budgets). The time left inside is the period less that delay
 and the setup uncertainty. For the sensor it is the period less the setup at
 ``CTRL`` or the valid time of ``READING``, and less the uncertainty.
 
-.. list-table:: Time left inside the block
+.. list-table:: Time left inside the block at 937.5 ps
    :header-rows: 1
    :widths: 55 45
 
    * - Path
      - Time left
-   * - ``fetch_*`` input to register
-     - 591.7 ps
-   * - ``fill_*`` input to register
-     - 541.7 ps
-   * - ``op_ready`` input to register
-     - 491.7 ps
+   * - ``fetch_*`` input to register or gate enable
+     - 487.5 ps
+   * - ``fill_*`` input to register or gate enable
+     - 437.5 ps
+   * - ``op_ready`` input to register or gate enable
+     - 387.5 ps
    * - register to ``op_*``, ``fetch_ready``, ``fill_ready`` output
-     - 491.7 ps
+     - 387.5 ps
    * - ``ring_*`` in or out
      - 2,970 ps
    * - scan ports in shift mode
      - 7,470 ps
    * - SENSOR_CTRL register to ``CTRL``
-     - 861.7 ps
+     - 757.5 ps
    * - ``READING`` to its capture register, at SS
-     - 761.7 ps
+     - 657.5 ps
 
 The port budgets count from the mean clock arrival at the port registers, as
-the integration notes explain.
+the integration notes explain. Sign-off holds every port register to within 5%
+of the period of that mean, 46.9 ps, except the F1 registers, which are early
+on purpose (section Clock tree).
 
 Hold and cell mix
 -----------------
@@ -1444,7 +1766,8 @@ the rest. At up to five delay cells per input that could be about 10,800 cells
 (estimate), which come after synthesis and are not part of the sizing count.
 The layout of run 007 needed 44 of them at macro inputs, and 5,351 hold cells
 in all. Release 1.2 needed none at macro inputs and 1,040 hold cells in all
-(run 013), and release 1.3 five and 1,176 (run 016).
+(run 013), release 1.3 five and 1,176 (run 016), and release 2.0 five and
+1,102 (run 021).
 SLVT cells are at most 35% of all cells.
 
 Sizing parameter
@@ -1480,8 +1803,10 @@ clock at 5 ns. Where a run needs a register write at a given point of the
 traffic, the write is aimed from the last edges of both clocks, and the traffic
 around it takes random draws of its own, so that those rounds are the same at
 any core period. Reset sweeps across a transfer are counted in ring cycles.
-``make bench-fast`` runs all twelve runs on the RTL at 0.9375 ns, and every run
-must pass there too.
+The sign-off runs use 0.9375 ns, the period of this grade.
+``make bench-960`` runs all twelve runs on the RTL at 1.041667 ns, the period
+of the 0.96 GHz grade, and every run must pass there too, because the ring
+crossing depends on the ratio of the clocks.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1606,7 +1931,7 @@ take the write once or not at all, and its cycle is then not checked.
        every kind of reset finds it at 0 in some events and at 1 in others.
        CACHE_CTRL is read after each event.
 
-``make bench-fast-selftest`` runs ``make bench-fast`` with two sensor
+``make bench-960-selftest`` runs ``make bench-960`` with two sensor
 interfaces whose DISABLE takes effect a cycle late and a cycle early, and both
 must fail on the cycle of the write.
 
