@@ -10,11 +10,291 @@ macros and the thermal and droop sensor. The chip supplies two clocks, two
 resets, the logic supplies, a quiet sensor supply and the scan signals, and
 chains the sixteen caches on one register ring.
 
-The figures below that come from the layout were measured on release 1.3 in
-run 016, which builds one level, ``uop_cache``. The sections on earlier
-releases give the figures of those releases, and a table or sentence that
-names another run gives that run's. Each table names the command that gives
-its figures.
+The figures below that come from the layout were measured on release 2.0 in
+runs 020 and 021, which build the same layout of one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
+The sections on earlier releases give the figures of those releases, and a
+table or sentence that names another run gives that run's. Each table names
+the command that gives its figures.
+
+Release 2.0
+===========
+
+Release 2.0 is a faster speed grade of release 1.3. ``core_clk`` runs at
+937.5 ps (1.0667 GHz), 4/3 of the 800 MHz LPDDR5 clock, instead of
+1,041.667 ps, which was 6/5 of it. The function, register map, ports, pins and
+their order, abstract, outline, macro and sensor placement, supplies, bump
+points and sensor views are those of release 1.3. So are the ring clock, the
+scan clock, the corners, the uncertainty, the derates and the port budgets,
+which stay the same absolute delays. The block therefore takes the whole
+104.2 ps of the shorter period inside, and the chip's side of every port path
+keeps the time it had. A hit still takes seven cycles, and one line a cycle is
+now 8.53 G ops/s. A part of this grade may also be clocked at 1,041.667 ps,
+and the testbench passes at both periods.
+
+Three things changed in the design for the shorter period (Micro-op cache
+specification, section Speed grade 2.0). At the clock tree stage the clock gate
+of the 661 F1 registers, which capture the fill bus, is copied into 14 gates of
+47 or 48 registers, each at the centroid of its registers. The two gates of
+each output lane (``u_output_gate`` and ``u_skid_gate``) are copied into 4
+gates each in the same way. In the RTL the F1 gate now opens on ``fill_valid``
+alone. This is not seen at the ports, because a group is still taken only when
+``fill_valid`` and ``fill_ready`` are both high, and a group that the F1
+registers load while ``fill_ready`` is low goes no further. Synthesis and
+layout worked to the new period, so the netlist, GDS, parasitics, constraints,
+timing models and scan chains are all new.
+
+Run 021 built release 2.0 from a clean checkout of ``48761eb`` and signed it
+off (SIGNOFF PASS), with 37.4 ps of setup at SS and 5.9 ps of hold at FF. Run
+020, on ``26593b1``, had built the same layout, DEF for DEF, and failed only
+the power and drop checks on the configuration's name for the power workload.
+The hand-off views below are run 020's, which are those of the same layout
+and commit but for that name.
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 2.0 against 1.3
+   * - ``core_clk``
+     - 937.5 ps, 4/3 of the 800 MHz LPDDR5 clock (1,041.667 ps, 6/5).
+       ``ring_clk`` stays at 5 ns and scan shift at 10 ns.
+   * - constraints
+     - The core period and the bounds on the two clock crossings and the
+       reset pins are 937.5 ps (1,041.667 ps). The port budgets are
+       unchanged and count from other reference registers.
+   * - pin order, abstract
+     - Unchanged, byte for byte. ``cmp`` finds no difference between run
+       020's ``build/handoff/uop_cache.pins`` and ``uop_cache.lef`` and run
+       016's, nor between the five sensor views. The 25 macro and sensor
+       placements of the routed DEF are also those of run 016.
+   * - netlist, GDS, parasitics
+     - 57,849 placed cells, 9,124 um2 of standard cells and 1,102 hold
+       cells (58,094, 9,112 um2 and 1,176). Of the hold cells, 954 sit
+       between clock branches and 67 at input ports (1,112 and 39), of which
+       61 at ``fetch_addr``, 5 at ``scan_in`` and 1 at ``fill_valid``. The
+       gate copies bring the clock gates from 94 to 155.
+   * - port registers
+     - The F1 registers are clocked at a nominal mean of 350.7 ps at SS and
+       202.0 ps at FF in the clock report (324.5 and 191.0 ps). That is 87 ps
+       ahead of the mean of all core registers in the same report at SS (up
+       to 100 ps) and 49 ps at FF (up to 58 ps), against 98 and 51 ps. Against
+       sign-off's register mean of 432.1 ps at SS and 250.6 ps at FF they are
+       81 and 49 ps ahead (88 and 47 ps). Every other port register lies
+       within 24.3 ps of the mean at SS (12.0 ps), and the limit is 46.9 ps
+       (52.1 ps).
+   * - timing models
+     - New at every corner (``uop_cache_ss.lib``, ``_tt.lib``, ``_ff.lib``
+       in ``build/handoff/``, written by ``make views``). The port figures
+       and the clock insertion are in the tables below. The models' minimum
+       periods at SS are 896.2 ps on ``core_clk`` and 697.8 ps on
+       ``ring_clk`` (981.0 and 648.6 ps).
+   * - scan chains
+     - The same 12,315 flops in 16 chains of the same lengths, and the same
+       chains return their data inverted. But 3,340 flops are on another
+       chain than in release 1.3, and the order within every chain changed,
+       chain 15 included, as a trace of both hand-off netlists from
+       ``scan_in`` to ``scan_out`` shows. The test patterns must therefore
+       be generated again from this netlist. The
+       DISABLE register is on chain 8, the 632nd flop from ``scan_in[8]``
+       (chain 9, the 387th flop).
+   * - power
+     - Idle is 5.5% of full load at TT (4.6%). The block takes 69.1 mW on
+       the hit workload at TT with each SRAM charged 2.23 mW (61.9 mW at
+       2 mW), and the worst static drop is 1.34% on ``VSS`` (table below).
+
+The port figures below are the models' own, as ``make check-views`` reads
+them back from the SS and FF views into ``build/checks/views/SS.model`` and
+``FF.model``, and they give the worst of the bits that the read-back compares.
+Section Port budgets explains setup, hold and clock to output.
+
+.. list-table:: Port timing from the models in ps, run 016 (1.3) against run 020 (2.0), from ``make check-views``
+   :header-rows: 1
+   :widths: 24 18 14 14 14 14
+
+   * - Ports
+     - Figure
+     - SS 1.3
+     - SS 2.0
+     - FF 1.3
+     - FF 2.0
+   * - ``fetch_valid``, ``fetch_addr``
+     - setup
+     - -17.9
+     - -25.7
+     - -29.9
+     - -43.4
+   * -
+     - hold
+     - 341.4
+     - 326.8
+     - 208.9
+     - 215.7
+   * - ``fill_*``
+     - setup
+     - 81.2
+     - -28.1
+     - 42.7
+     - -18.8
+   * -
+     - hold
+     - 336.6
+     - 364.8
+     - 208.4
+     - 217.8
+   * - ``op_ready``
+     - setup
+     - -35.8
+     - -86.1
+     - -22.7
+     - -53.9
+   * -
+     - hold
+     - 336.2
+     - 350.4
+     - 198.8
+     - 208.2
+   * - ``ring_in``
+     - setup
+     - 516.9
+     - 486.1
+     - 240.1
+     - 228.2
+   * -
+     - hold
+     - 78.7
+     - 89.5
+     - 59.1
+     - 62.3
+   * - ``fetch_ready``
+     - clock to output
+     - 612.5 to 804.5
+     - 615.7 to 745.9
+     - 336.2 to 445.4
+     - 350.7 to 418.3
+   * - ``fill_ready``
+     - clock to output
+     - 661.7 to 775.6
+     - 637.3 to 737.0
+     - 378.6 to 435.5
+     - 370.9 to 424.2
+   * - ``op_valid``, ``op_data``
+     - clock to output
+     - 518.5 to 725.8
+     - 528.3 to 691.4
+     - 284.8 to 412.1
+     - 293.9 to 383.8
+   * - ``ring_out``
+     - clock to output
+     - 416.6 to 525.3
+     - 376.3 to 485.8
+     - 216.7 to 264.3
+     - 198.9 to 248.8
+
+At the inputs the setup asked at ``fill_valid`` fell by 109.3 ps at SS,
+because the F1 gate copies are clocked later than the single gate was and the
+enable no longer passes an AND gate. The largest setup asked at a core input
+is now that of ``fetch_valid``, -25.7 ps at SS, so its data may arrive up to
+25.7 ps after the edge at the clock pin. Inside the block the path from
+``fill_valid`` to the F1 gate copies keeps 37.4 ps of its 470 ps budget at
+SS. The largest hold rose to 364.8 ps at SS and 217.8 ps at FF, both at the fill
+bus (``fill_ops[3]`` and ``fill_ops[155]``). That is 27.3 ps before the
+models' mean arrival at FF, so a chip register clocked near the mean still
+meets it with no delay on its path.
+
+At SS every output now leaves 34 to 59 ps earlier at the latest. The earliest
+change, which the chip's hold at the outputs sees, moved by -40.3 to +9.8 ps.
+It moved most at ``ring_out``, which can now change 376.3 ps after the edge,
+while ``ring_in`` asks for 10.8 ps more hold (89.5 ps).
+
+.. list-table:: Clock insertion delay in ps, low, mean and high, from ``make check-views`` (run 016 and run 020)
+   :header-rows: 1
+   :widths: 18 20 20 21 21
+
+   * - Clock pins
+     - SS 1.3
+     - SS 2.0
+     - FF 1.3
+     - FF 2.0
+   * - ``core_clk``
+     - 287.2, 410.6, 464.9
+     - 309.1, 425.7, 488.6
+     - 167.7, 236.3, 272.5
+     - 177.8, 245.1, 281.6
+   * - ``ring_clk``
+     - 146.3, 162.5, 177.9
+     - 157.8, 174.2, 190.5
+     - 88.1, 97.7, 108.8
+     - 93.2, 102.6, 112.0
+   * - sensor ``CLK``
+     - 384.7, -, 435.0
+     - 413.7, -, 467.9
+     - 226.2, -, 254.9
+     - 243.6, -, 274.7
+
+The ``core_clk`` mean moved 15.1 ps later at SS and 8.8 ps at FF, and at TT
+it is 310.3 ps (299.1 ps). The lowest is still an F1 register.
+
+.. list-table:: Power and static drop at TT, run 016 (1.3) against run 021 (2.0)
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Figure
+     - 1.3
+     - 2.0
+     - From
+   * - block, hit workload
+     - 61.9 mW
+     - 69.1 mW
+     - ``make signoff``, power check
+   * - standard cells, hit workload
+     - 18.3 mW
+     - 20.7 mW
+     - ``make checks`` (idle check)
+   * - standard cells, idle
+     - 0.84 mW
+     - 1.14 mW
+     - ``make checks`` (idle check)
+   * - idle against full load
+     - 4.6%
+     - 5.5%
+     - ``make checks`` (idle check)
+   * - idle against full load at SS
+     - 6.6%
+     - 7.5%
+     - ``make checks`` (idle check)
+   * - idle while DISABLE holds a line, estimate
+     - 6.4%
+     - 7.3%
+     - ``make checks`` (idle check)
+   * - clock buffers, idle
+     - 0.22 mW
+     - 0.45 mW
+     - ``make idle-detail``
+   * - static drop on ``VDD``
+     - 1.32% (9.22 mV)
+     - 1.17% (8.20 mV)
+     - ``make signoff``, IR check
+   * - static drop on ``VSS``
+     - 1.11% (7.75 mV)
+     - 1.34% (9.37 mV)
+     - ``make signoff``, IR check
+   * - static drop on ``VDD_SENSOR``
+     - 0.10% (0.73 mV)
+     - 0.10% (0.73 mV)
+     - ``make signoff``, IR check
+
+At the shorter period the switching power rises in idle as under the
+workload, so the ratio alone would hardly move. It rose because the trunk that
+toggles in idle now reaches 14 F1 gate copies instead of one, and the clock
+buffers took twice their idle power of release 1.3. The idle limit is 15% of
+full load.
+
+Because the pins stand where they stood, the chip keeps its floorplan and its
+routes to the block. It swaps the netlist, GDS, parasitics, constraints and
+timing models, all from ``build/handoff/``, retimes its clock and the paths at
+the block's ports with the new models, and generates new scan patterns.
+Release 1.3 builds from its release commit, ``3e40df1``.
 
 Release 1.3
 ===========
@@ -228,7 +508,7 @@ written in a session of their own, so that no view mixes corners or modes.
 ``make check-views`` then reads the views back as the chip would (section
 Reading the views back).
 
-.. list-table:: Hand-off views in ``build/handoff/``
+.. list-table:: Hand-off views in ``build/handoff/`` (``make views``, run 020)
    :header-rows: 1
    :widths: 18 36 46
 
@@ -278,7 +558,7 @@ The block is built for bumps placed directly over it. Its abstract blocks every
 metal layer over the whole outline, so the chip routes nothing across the block
 and reaches its supplies only through bumps that land on its M9 straps.
 
-.. list-table:: Supplies (abstract of run 016 and ``signoff/power_sources.toml``)
+.. list-table:: Supplies (abstract of run 020 from ``make views``, and ``signoff/power_sources.toml``)
    :header-rows: 1
    :widths: 14 30 30 26
 
@@ -317,14 +597,15 @@ wiring must keep it apart in the same way.
 
 The static drop limit is 2% on each of ``VDD``, ``VSS`` and ``VDD_SENSOR`` from
 the bumps to the cells. The chip's drop in the package and bumps comes on top of
-it. The analysis takes 2 mW for each SRAM at full load and 0.5 mW for the
-sensor. The sensor's Liberty views carry no power, so sign-off is given its
-0.5 mW directly.
+it. The analysis takes 2.23 mW for each SRAM at full load and 0.5 mW for the
+sensor. The SRAM figure is 2 mW at 0.96 GHz scaled to 1.0667 GHz and rounded
+up, and releases up to 1.3 were analysed with 2 mW. The sensor's Liberty
+views carry no power, so sign-off is given its 0.5 mW directly.
 
 Clocks
 ======
 
-.. list-table:: Clocks
+.. list-table:: Clocks (constraints read back by ``make check-views``, run 020)
    :header-rows: 1
    :widths: 16 20 22 42
 
@@ -333,14 +614,15 @@ Clocks
      - Scan shift
      - Source
    * - ``core_clk``
-     - 1041.667 ps
+     - 937.5 ps
      - 10 ns
-     - 6/5 of the 800 MHz LPDDR5 clock
+     - 4/3 of the 800 MHz LPDDR5 clock (1.0667 GHz)
    * - ``ring_clk``
      - 5 ns
      - 10 ns
      - the ring's own clock, asynchronous to ``core_clk``
 
+Up to release 1.3 ``core_clk`` ran at 1,041.667 ps, 6/5 of the same clock.
 Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty, and the
 jitter of the chip's clocks at the block's pins must fit in them. Every transfer
 between the two clocks is synchronized inside the block, and the chip needs no
@@ -355,7 +637,7 @@ which the port budgets count. The timing models carry this insertion delay, so
 the chip's tree is balanced against the models rather than against the budgets
 alone.
 
-.. list-table:: Clock insertion delay in ps (``make check-views``, run 016)
+.. list-table:: Clock insertion delay in ps (``make check-views``, run 020)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -367,50 +649,52 @@ alone.
      - FF mean
      - FF high
    * - ``core_clk``
-     - 287.2
-     - 410.6
-     - 464.9
-     - 167.7
-     - 236.3
-     - 272.5
+     - 309.1
+     - 425.7
+     - 488.6
+     - 177.8
+     - 245.1
+     - 281.6
    * - ``ring_clk``
-     - 146.3
-     - 162.5
-     - 177.9
-     - 88.1
-     - 97.7
-     - 108.8
+     - 157.8
+     - 174.2
+     - 190.5
+     - 93.2
+     - 102.6
+     - 112.0
    * - sensor ``CLK``
-     - 384.7
+     - 413.7
      -
-     - 435.0
-     - 226.2
+     - 467.9
+     - 243.6
      -
-     - 254.9
+     - 274.7
 
-At TT the means are 299.1 ps on ``core_clk`` and 121.0 ps on ``ring_clk``.
+At TT the means are 310.3 ps on ``core_clk`` and 128.6 ps on ``ring_clk``.
 
 The sensor takes an ungated branch of ``core_clk``. The same branch feeds the
 sensor's CTRL and READING registers, the core side of the ring crossing, the
 logic that computes the region clock enables and the gates of the port input
 registers. No clock gate lies between the sensor and its registers, so the
 30 ps hold at ``CTRL`` sees no gate skew. The sensor's clock arrives within
-26 ps of the register mean, as the table shows.
+43 ps of the register mean at SS and 30 ps at FF, as the table shows.
 
 Port budgets
 ============
 
 The budgets below are the delays outside the block in functional mode. They
-count from the mean clock arrival at the block's registers, which are clocked
-within 52 ps (5% of the core period) of that mean, except the 661 F1 registers
-that capture ``fill_*``. These are built about 98 ps ahead at SS (51 ps at
-FF), so that the fill bus meets its hold without delay cells, and the fill
-budget of 470 ps still holds with 50.8 ps to spare at SS. Minimum delays are
-zero at every port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R``
+count from the mean clock arrival at the block's registers. The port registers
+are clocked within 46.9 ps (5% of the core period) of that mean, in run 020
+within 24.3 ps at SS (sign-off's clocks check), except the 661 F1 registers
+that capture ``fill_*``. These are built about 87 ps ahead at SS and 49 ps at
+FF (``make clock-report``, run 020), so that the fill bus meets its hold
+without delay cells, and the fill budget of 470 ps still holds with 37.4 ps to
+spare at SS (``make path-report``, run 020). Minimum delays are zero at every
+port. Each input is taken as driven by a ``BUFx2_ASAP7_75t_R``
 and each output as loaded with 4 fF. A weaker driver or a heavier load must be
 timed at chip level with the timing models.
 
-.. list-table:: Functional budgets
+.. list-table:: Functional budgets (``uop_cache_func.sdc`` from ``make views``, run 020)
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -452,12 +736,12 @@ timed at chip level with the timing models.
      - 420 ps
      - 520 ps
 
-For example, the mean ``core_clk`` arrival is 410.6 ps at SS. A fetch address
+For example, the mean ``core_clk`` arrival is 425.7 ps at SS. A fetch address
 launched by a chip register that is clocked at that same moment may take 420 ps
 to reach the pin. ``op_ready`` gets the budget of the ops because it comes back
 across the front end with them. In scan shift every port has 2.5 ns each way on
 its clock. The reset pins are asynchronous and are bounded only inside the
-block, by one core period (1,041.7 ps) from the pin to their synchronizers.
+block, by one core period (937.5 ps) from the pin to their synchronizers.
 
 The timing models give the block's own requirements at its pins, counted from
 the edge at the clock pin rather than from the mean arrival. The table gives the
@@ -467,7 +751,7 @@ driving cell's input, and hold the time after the edge for which it must stay,
 both with the uncertainty. Clock to output runs from the edge at the clock pin to
 the output pin.
 
-.. list-table:: Port timing from the models in ps (``make check-views``, run 016)
+.. list-table:: Port timing from the models in ps (``make check-views``, run 020)
    :header-rows: 1
    :widths: 30 20 16 16 18
 
@@ -478,47 +762,47 @@ the output pin.
      - Worst bit
    * - ``fetch_valid``, ``fetch_addr``
      - setup, hold
-     - -17.9, 341.4
-     - -29.9, 208.9
-     - ``fetch_valid``, ``fetch_addr[27]``
+     - -25.7, 326.8
+     - -43.4, 215.7
+     - ``fetch_valid``, ``fetch_addr[6]`` (``fetch_addr[19]`` at FF)
    * - ``fill_*``
      - setup, hold
-     - 81.2, 336.6
-     - 42.7, 208.4
-     - ``fill_valid``, ``fill_ops[523]`` (``fill_ops[588]`` at FF)
+     - -28.1, 364.8
+     - -18.8, 217.8
+     - ``fill_valid``, ``fill_ops[3]`` (``fill_ops[155]`` at FF)
    * - ``op_ready``
      - setup, hold
-     - -35.8, 336.2
-     - -22.7, 198.8
+     - -86.1, 350.4
+     - -53.9, 208.2
      -
    * - ``ring_in``
      - setup, hold
-     - 516.9, 78.7
-     - 240.1, 59.1
-     - ``ring_in[7]``, ``ring_in[0]`` (``ring_in[4]`` at FF)
+     - 486.1, 89.5
+     - 228.2, 62.3
+     - ``ring_in[4]`` (``ring_in[7]`` at FF), ``ring_in[7]``
    * - ``fetch_ready``
      - clock to output
-     - 612.5 to 804.5
-     - 336.2 to 445.4
+     - 615.7 to 745.9
+     - 350.7 to 418.3
      -
    * - ``fill_ready``
      - clock to output
-     - 661.7 to 775.6
-     - 378.6 to 435.5
+     - 637.3 to 737.0
+     - 370.9 to 424.2
      -
    * - ``op_valid``, ``op_data``
      - clock to output
-     - 518.5 to 725.8
-     - 284.8 to 412.1
+     - 528.3 to 691.4
+     - 293.9 to 383.8
      - ``op_data[1215]``, ``op_valid``
    * - ``ring_out``
      - clock to output
-     - 416.6 to 525.3
-     - 216.7 to 264.3
+     - 376.3 to 485.8
+     - 198.9 to 248.8
      - ``ring_out[7]``, ``ring_out[0]``
 
 The hold figures are large because the block's registers are clocked about
-410 ps after its clock pin at SS. A chip register clocked near the block's mean
+426 ps after its clock pin at SS. A chip register clocked near the block's mean
 arrival meets them with no delay on its path.
 
 Timing models
@@ -542,17 +826,17 @@ The model writer leaves out the exceptions that name ``-to`` or ``-through``,
 and says so in each timing view's log. These are the four exceptions on the ring
 crossing inside the block, which both modes share.
 
-.. list-table:: Exceptions left out of the models
+.. list-table:: Exceptions left out of the models (``uop_cache_func.sdc`` from ``make views``, run 020)
    :header-rows: 1
    :widths: 48 52
 
    * - Exception in the block's constraints
      - What the chip applies instead
-   * - ``set_max_delay 1041.667 -ignore_clock_latency -from core_clk -to
+   * - ``set_max_delay 937.5 -ignore_clock_latency -from core_clk -to
        ring_clk``
      - the same bound, and no hold check, on any chip path from a ``core_clk``
        register to a ``ring_clk`` pin of the block
-   * - ``set_max_delay 1041.667 -ignore_clock_latency -from ring_clk -to
+   * - ``set_max_delay 937.5 -ignore_clock_latency -from ring_clk -to
        core_clk``
      - the same on any chip path from a ``ring_clk`` pin of the block to a
        ``core_clk`` register
@@ -562,10 +846,14 @@ crossing inside the block, which both modes share.
      - no hold check in the other direction
 
 These paths run between registers inside the block, and a model holds no
-internal paths, so no arc of the models changes by leaving them out. Every
-model arc is related to its pin's own clock. The models' minimum periods are
-981.0 ps on ``core_clk`` and 648.6 ps on ``ring_clk`` at SS (run 016), and in
-run 008 they equalled the block's own register-to-register figures. The chip's
+internal paths, so no arc of the models changes by leaving them out. In run
+020 the slowest crossing path from ``core_clk`` to ``ring_clk`` has 141.8 ps of
+data delay and keeps 754.1 ps of its bound at SS, and the slowest from
+``ring_clk`` to ``core_clk`` has 434.2 ps and keeps 456.3 ps (``make
+path-report``, functional mode at SS). Every model arc is related to its pin's
+own clock. The models' minimum periods are 896.2 ps on ``core_clk`` and
+697.8 ps on ``ring_clk`` at SS (``uop_cache_ss.lib`` of run 020), and in run
+008 they equalled the block's own register-to-register figures. The chip's
 clocks must still be declared asynchronous in the same way, with these bounds
 and never with clock groups, for any chip path between them. A chip that times
 the block flat from its netlist and parasitics reads the four lines from the
@@ -575,7 +863,8 @@ The exceptions on the reset pins start at the pins and name no ``-to``, but a
 model cannot carry a bound that ignores clock latency. The models therefore give
 ``core_rst_n`` and ``ring_rst_n`` an ordinary setup check on their own clock
 and no hold check. Inside the block the path from each pin to its synchronizer
-uses 203.8 ps and 95.6 ps of its 1,041.7 ps bound at SS (run 016). The chip
+uses 222.1 ps and 90.4 ps of its 937.5 ps bound at SS (``make check-views``,
+run 020). The chip
 should treat both pins as asynchronous.
 
 No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
@@ -593,8 +882,8 @@ an abstract without its M3 blockage and a model of the wrong corner.
 * Each signal pin against the pin order and the planned edge and layer, with
   the op lanes in order.
 * The abstract's pins against ``flow/uop_cache.pins``, the fixed list from
-  which the flow places them, so that a pin away from its place in releases
-  1.0 to 1.2 fails.
+  which the flow places them, so that a pin away from its place in earlier
+  releases fails.
 * The blockage over the sensor and its 4 um halo on M1 to M5 in the abstract,
   and no shape there in the GDS.
 * The ``VDD_SENSOR`` pin over the sensor and apart from the logic straps, and
@@ -605,8 +894,8 @@ an abstract without its M3 blockage and a model of the wrong corner.
   the parasitics and the functional constraints, with the chip's clocks,
   derates, drivers and loads. Setup and hold are compared at inputs of every
   interface and clock to output at its outputs, and a figure more than 5 ps off
-  fails. On run 016 every figure agrees within 1.51 ps at SS, 1.02 ps at TT
-  and 1.51 ps at FF (54, 56 and 56 figures).
+  fails. On run 020 every figure agrees within 1.34 ps at SS, 1.17 ps at TT
+  and 1.20 ps at FF (56, 56 and 54 figures).
 
 Up to release 1.1 the hold at ``op_ready`` was the exception. The models gave
 it as 285.6, 220.6 and 180.0 ps at SS, TT and FF against the block's own 278.6,
@@ -619,10 +908,11 @@ model written without derates is still 7.4 ps and 2.7 ps above. Every other
 input's table equals the block's check, so the cause lies in how the model
 writer characterizes this one pin, which we have not found. The error was on
 the safe side, because the chip was asked to hold ``op_ready`` about 7 ps
-longer than the block needs. With the layouts of releases 1.2 and 1.3 the
-models and the block agree at ``op_ready`` too (336.2 ps in the model and
-335.9 ps in the block at SS in run 016, 312.1 and 309.6 ps in release 1.2),
-but the cause was not worked on and may come back with another layout.
+longer than the block needs. With the layouts of releases 1.2, 1.3 and 2.0
+the models and the block agree at ``op_ready`` too (350.4 ps in the model and
+350.1 ps in the block at SS in run 020, 336.2 and 335.9 ps in run 016, 312.1
+and 309.6 ps in release 1.2), but the cause was not worked on and may come
+back with another layout.
 
 Resets
 ======
@@ -665,7 +955,7 @@ cache to 15 for the last. The caches are identical and need no strap pins. Each
 cache delays the byte stream by one ``ring_clk`` cycle.
 
 All sixteen caches and the master share ``ring_clk`` and ``ring_rst_n``.
-``ring_out`` leaves a register directly, 416.6 to 525.3 ps after the edge at the
+``ring_out`` leaves a register directly, 376.3 to 485.8 ps after the edge at the
 block's ``ring_clk`` pin at SS. A receiving cache needs ``ring_in`` at most 2.0
 ns after its mean clock arrival, so the wire between two neighbours and the skew
 of ``ring_clk`` between them must fit into 2.0 ns less the sender's
@@ -678,7 +968,7 @@ Scan
 The block has 16 scan chains with one shared ``scan_en``. The scan pins are on
 the north edge on M5, with the clock and reset pins.
 
-.. list-table:: Scan chains (``scripts/scan_chains.py`` on the netlist, run 016)
+.. list-table:: Scan chains (``scripts/scan_chains.py`` on the netlist in ``make checks``, run 020)
    :header-rows: 1
    :widths: 22 22 18 38
 
@@ -702,11 +992,12 @@ the north edge on M5, with the clock and reset pins.
 A shift therefore takes 815 cycles. ASAP7's scan flop has an inverting output,
 so a chain of an odd number of flops returns its data inverted at
 ``scan_out``. Every chain does so except chain 14, with 812 flops. The DISABLE
-register is on chain 9, the 387th flop from ``scan_in[9]``. In releases 1.1 and
-1.2 chain 8 held the DISABLE register, right after the flush register, so it
-had 816 flops and chain 14 had 811. Chain 8 was then the one returned not
-inverted, and a shift took 816 cycles.
-Chain 15 must not be joined to a core chain, since it runs on the other clock.
+register is on chain 8, the 632nd flop from ``scan_in[8]``. In release 1.3 it
+was on chain 9, the 387th flop. In releases 1.1 and 1.2 chain 8 held the
+DISABLE register right after the flush register, so it had 816 flops and
+chain 14 had 811. Chain 8 was then the one returned not inverted, and a shift
+took 816 cycles. Chain 15 must not be joined to a core chain, since it runs on
+the other clock.
 
 ``scan_en`` is held at 0 in functional mode, where the constraints fix it by
 case analysis, so the chip must drive it low in functional operation. At 1 it
@@ -751,7 +1042,7 @@ The GDS contains the SRAM and sensor cells as empty cells, because the kit and
 the analog team ship no layout for them. The chip's stream merge must replace
 each with its owner's layout, under the same cell name.
 
-.. list-table:: Empty cells in ``uop_cache.gds`` (``make check-views``, run 016)
+.. list-table:: Empty cells in ``uop_cache.gds`` (``make check-views``, run 020)
    :header-rows: 1
    :widths: 30 12 58
 
@@ -774,6 +1065,7 @@ Estimates
 The SRAMs have one typical timing view, which the block uses at every corner
 with a 10% derate. Every figure that rests on it is therefore an estimate: the
 internal slack and the models' minimum periods, hold at the SRAM inputs, and
-the drop and power figures, which take 2 mW for each SRAM in place of a view.
+the drop and power figures, which take 2.23 mW for each SRAM in place of a
+view (2 mW up to release 1.3).
 
 The sign-off status of the block is given in the README.

@@ -1,0 +1,460 @@
+=============
+Release notes
+=============
+
+The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
+1.041667 ns), all with the ports, pin order and outline of release 1.0.
+Release 2.0, a drop-in for release 1.3 at 1.0667 GHz, is described in the
+README.
+
+Release 1.3
+===========
+
+Release 1.3 builds from its release commit ``3e40df1``, since ``make finish``
+now builds a later release's. It has the function, register map, ports, pins,
+pin order, abstract, outline, macro and sensor placement, clock gating and
+limits of release 1.2, with CACHE_CTRL's DISABLE bit in the RTL and testbench
+rather than as an ECO, so there is one level again, ``uop_cache``. The folded
+RTL is synthesized and laid out again with release 1.2's flow, changed in
+three places: the pins are placed from a frozen list
+(``flow/uop_cache.pins``), the global placer takes them in, and hold is
+repaired to 9 ps, a margin that ``make hold-compare`` sets. The testbench
+passes at the next speed grade's core period of 0.9375 ns as well, checks the
+core cycle of every CACHE_CTRL write, and each mutant that it does not catch
+has a test of its own (``doc/spec.rst``, section Test plan).
+
+Release 2.0 runs at that period. The bench at release 1.3's own period of
+1.041667 ns is now ``make bench-960``. In this section ``make bench-fast`` and
+``make bench-fast-selftest`` are release 1.3's targets for the bench at
+0.9375 ns.
+
+All figures in this section come from run 016
+(``runs/016-release-1.3.rst``), a whole ``make signoff SIGNOFF_FLAGS=--record``
+and ``make views`` on a clean checkout of commit ``8febaac``. The later
+commits add documents, the run records, a read-back of the abstract's pins
+against the frozen list and a fix to the floorplan check's scan trace, and
+change no built file. The same run on a clean checkout of ``63414eb``, after
+the release commit, gave the same verdict, layout and figures, with the record
+check comparing them (run 017, in the same record). Run 015
+(``runs/015-folded-rtl.rst``) signed off an earlier layout of the folded RTL,
+which is not released because 752 of its pins had moved. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
+
+=======================================  ===================  ===============================
+Target                                   Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +50.8 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +7.1 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +652.9 ps setup (SS),
+                                         hold                 +19.5 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +594.5 ps (SS), +14.5 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          2.9%
+Standard-cell idle power / full load     at most 15%          4.6% (TT), 6.6% (SS)
+Static drop, ``VDD``                     at most 2%           1.32%
+Static drop, ``VSS``                     at most 2%           1.11%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           7.679 G ops/s        7.68 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,943 (58,094 placed)
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make path-report``
+on the sign-off run (``runs/016/worst_paths.txt``).
+
+.. list-table:: Release 1.3's targets, against release 1.2's ECO level (run 013)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (run 016)
+   * - SIGNOFF PASS and the project's checks
+     - both levels
+     - ``uop_cache``, from one ``make signoff SIGNOFF_FLAGS=--record`` on a
+       clean checkout
+   * - bench runs at 0.9375 ns
+     - ``ring_flush`` fails
+     - 12 of 12 pass (``make bench-fast``, in CI and ``make signoff``)
+   * - mutants caught
+     - 28 of 30
+     - 28 of 30 and 19 of 20, against bars of 26 and 14; fault 17 proved to
+       change no output, faults 29 and 93 caught by checks inside the design
+   * - setup, every mode and corner
+     - +64.0 ps at SS
+     - +50.8 ps at SS (TT +194.0, FF +274.9, shift SS +470.6)
+   * - hold, every mode and corner
+     - +8.1 ps at FF
+     - +7.1 ps at FF (SS +24.3, TT +15.7)
+   * - hold cells, all / input ports / between branches
+     - 1,040 / 65 / 940
+     - 1,176 / 39 / 1,112: all and between branches over the 10%, for the
+       F1 to F2 copies (below)
+   * - placed standard cells, area, workload power at TT
+     - 55,195, 9,022 um2, 18.25 mW
+     - 58,094, 9,112 um2, 18.27 mW (block 61.87 mW)
+   * - idle ratio TT / SS, and with DISABLE holding a line
+     - 4.7 / 6.8%, 6.4 / 8.6%
+     - 4.6 / 6.6%, 6.4 / 8.4%
+   * - abstract pins and pin order
+     - release 1.1's
+     - release 1.2's, byte for byte, and read back against the frozen list
+   * - ``make -k check-views``
+     - passes at every corner
+     - passes at every corner, worst +1.51 ps; the ``op_ready`` hold
+       difference of releases 1.0 and 1.1 did not come back
+
+Closed in this release:
+
+- DISABLE is in ``rtl/`` and ``tb/``. The ECO level's configuration, limits
+  copy, patches, layout stage and make rules are gone, and the idle estimate
+  with DISABLE holding a line is ``make check-idle-disabled``.
+- Every bench run passes at 1.041667 ns and at 0.9375 ns. ``test=ring_flush``
+  aims its writes from both clocks, so it meets every install context at
+  either ratio, and the section Resets derives each reset length at both
+  periods.
+- The bench checks the cycle in which each CACHE_CTRL write is performed, so a
+  DISABLE a cycle late or early fails five runs (``make
+  bench-fast-selftest``).
+- The three mutants that the bench did not catch have their tests: ``make
+  check-plru-reset`` and ``make check-region-clocks`` look inside the design,
+  and ``make prove-fault-17`` proves the third equal to the RTL. Each fails on
+  its bad case.
+- The hold margin comes from ``make hold-compare`` on this RTL's layouts:
+  sign-off read at most 4.1 and 4.2 ps worse than the flow (runs 015, 016).
+- The pins are frozen in the flow and read back against the frozen list.
+
+Still open or weak, besides the points of the earlier releases below that
+this release does not touch:
+
+- 1,176 hold cells, 13% over release 1.2's. The F1 registers, built early on
+  purpose, launch 52 ps before F2 at FF, and the F1 to F2 copies take 744 of
+  the 797 sinks between branches. A hand-built trunk was not tried.
+- The new placement made the tree longer (``core_clk`` mean 410.6 ps at SS,
+  against 395.0), so most outputs leave later in the timing models, up to
+  115 ps at ``fill_ready`` at SS (``doc/integration.rst``), and setup at SS
+  fell from 64.0 to 50.8 ps at the F1 gate's enable.
+- The static drop on ``VDD`` rose from 1.03 to 1.32%, at the clock buffer
+  behind tag bank 0's gate.
+- The scan chains are new, so the chip's test patterns must be made again.
+- The bench runs at 0.9375 ns on the RTL only, and the checks inside the
+  design run on the RTL only.
+- The floorplan check's scan trace stopped at a CKINV cell in the release run
+  and was fixed after it. The fixed check passed on the run's build.
+
+Nothing stands in ``signoff/pending``.
+
+Release 1.2
+===========
+
+Release 1.2 has the function, ports, pins, pin order, outline, macro and
+sensor placement, clock gating and limits of release 1.1, and a layout with
+four fifths fewer hold cells. The release level is laid out again from the
+unchanged RTL, and ECO 1 is made again on it by its own stage. Two changes to
+the flow carry the recovery (``doc/spec.rst``, section Clock tree):
+
+- Hold is repaired once, on the extracted routes, to a 12 ps margin that a
+  comparison with sign-off sets, with the port budgets' reference taken from
+  the extracted routes as sign-off takes it. On the global routes the clock
+  tree had read up to 30 ps late, and the first repair padded the fill bus by
+  about 70 ps a bit where 25 ps served.
+- The 661 F1 registers, which capture the fill bus, are built about 90 ps
+  early at SS (45 ps at FF), so that the fill bus meets its ``-min 0`` hold
+  budget without delay cells. Sign-off lists them as offset registers.
+
+Its layouts build from its release commit ``d6de39b``, since ``make finish``
+now builds a later release's, and release 1.3 folded the ECO level into the
+RTL. Both levels are signed off. All figures in this section come from run 013
+(``runs/013-release-1.2.rst``), a whole ``make signoff SIGNOFF_FLAGS=--record``
+and ``make views`` on a clean checkout of commit ``16d2c2a``. The later commits
+up to the release commit add documents, the run record, a corrected reason for
+the offset registers in both sign-off configurations and a corrected comment in
+the flow's settings. The same run on a clean checkout of the release commit
+``d6de39b`` gave the same verdicts, layouts and figures, with the record check
+comparing them (run 014, in the same record). Figures that rest on the SRAMs'
+typical-only timing views are estimates.
+
+=======================================  ===================  ===============================
+Target (ECO 1 level)                     Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +64.0 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +8.1 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +684.9 ps setup (SS),
+                                         hold                 +20.8 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +634.2 ps (SS), +19.4 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          3.3%
+Standard-cell idle power / full load     at most 15%          4.7% (TT), 6.8% (SS)
+Static drop, ``VDD``                     at most 2%           1.03%
+Static drop, ``VSS``                     at most 2%           0.93%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           7.679 G ops/s        7.68 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells added by the ECO                   at most 30           19 (55,195 placed)
+Cells removed, moved or resized          none                 0, 0, 0
+Nets routed again                        at most 100          49
+Ports, pins, pin order, outline,         unchanged            unchanged (one new clock sink,
+placement, clock tree                                         the DISABLE register)
+Equivalence with the patched RTL         proved               ``equiv`` and ``rtl`` pass
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict, both levels            SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+.. list-table:: The recovery, release 1.1 (run 010) against release 1.2 (run 013), ECO 1 level
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - hold cells (``make clock-report``, release level)
+     - 5,351
+     - 1,040
+   * - at input ports / between gate branches
+     - 2,409 / 2,772
+     - 65 / 940
+   * - at macro inputs / scan inputs / within a branch / output ports
+     - 44 / 75 / 48 / 3
+     - 0 / 22 / 13 / 0
+   * - placed standard cells, their area
+     - 59,795, 9,352 um2
+     - 55,195, 9,022 um2
+   * - clock buffers
+     - 1,118
+     - 756
+   * - standard-cell power on ``test=workload``, TT (whole block)
+     - 19.16 mW (62.69 mW)
+     - 18.25 mW (61.89 mW)
+   * - ``core_clk`` insertion at SS, mean (range)
+     - 398.6 ps (297.8 to 444.3)
+     - 395.0 ps (272.6 to 456.2)
+   * - ``core_clk`` insertion at FF, mean (range)
+     - 231.2 ps (170.6 to 256.8)
+     - 229.2 ps (162.8 to 259.9)
+   * - idle ratio, TT / SS
+     - 7.3% / 8.6%
+     - 4.7% / 6.8%
+   * - idle ratio with DISABLE holding a line (estimate), TT / SS
+     - 9.2% / 10.5%
+     - 6.4% / 8.6%
+   * - setup, func SS / TT / FF, shift SS
+     - +62.5 / +201.8 / +277.4 / +474.5 ps
+     - +64.0 / +193.4 / +267.9 / +469.9 ps
+   * - hold, SS / TT / FF (both modes)
+     - +34.5 / +21.5 / +13.7 ps
+     - +28.3 / +19.1 / +8.1 ps
+   * - SLVT share, leakage at TT
+     - 0.9%, 0.019 mW
+     - 3.3%, 0.039 mW
+
+Closed in this release:
+
+- Hold cells fell from 5,351 to 1,040: from 2,409 to 65 at the input ports,
+  from 2,772 to 940 between gate branches and from 44 to none at the macro
+  inputs. The placed cells fell from 59,795 to 55,195 and their area from
+  9,352 to 9,022 um2, at the ECO level.
+- Standard-cell power under the workload fell from 19.16 to 18.25 mW at TT,
+  the clock tree's from 2.57 to 2.34 mW, and idle from 7.3% to 4.7% of full
+  load (6.4% while DISABLE holds a line).
+- The flow's hold repair now reads hold as sign-off does, within 7.9 ps at
+  every end under 30 ps (run 012), and the margin is set from that comparison.
+- The timing models agree with the block within 5 ps at every corner at both
+  levels, so ``make check-views`` passes at SS too. The 7.0 ps miss at
+  ``op_ready`` of releases 1.0 and 1.1 is gone with this layout, though its
+  cause in the model writer was not worked on, so it may come back with
+  another layout.
+- The router's own options stand in ``tools/layout_hooks.tcl``, and the flow's
+  scripts name plain OpenROAD steps in their place.
+
+Still open or weak, besides the points of releases 1.1 and 1.0 below, which
+stand at both levels unless they say otherwise:
+
+- The recovery spent hold and some setup. Sign-off's hold at FF fell from
+  +13.7 to +8.1 ps, the F1 to F2 copies being the worst ends, and the flow's
+  12 ps margin covers the measured difference with 4 ps to spare. Setup at TT
+  and FF lost 8 to 10 ps. The F1 gate's enable from ``fill_valid`` fell from
+  93.9 to 65.8 ps at SS, because the tree builder moved the gate up the trunk
+  with its registers. The SLVT share rose from 0.9% to 3.3%.
+- 940 hold cells between gate branches remain. 586 of them are on the F1 to F2
+  copies, which carry the F1 offset on purpose, and the other pairs cross from
+  one region gate to another, where their clock paths part (runs/012).
+- The F1 registers are clocked up to 92 ps before the register mean at SS, so
+  the models ask more hold at the inputs than release 1.1's did (up to 34 ps
+  more at SS), since the block no longer pads its inputs beyond the budget.
+  ``doc/integration.rst`` gives the figures.
+- The offset that the tree builder gives is not monotonic in the latency asked
+  of it. At 70 and 80 ps it built the F1 registers about 25 ps later than at
+  90 ps, so a change near the tree needs the clock report read again.
+- ECO 1's own timing stop reads the constraints before the parasitics, as in
+  release 1.1, and so may read port paths a few ps better than sign-off.
+
+The bench is that of release 1.1, which the lock holds, and every bench run
+passed, so nothing stands in ``tb/pending``, nor in ``signoff/pending``.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, a functional change made on the routed
+release database: bit 1 of CACHE_CTRL, DISABLE, makes every lookup miss and
+drops every line that closes, so that the front end runs from the decoders
+alone (``doc/spec.rst``, section Cache disable). Its layout builds from its
+release commit ``75c73bd``, since ``make finish`` now builds a later release's.
+The ECO's RTL and bench changes are the patches ``eco/rtl.patch`` and
+``eco/bench.patch``, which make applies to copies in ``build/eco1/``. Its layout
+change is the stage ``eco/eco1_layout.tcl``, and its sign-off configuration is
+``signoff/uop_cache_eco1.toml``.
+
+Both levels are signed off. All figures in this section come from run 010
+(``runs/010-eco1-release-1.1.rst``), a whole ``make signoff`` and ``make
+views`` on a clean checkout of commit ``ea5a8ac``. The later commits up to the
+release commit ``75c73bd`` add the idle estimate target, an export of
+``FLOW_HOME`` to the tools and documents, and change no built file. The same
+run on a clean checkout of ``75c73bd`` gave the same verdicts, layouts and
+figures, with the record check comparing them (run 011, in the same record).
+Figures that rest on the SRAMs' typical-only timing views are estimates.
+
+=======================================  ===================  ===============================
+Target (ECO 1 level)                     Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +62.5 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +13.7 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +579.4 ps setup (SS),
+                                         hold                 +35.2 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +525.5 ps (SS), +26.9 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          0.9%
+Standard-cell idle power / full load     at most 15%          7.3% (TT), 8.6% (SS)
+Static drop, ``VDD``                     at most 2%           1.05%
+Static drop, ``VSS``                     at most 2%           1.04%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           7.679 G ops/s        7.68 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells added by the ECO                   at most 30           19 (59,795 placed)
+Cells removed, moved or resized          none                 0, 0, 0
+Nets routed again                        at most 100          49
+Ports, pins, pin order, outline,         unchanged            unchanged (one new clock sink,
+placement, clock tree                                         the DISABLE register)
+Equivalence with the patched RTL         proved               ``equiv`` and ``rtl`` pass
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict, both levels            SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The release level gave the figures of release 1.0 again in the same run. The
+ECO cost 0.8 ps of setup at SS (the new worst path ends at a queue flag that
+the ECO masks), left hold and power unchanged, and made scan chain 8 one flop
+longer. ``doc/integration.rst`` says what changed for the chip.
+
+Closed in this release:
+
+- DISABLE is specified, reviewed before the patch (rows 13 to 23 of the review
+  table), tested by the patched bench in six of its runs, and made on the
+  routed database without moving a cell of release 1.0.
+- Both levels sign off from one ``make signoff``, and CI runs the function
+  checks of both.
+- The idle power of the one state that DISABLE adds, a line waiting while the
+  packer's clock runs, is estimated at 9.2% (TT) and 10.5% (SS) of full load.
+
+Still open or weak, besides the points of release 1.0 below, which all stand
+at the ECO level too:
+
+- The bench cannot see the core cycle in which a ring write lands, so a shift
+  of every DISABLE effect by one cycle together would pass, and a lookup
+  stalled in T1 across that cycle is not forced.
+- While DISABLE holds a line in the queue, the packer's region clock runs in
+  idle. The figure above is an estimate from the idle dump, not a simulation
+  of that state.
+- One ECO mutant in ``fill_occupancy``, which the release's run proved
+  equivalent, stayed undecided in the ECO level's run and counts as a
+  survivor (28 of 30 caught, against a bar of 26).
+
+Release 1.0
+===========
+
+Release 1.0 is signed off. Its layout builds from its release commit
+``b11700d``, since ``make signoff`` now rebuilds a later release's. All
+figures in this section come from run 008 (``runs/008-release-1.0.rst``), a
+whole ``make signoff`` and ``make views`` on a clean checkout of commit
+``099357a``, to which the release commit ``b11700d`` adds only documents and
+run records. The same run on a clean checkout of ``b11700d`` gave the same
+verdict and figures (run 009, in the same record). Figures that rest on the
+SRAMs' typical-only timing views are estimates.
+
+=======================================  ===================  ===============================
+Target                                   Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +63.3 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +13.7 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +579.5 ps setup (SS),
+                                         hold                 +35.2 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +525.4 ps (SS), +26.9 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          0.9%
+Standard-cell idle power / full load     at most 15%          7.3% (TT), 8.6% (SS)
+Static drop, ``VDD``                     at most 2%           1.05%
+Static drop, ``VSS``                     at most 2%           1.04%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           7.679 G ops/s        7.68 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,589 (59,776 placed)
+Utilization at the floorplan             53%                  53% (57.6% routed)
+Sensor to op-slot macros' centroid       at most 30 um        23.2 um
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make path-report``
+on the sign-off run (``runs/007/worst_paths.txt``; run 008 gave the same).
+
+Closed in this release:
+
+- The outline is frozen in the flow's settings and in the limits, and the
+  floorplan check fails on any other.
+- The clock tree is designed from the gating: gates at their sinks, the region
+  gates on a common trunk, the macro clocks early on purpose and LVT buffers.
+  Hold cells fell from 7,096 to 5,351, those at macro inputs from 954 to 44,
+  and setup at SS rose from +50.5 to +63.3 ps (run 007).
+- The worst path of each class is on record (run 007), with depth, wire share
+  and slack.
+- Both random bench runs assert each reset at its minimum length, alone and
+  overlapping, in traffic, with an access in the first cycle after each.
+- The hand-off views hold both modes' constraints and the sensor's views, and
+  are read back against the layout and the block's timing.
+
+Still open or weak:
+
+- The SS timing model asks 7.0 ps more hold at ``op_ready`` than the block
+  does, which is over the read-back's 5 ps tolerance, so ``make check-views``
+  fails at SS (run 008). The model is the pessimistic side.
+- Two mutants survive the sign-off bench. No port sequence can show the reset
+  value of a set's pseudo-LRU tree, because the tree is read only when all
+  eight ways of the set are valid, and after a reset clears the valid bits that
+  takes eight installs into ways 0 to 7, whose touches rewrite all seven nodes
+  first. The ring term of the region clock enables changes no port either. The
+  project's region clock check, which looks inside the design, fails on it.
+- 5,351 hold cells remain: 2,409 on input-port paths, because the budgets count
+  from the mean arrival and a port path gets no reconvergence credit for the
+  derated tree, and 2,772 between gate branches, whose clock paths part at the
+  region gates (run 007 gives the paths).
+- The SRAM and sensor cells of the GDS are empty, as the kit and the analog
+  team ship no layout for them.
+- Timing and power that touch the SRAMs rest on typical-only views derated by
+  10%, so they are estimates. No timing model is written for scan shift.
+- The two-entry line queue limits installs more than the specification's
+  one-group example suggests. A line without a miss record needs five cycles
+  at the head, so the bench's fill runs (runs/signoff.csv, run 008) install
+  203 lines per 1,000 cycles for one-group blocks offered at 1,000 without a
+  miss ahead, for two-group blocks offered at 500 with or without one, and
+  for a mix of both. Only one-group blocks after a miss, whose records spare
+  most probes, reach 291. The other lines are dropped as ``drop_full``.
+
+Nothing stands in ``signoff/pending``. RTL freeze is at commit ``3387056``.
