@@ -309,7 +309,9 @@ are sign-off runs.
        the next ring edge, and the reset sweeps of ``test=ring_resets`` span
        12 ring cycles. ``make bench-fast`` runs all twelve runs at 0.9375 ns
        in CI and in ``make signoff``.
-     - ``make bench-fast``, sign-off ``bench`` (run 015)
+     - ``make bench-fast``, sign-off ``bench`` (run 015). Since release 2.0
+       sign-off's ``bench`` runs at 0.9375 ns and ``make bench-960`` at
+       1.041667 ns
    * - 30
      - The bench let every CACHE_CTRL write fall anywhere in a 40-cycle
        window, so a DISABLE that took effect one core cycle late, or early,
@@ -321,7 +323,8 @@ are sign-off runs.
        simulation without delays. DISABLE a cycle late or early now fails
        five runs at either period with ``CACHE_CTRL write performed in
        cycle``.
-     - ``make bench-fast-selftest`` (``tests/cases/sensor_if_disable_late.v``,
+     - ``make bench-fast-selftest``, ``make bench-960-selftest`` since
+       release 2.0 (``tests/cases/sensor_if_disable_late.v``,
        ``sensor_if_disable_early.v``)
    * - 31
      - A core reset that misses the PLRU tree of one set (the sign-off
