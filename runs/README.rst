@@ -8,9 +8,10 @@ showed and what followed.
 
 RTL freeze is at commit ``3387056``. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-one change since is ``a9c54f3`` (release 1.3), which folds the DISABLE patch
+changes since are ``a9c54f3`` (release 1.3), which folds the DISABLE patch
 of release 1.1 into ``rtl/`` unchanged, so that a new tape-out takes it from
-the source. The frozen outline is 176.472 x 281.880 um (die
+the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
+``fill_valid`` alone for the path report's fill inputs class of run 018. The frozen outline is 176.472 x 281.880 um (die
 49,744 um2), core 175.392 x 280.800 um (49,250 um2).
 
 .. list-table::
@@ -186,3 +187,43 @@ the source. The frozen outline is 176.472 x 281.880 um (die
      - 0
      - 9,112
      - ``63414eb``
+   * - `018 <018-grade-2.0-trials.rst>`_
+     - sign-off timing only: release 1.3's RTL and flow at 937.5 ps, the F1
+       gate's enable fails
+     - -23.1
+     - -23.1
+     - +6.2
+     - 0
+     - 0
+     -
+     - ``ee9e256``
+   * - `019 <018-grade-2.0-trials.rst>`_
+     - sign-off timing only: eight gate trials, and the chosen split gates
+       with the F1 gate on ``fill_valid``
+     - +37.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 9,124
+     - ``1f403fd``
+   * - `020 <020-release-2.0.rst>`_
+     - SIGNOFF FAIL on the configuration's power workload name (power and
+       ir not run), every other check passed
+     - +37.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 9,124
+     - ``26593b1``
+   * - `021 <020-release-2.0.rst>`_
+     - SIGNOFF PASS, whole run, views and the bench at 1.041667 ns, Release
+       2.0
+     - +37.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 9,124
+     - ``48761eb``

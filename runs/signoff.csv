@@ -1,33 +1,33 @@
 name,figure,value
-uop_cache,bench_cycles,3057
+uop_cache,bench_cycles,3075
 uop_cache,bench_hit_latency_cycles,7
 uop_cache,bench_hit_lines_per_kcycle,1000
 uop_cache,bench_hit_ops_per_kcycle,8000
-uop_cache,bench_hit_window_end_ns,2921
-uop_cache,bench_hit_window_start_ns,1879
-uop_cache,bench_idle_end_ns,2849
-uop_cache,bench_idle_start_ns,454
+uop_cache,bench_hit_window_end_ns,2647
+uop_cache,bench_hit_window_start_ns,1709
+uop_cache,bench_idle_end_ns,2429
+uop_cache,bench_idle_start_ns,433
 uop_cache,bench_lines_installed_per_kcycle_double_after_miss,203
 uop_cache,bench_lines_installed_per_kcycle_double_cold,203
 uop_cache,bench_lines_installed_per_kcycle_mixed_cold,203
 uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache,bench_lines_installed_per_kcycle_single_cold,203
-uop_cache,bench_lookups_per_kcycle_during_fills_double,601
+uop_cache,bench_lookups_per_kcycle_during_fills_double,600
 uop_cache,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache,cell_area_um2,9112.31
+uop_cache,cell_area_um2,9124.41
 uop_cache,core_area_um2,49250.1
 uop_cache,die_area_um2,49743.9
 uop_cache,excepted_endpoints,324
 uop_cache,exceptions,8
-uop_cache,hit_gops,7.67998
-uop_cache,hold_slack_ns,0.007092
-uop_cache,max_delays_ns,1.04167
-uop_cache,period_ns,1.04167
-uop_cache,power_mw,61.8683
-uop_cache,setup_slack_ns,0.05078
-uop_cache,synth_cells,47943
-uop_cache,timed_endpoints,56258
-uop_cache,wire_length_um,670135
+uop_cache,hit_gops,8.53333
+uop_cache,hold_slack_ns,0.005864
+uop_cache,max_delays_ns,0.9375
+uop_cache,period_ns,0.9375
+uop_cache,power_mw,69.1472
+uop_cache,setup_slack_ns,0.037398
+uop_cache,synth_cells,47865
+uop_cache,timed_endpoints,56380
+uop_cache,wire_length_um,671115
 uop_cache_eco1,bench_cycles,3057
 uop_cache_eco1,bench_hit_latency_cycles,7
 uop_cache_eco1,bench_hit_lines_per_kcycle,1000
