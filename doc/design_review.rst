@@ -405,7 +405,7 @@ are sign-off runs.
    * - 38
      - The copies spread the F1 arrivals at FF by up to 16 ps and shrink the
        F1 lead over the reference. The fill bus then meets hold within 1.8 ps
-       of the repair margin, and in trial layouts some 300 ``fill_ops`` bits
+       of the repair margin, and in trial layouts 98 to 295 ``fill_ops`` bits
        took delay cells.
      - medium
      - A larger F1 offset (-95 and -100 ps) moved the cells to the F1 to F2

@@ -1651,7 +1651,7 @@ The split moves the F1 arrivals apart by up to about 12 ps at FF, and the
 fill bus meets hold only by the F1 registers' lead over the reference. In the
 release layout it needs no delay cell and its worst hold is 10.8 ps in
 sign-off, 1.8 ps over the flow's repair margin. In three trial layouts some
-copies came later and the fill bus took about 300 delay cells, and a larger
+copies came later and the fill bus took 98 to 295 delay cells, and a larger
 F1 offset moved those cells to the copies from F1 to F2 instead.
 
 Resets and ring crossing at 937.5 ps

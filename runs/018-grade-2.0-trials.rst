@@ -128,12 +128,12 @@ both (below).
 The fill bus meets hold at FF only by the F1 registers' lead over the
 reference, about 45 to 55 ps at FF. The copies spread the F1 arrivals at FF
 over about 12 to 16 ps, and in three trials some copies came late enough that
-the route stage padded about 300 ``fill_ops`` bits. A larger offset removes
+the route stage padded 98 to 295 ``fill_ops`` bits. A larger offset removes
 that risk and moves the cells to the copies from F1 to F2 instead (88 more at
 -95 ps, 375 more at -100 ps) and costs the enable 10 to 23 ps. We kept -90
 ps. In the chosen layout the fill bus has no hold cell and its worst hold in
 sign-off is 10.8 ps, 1.8 ps above the flow's margin, so a change of the tree
-can bring the 300 cells back. This is listed as a weakness.
+can bring those cells back. This is listed as a weakness.
 
 Run 019 is the chosen settings in ``build/`` at commit ``1f403fd``. Its
 sign-off slack and DEF are those of the trial, and its path report and clock

@@ -147,9 +147,9 @@ The hand-off pins, pin order and abstract are release 1.3's, byte for byte.
 Not run or open
 ---------------
 
-- The fill bus meets hold by 10.8 ps in the flow, 1.8 ps over the repair
+- The fill bus meets hold by 10.8 ps in sign-off, 1.8 ps over the repair
   margin, without a delay cell. Trial layouts show that a later gate copy can
-  bring about 300 cells (run 019).
+  bring up to 295 cells (run 019).
 - Splitting the lane gates did not help ``op_ready`` (43.3 ps against 52.1 ps
   unsplit in run 018).
 - The bench at 1.041667 ns and the checks inside the design run on the RTL
