@@ -17,8 +17,9 @@ known gap on the cycle of a ring write, and row 34 from the comparison of
 run 015's hand-off views with release 1.2's. Rows 35 and 36 come from the
 plan's section on the 1.0667 GHz grade, and rows 37 to 43 from the review of
 that grade, held on the plan's section and a draft of the specification's
-section Speed grade 2.0 with the first trial layouts, before the RTL change and
-the release run. A ``test=`` entry is a run of the
+section Speed grade 2.0 with the first trial layouts. The review had the
+proposed RTL change in its brief. That change was committed while the review
+ran, and the findings came in before the release run. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -384,7 +385,7 @@ are sign-off runs.
        (specification, section Speed grade 2.0). No exception or budget
        changes.
      - sign-off ``slack``, ``make path-report`` class fill inputs, +37.4 ps
-       (run 020)
+       (run 021)
    * - 36
      - ``op_ready`` to the output lane gates projects from +117.4 ps to
        +13.2 ps at 937.5 ps.
@@ -392,7 +393,7 @@ are sign-off runs.
      - None needed in the end. Run 018 kept 52.1 ps after repair at the new
        period. The lane gates are split too, which gave the time back in the
        enable's fan-out (row 39).
-     - ``make path-report`` class op_ready input, +43.3 ps (run 020)
+     - ``make path-report`` class op_ready input, +43.3 ps (run 021)
    * - 37
      - The split alone leaves the F1 enable at +7.4 ps. The gate's clock pin
        moves about 88 ps later, but the enable to 14 copies along 212 um of
@@ -401,7 +402,7 @@ are sign-off runs.
      - high
      - The enable drops the AND with ``fill_ready``, and the specification
        gives the three terms of the sum.
-     - sign-off ``slack`` (run 020), trials in run 019
+     - sign-off ``slack`` (run 021), trials in run 019
    * - 38
      - The copies spread the F1 arrivals at FF by up to 16 ps and shrink the
        F1 lead over the reference. The fill bus then meets hold within 1.8 ps
@@ -412,7 +413,7 @@ are sign-off runs.
        copies and cost the enable 10 to 23 ps, so the offset stays at -90 ps.
        The release layout needs no cell on the fill bus. The margin is listed
        as a weakness and the F1 offset's reason no longer claims it.
-     - ``make clock-report`` hold cells by port (run 020),
+     - ``make clock-report`` hold cells by port (run 021),
        ``runs/018-grade-2.0-trials.rst``
    * - 39
      - Splitting the output lane gates buys nothing on ``op_ready`` (43 to 60
@@ -423,7 +424,7 @@ are sign-off runs.
        the fewest hold cells of the trials, while the F1-only split lost 12.5
        ps on the enable and took 284 fill bus cells. The specification says
        that the lane split does not pay for itself on ``op_ready``.
-     - ``make path-report`` (run 020), ``runs/018-grade-2.0-trials.rst``
+     - ``make path-report`` (run 021), ``runs/018-grade-2.0-trials.rst``
    * - 40
      - The projection leaves the line queue's own paths at -9.4 ps besides
        the packer loop and the queue copy, and the split layouts keep less on
@@ -432,7 +433,7 @@ are sign-off runs.
      - The specification lists all four projected failures and quotes the
        release layout's own figures.
      - ``make path-report`` classes F2 packer loop, F2 to line queue, line
-       queue (run 020)
+       queue (run 021)
    * - 41
      - Subtracting 104.2 ps from every class is wrong for the ring's own
        paths (``ring_in`` at 2,325.8 ps) and for hold.
@@ -456,7 +457,7 @@ are sign-off runs.
        does not scale. The drop's scaling left out ``VSS`` and the sensor.
      - low
      - Both are measured on the release layout.
-     - ``make check-idle``, ``make check-ir`` and sign-off ``ir`` (run 020)
+     - ``make check-idle``, ``make check-ir`` and sign-off ``ir`` (run 021)
 
 Corrected figures
 =================

@@ -1416,7 +1416,7 @@ Release 1.3 is run 016 at 1,041.7 ps. The projection subtracts the 104.2 ps
 that the shorter period takes from every ``core_clk`` class, and not from
 the ring's own paths. Run 018 is release 1.3's RTL and flow laid out again
 with the new period in the constraints, so that synthesis and repair worked
-to it. The last column is the release layout (run 020). Slacks are sign-off's
+to it. The last column is the release layout (run 021). Slacks are sign-off's
 (``make path-report``), and the packer classes of run 016 come from the same
 report run on that run's build.
 
@@ -1429,7 +1429,7 @@ report run on that run's build.
      - 1.3, run 016
      - Projected
      - Run 018
-     - 2.0, run 020
+     - 2.0, run 021
    * - T0 S0 to S1, tag banks
      - 907.5 less setup
      - 200.8

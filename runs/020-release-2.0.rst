@@ -29,6 +29,14 @@ The workload is now named ``test=workload,period_ns=0.9375`` (commit
 Run 021 is the whole run again on a clean checkout of ``48761eb``. Its DEF is
 identical to run 020's and to run 019's.
 
+Run 022 repeated ``make signoff`` without ``--record`` on a clean checkout of
+``b1f6ca2``, after the release commit, then ``make views``, ``make -k
+check-views`` and ``make check-floorplan-def``. It gave SIGNOFF PASS again with
+the record check comparing every figure with ``runs/signoff.csv`` (29 checks
+passed, record 31 of 31 items), and its DEF is identical to run 021's.
+The views passed the read-back at every corner (worst +1.34 ps at SS), and
+every step exited 0.
+
 Sign-off
 --------
 

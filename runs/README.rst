@@ -227,3 +227,13 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,124
      - ``48761eb``
+   * - `022 <020-release-2.0.rst>`_
+     - SIGNOFF PASS with the record compared, views, read-back and floorplan
+       check, repeat after the release 2.0 commit
+     - +37.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 9,124
+     - ``b1f6ca2``
