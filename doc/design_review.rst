@@ -17,9 +17,9 @@ known gap on the cycle of a ring write, and row 34 from the comparison of
 run 015's hand-off views with release 1.2's. Rows 35 and 36 come from the
 plan's section on the 1.0667 GHz grade, and rows 37 to 43 from the review of
 that grade, held on the plan's section and a draft of the specification's
-section Speed grade 2.0 with the first trial layouts. The review had the
-proposed RTL change in its brief. That change was committed while the review
-ran, and the findings came in before the release run. A ``test=`` entry is a run of the
+section Speed grade 2.0 with the first trial layouts. The review was given
+the proposed RTL change, which was committed while the review ran, and the
+findings came in before the release run. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
