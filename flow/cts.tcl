@@ -93,6 +93,9 @@ set sum_y 0.0
 set sinks 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   if {([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]

@@ -13,6 +13,11 @@ global_placement -density $place_density
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# Spares
+# Their places follow the first placement of the registers. They are made after the
+# chains, so that no chain takes them, and stay fixed while the rest is placed again.
+source $::env(FLOW_DIR)/spares.tcl
+
 # Placement with the chains
 global_placement -density $place_density -timing_driven -incremental
 
@@ -68,6 +73,7 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 [lindex $tie_cells 0]/H
 repair_tie_fanout -separation 1 [lindex $tie_cells 1]/L
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

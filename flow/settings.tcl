@@ -113,6 +113,54 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDFL*}
 set port_buffer BUFx2_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
+# Spare cells
+# Every cluster holds the same cells, each kind under a short name, and two tie cells
+# of its own that hold every spare input low. Section Spare cells of the specification
+# derives the mix, the count and the places.
+set spare_prefix spare_
+set spare_cells {
+  inv INVx1_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nand3 NAND3x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  nor3 NOR3x1_ASAP7_75t_R 2
+  ao21 AO21x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  oa21 OA21x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_ties 2
+set spare_clusters 29
+
+# Control register groups that get clusters of their own: name, register patterns and
+# the patterns of their wide data registers, which are left out. Half of the clusters
+# stand by these groups.
+set spare_groups {
+  packer {u_fill_packer.*} {u_fill_packer.u_line_queue.* *ops* *addr* *line_slots* *line_fields*}
+  line_queue {u_fill_packer.u_line_queue.*} {*g_entry* *held_rows*}
+  lookup {u_tag_lookup.s?_* u_tag_lookup.head_* u_tag_lookup.record_valid* u_tag_lookup.line_valid* u_tag_lookup.u_plru.*} {*addr* *row*}
+  output_skid {u_output_skid.*} {*_ops*}
+  ring_sensor {u_ring_node.* u_sensor_if.*} {}
+}
+set spare_group_clusters 15
+
+# A cluster's point keeps this far from macro halos, the sensor halo, the bank
+# channels and the core edge, and from the point of any other cluster.
+set spare_keepout 3.0
+# The fill and fetch registers stand within about 11 um of the west edge, beside their
+# pins, and the output lane registers fill the east band. No cluster stands in these
+# strips, so that none pushes a port register away from its pin.
+set spare_port_strip 12.0
+set spare_separation 10.0
+set spare_grid_pitch 2.0
+# Largest distance, along x plus y, from a register of a control group, or from any
+# point of the standard-cell area, to the nearest cluster
+set spare_group_reach 25.0
+set spare_area_reach 45.0
+
 # Clock tree
 # LVT clock buffers take the insertion delay from about 500 to 400 ps at SS. Every
 # clock path that two branches don't share is derated by 5% each way, so a shorter tree
