@@ -274,10 +274,12 @@ VIEWS_CELL_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(VIE
 VIEWS_MACRO_LEF = $(VIEWS_PLATFORM)/lef/fakeram_256x64.lef $(VIEWS_PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS_DIR)/thermal_droop_sensor.lef
 VIEWS_MACRO_LIB = $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
 VIEWS_MODEL = $(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).lib
+VIEWS_SHIFT_MODEL = $(VIEWS_DIR)/uop_cache_shift_$(call views_corner,$(1)).lib
 
 .PHONY: check-views check-views-layout check-views-frozen-pins check-views-selftest
 
-check-views: check-views-layout check-views-frozen-pins $(addprefix check-views-model-,$(VIEWS_CORNERS))
+check-views: check-views-layout check-views-frozen-pins $(addprefix check-views-model-,$(VIEWS_CORNERS)) \
+  $(addprefix check-views-shift-model-,$(VIEWS_CORNERS))
 
 # The abstract's pins against the frozen list that the pin step places from, so
 # that a pin that moved from release 1.2's place fails.
@@ -289,28 +291,39 @@ check-views-layout:
 	@mkdir -p $(VIEWS_CHECKS_DIR)
 	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --sources $(VIEWS_SOURCES) $(VIEWS_FLAGS),$(VIEWS_CHECKS_DIR)/layout.log,VIEWS)
 
-# The block's own timing comes from the hand-off netlist, parasitics and functional
+# The block's own timing comes from the hand-off netlist, parasitics and the model's
 # constraints, and the model's from the model alone in a wrapper with the same clocks,
-# drivers, loads and derates.
-check-views-model-%:
+# drivers, loads and derates. The arguments are the corner, the mode, the model, the
+# name of the tables and logs, and the constraints. Old tables are removed first, so
+# that a failed block session leaves nothing for the model session to read.
+define views_read_back
 	$(need_pnr)
-	@mkdir -p $(VIEWS_CHECKS_DIR)
-	@env ROLE=block CORNER=$* LEF="$(strip $(VIEWS_CELL_LEF) $(VIEWS_MACRO_LEF))" \
-	  LIBERTY="$(strip $(call views_cell_liberty,$*) $(VIEWS_MACRO_LIB) $(VIEWS_DIR)/thermal_droop_sensor_$(call views_corner,$*).lib)" \
-	  NETLIST=$(VIEWS_DIR)/uop_cache.v SPEF=$(VIEWS_DIR)/uop_cache_$(call views_corner,$*).spef SDC=$(VIEWS_DIR)/uop_cache_func.sdc \
-	  TABLE=$(VIEWS_CHECKS_DIR)/$* $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl \
-	  > $(VIEWS_CHECKS_DIR)/block_$*.log 2>&1 || { grep -h "MODEL FAIL" $(VIEWS_CHECKS_DIR)/block_$*.log || \
-	  echo "MODEL FAIL: the block's timing at $* stopped, see $(VIEWS_CHECKS_DIR)/block_$*.log"; exit 1; }
-	@grep -h "^model: .*\(insertion\|sensor clock\|bound\)" $(VIEWS_CHECKS_DIR)/block_$*.log
-	@$(call verdict,env ROLE=model CORNER=$* TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+	@mkdir -p $(VIEWS_CHECKS_DIR) && rm -f $(VIEWS_CHECKS_DIR)/$(4).block $(VIEWS_CHECKS_DIR)/$(4).model
+	@env ROLE=block MODE=$(2) CORNER=$(1) LEF="$(strip $(VIEWS_CELL_LEF) $(VIEWS_MACRO_LEF))" \
+	  LIBERTY="$(strip $(call views_cell_liberty,$(1)) $(VIEWS_MACRO_LIB) $(VIEWS_DIR)/thermal_droop_sensor_$(call views_corner,$(1)).lib)" \
+	  NETLIST=$(VIEWS_DIR)/uop_cache.v SPEF=$(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).spef SDC=$(5) \
+	  TABLE=$(VIEWS_CHECKS_DIR)/$(4) $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl \
+	  > $(VIEWS_CHECKS_DIR)/block_$(4).log 2>&1 || { grep -h "MODEL FAIL" $(VIEWS_CHECKS_DIR)/block_$(4).log || \
+	  echo "MODEL FAIL: the block's $(2) timing at $(1) stopped, see $(VIEWS_CHECKS_DIR)/block_$(4).log"; exit 1; }
+	@grep -h "^model: .*\(insertion\|sensor clock\|bound\|setup of\)" $(VIEWS_CHECKS_DIR)/block_$(4).log
+	@$(call verdict,env ROLE=model MODE=$(2) CORNER=$(1) TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
 	  LEF="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/uop_cache.lef" \
-	  LIBERTY="$(strip $(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$*_nldm_2[12]*.lib*) $(call VIEWS_MODEL,$*))" \
-	  NETLIST=$(VIEWS_DIR)/uop_cache.v WRAPPER=$(VIEWS_CHECKS_DIR)/wrapper_$*.v TABLE=$(VIEWS_CHECKS_DIR)/$* \
-	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl,$(VIEWS_CHECKS_DIR)/model_$*.log,MODEL)
+	  LIBERTY="$(strip $(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_2[12]*.lib*) $(3))" \
+	  NETLIST=$(VIEWS_DIR)/uop_cache.v WRAPPER=$(VIEWS_CHECKS_DIR)/wrapper_$(4).v TABLE=$(VIEWS_CHECKS_DIR)/$(4) \
+	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl,$(VIEWS_CHECKS_DIR)/model_$(4).log,MODEL)
+endef
+
+check-views-model-%:
+	$(call views_read_back,$*,func,$(call VIEWS_MODEL,$*),$*,$(VIEWS_DIR)/uop_cache_func.sdc)
+
+# The shift models are read against the constraints that they were made in, where
+# scan_en has a setup and a hold on each clock. A side without them fails.
+check-views-shift-model-%:
+	$(call views_read_back,$*,shift,$(call VIEWS_SHIFT_MODEL,$*),shift_$*,$(VIEWS_DIR)/uop_cache_shift_model.sdc)
 
 # Each read-back must fail on a view doctored here from the good one: an op lane pin
 # listed away from its place, the abstract without its M3 blockage, and the fast model
-# read at the slow corner.
+# of each mode read at the slow corner.
 check-views-selftest:
 	@rm -rf $(CHECKS_DIR)/selftest/views && mkdir -p $(CHECKS_DIR)/selftest/views
 	@test -s $(VIEWS_DIR)/uop_cache.pins && test -s $(VIEWS_DIR)/uop_cache.lef || { echo "selftest views: no views in $(VIEWS_DIR)"; exit 1; }
@@ -323,4 +336,6 @@ check-views-selftest:
 	  VIEWS_FLAGS="--lef $(CHECKS_DIR)/selftest/views/open_m3.lef",views_lef,open on M3)
 	@$(call expect_fail,check-views-model-SS VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/model \
 	  VIEWS_MODEL=$(VIEWS_DIR)/uop_cache_ff.lib,views_model,MODEL FAIL: SS)
+	@$(call expect_fail,check-views-shift-model-SS VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/shift_model \
+	  VIEWS_SHIFT_MODEL=$(VIEWS_DIR)/uop_cache_shift_ff.lib,views_shift_model,MODEL FAIL: shift SS)
 	@echo "VIEWS SELFTEST PASS: each read-back failed on its doctored view"

@@ -62,9 +62,11 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
 # Each mode's constraints and each corner's timing view come from a session of their
 # own, so that no view is written from a session with the wrong mode or several
 # corners loaded. The folder is emptied first, so that it holds one layout's views.
-# The sensor's own views go beside them as the project wrote them.
+# The sensor's own views go beside them as the project wrote them. The shift models
+# come after the functional ones, whose sessions write the parasitics that they read,
+# and shift_model writes the constraints that they are timed in.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS = layout func shift SS TT FF
+HANDOFF_VIEWS = layout func shift shift_model SS TT FF SHIFT_SS SHIFT_TT SHIFT_FF
 HANDOFF_SENSOR_VIEWS = $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_TYPICAL_LIB) $(PNR_SENSOR_FAST_LIB) \
   models/thermal_droop_sensor.v
 

@@ -5,12 +5,60 @@ set view $::env(VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
+# Shift model constraints
+# The shift mode holds scan_en at 1, so a model timed in it has no arc at scan_en,
+# which the chip must time on both clocks because scan_en falls before each capture
+# and rises after it. The shift models and uop_cache_shift_model.sdc take the shift
+# constraints without that case analysis, and scan_en gets the ring_clk budget as well.
+set scan_en_timing {
+# scan_en on the ring clock
+set_input_delay {*}$ring_io -max 2500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_io -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk] -comment "scan_en is timed to the ring_clk registers on its ring_clk budget"
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk] -comment "scan_en is timed to the core_clk registers on its core_clk budget"
+}
+
+# The mode files source common.sdc from their own folder, so every copy goes to a
+# folder of its own, with shift_model.sdc beside them.
+proc copy_constraints {dir strip_drivers} {
+  file mkdir $dir
+  foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
+    set input [open $sdc]
+    set text [read $input]
+    close $input
+    if {$strip_drivers} {
+      regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    }
+    set output [open $dir/[file tail $sdc] w]
+    puts -nonewline $output $text
+    close $output
+
+    if {[file tail $sdc] eq "shift.sdc"} {
+      if {[regsub -line {^\s*set_case_analysis 1 \[get_ports scan_en\]\s*$} $text {} text] != 1} {
+        error "views: shift.sdc has no case analysis on scan_en to take out"
+      }
+      set output [open $dir/shift_model.sdc w]
+      puts -nonewline $output $text
+      puts -nonewline $output $::scan_en_timing
+      close $output
+    }
+  }
+}
+
 # Timing views, one corner a session
 # With several corners loaded, every model would get the slow corner's clock to output.
 # The port drivers are left out of these constraints, because a model counts the
 # driving cell into every arc and the integrating level adds its own.
-if {$view in {SS TT FF}} {
-  set corner [string tolower $view]
+# The shift models (views SHIFT_SS and so on) take the shift model constraints instead.
+if {[regexp {^(SHIFT_)?(SS|TT|FF)$} $view -> shift corner]} {
+  set corner [string tolower $corner]
+  if {$shift eq ""} {
+    set mode_sdc [file tail $::env(SDC_FILE)]
+    set model ${design_name}_$corner
+  } else {
+    set mode_sdc shift_model.sdc
+    set model ${design_name}_shift_$corner
+  }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -24,44 +72,51 @@ if {$view in {SS TT FF}} {
   }
   read_db $results_dir/9_finish.odb
 
-  set constraints_dir $handoff_dir/constraints_$corner
-  file mkdir $constraints_dir
-  foreach sdc [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
-    set input [open $sdc]
-    set text [read $input]
-    close $input
-    regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-    set output [open $constraints_dir/[file tail $sdc] w]
-    puts -nonewline $output $text
-    close $output
-  }
-  read_constraints $constraints_dir/[file tail $::env(SDC_FILE)]
+  set constraints_dir $handoff_dir/constraints_[string tolower $view]
+  copy_constraints $constraints_dir 1
+  read_constraints $constraints_dir/$mode_sdc
   set_propagated_clock [all_clocks]
   set_layer_values
 
   # ASAP7 has one set of extraction rules, so the three SPEF files differ only in name.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $handoff_dir/${design_name}_$corner.spef
-  read_spef $handoff_dir/${design_name}_$corner.spef
+  # A shift model is timed on the SPEF that the functional session of its corner wrote,
+  # so that both models rest on the parasitics handed off.
+  set spef $handoff_dir/${design_name}_$corner.spef
+  if {$shift eq ""} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  } elseif {![file exists $spef]} {
+    error "views: $view needs [file tail $spef], which the [string toupper $corner] view must write first"
+  }
+  read_spef $spef
 
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-    $handoff_dir/${design_name}_$corner.lib
+  write_timing_model -library_name $model -cell_name $design_name $handoff_dir/$model.lib
   file delete -force $constraints_dir
-  puts "views: wrote the $view timing model and parasitics"
+  if {$shift eq ""} {
+    puts "views: wrote the $view timing model and parasitics"
+  } else {
+    puts "views: wrote the $view timing model"
+  }
   exit
 }
 
 # Constraints, one mode a session
 # Each mode is read on the extracted layout with both sign-off corners loaded, so that
-# the register standing for the mean clock arrival suits both corners.
-if {$view in {func shift}} {
+# the register standing for the mean clock arrival suits both corners. The view
+# shift_model writes the shift models' constraints for the chip and the read-back.
+if {$view in {func shift shift_model}} {
   read_views
   read_db $results_dir/9_finish.odb
   set_layer_values
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  read_constraints [file dirname $::env(SDC_FILE)]/$view.sdc
+  set source_dir [file dirname $::env(SDC_FILE)]
+  if {$view eq "shift_model"} {
+    set source_dir $handoff_dir/constraints_shift_model
+    copy_constraints $source_dir 0
+  }
+  read_constraints $source_dir/$view.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -77,7 +132,7 @@ if {$view in {func shift}} {
   close $input
   regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
   set derates {}
-  foreach sdc [list [file dirname $::env(SDC_FILE)]/common.sdc [file dirname $::env(SDC_FILE)]/$view.sdc] {
+  foreach sdc [list $source_dir/common.sdc $source_dir/$view.sdc] {
     set input [open $sdc]
     foreach line [split [read $input] "\n"] {
       if {[regexp {^\s*(set_timing_derate\s|set sram_cells\s)} $line]} {
@@ -94,6 +149,9 @@ if {$view in {func shift}} {
   puts $output "# Derates"
   puts $output [join $derates "\n"]
   close $output
+  if {$view eq "shift_model"} {
+    file delete -force $source_dir
+  }
   puts "views: wrote the $view constraints"
   exit
 }
