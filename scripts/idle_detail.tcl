@@ -33,11 +33,14 @@ read_spef $::env(SPEF)
 read_vcd -scope $::env(VCD_SCOPE) $::env(IDLE_VCD)
 
 # Kinds of cell
-# The flow names port buffers input* and output*, hold cells hold* and clock
-# buffers clkbuf*.
+# The flow names port buffers input* and output*, hold cells hold*, clock
+# buffers clkbuf* and spare cells spare_*.
 proc kind_of {cell} {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
+    if {[string match spare_* $name]} {
+        return "spare cells"
+    }
     if {[string match fakeram* $master] || $master eq "thermal_droop_sensor"} {
         return macros
     }
