@@ -98,7 +98,8 @@ check-plru-reset-%: $(NETLIST_CELL_MODELS)
 
 # Scan shift
 # Chain lengths and polarity come from tracing the netlist, and must agree
-# with the lengths that the stitching step logged.
+# with the lengths that the stitching step logged. Spare flops must be on no
+# chain, and are left out of the count.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 STITCH_LOG ?= $(PNR_DIR)/6_place.log
 SCAN_SEED ?= 1
@@ -246,6 +247,8 @@ check-selftest:
 	  SCAN_NETLIST=$(CASES)/scan_se_stuck.v STITCH_LOG=,scan_se,SCAN FAIL: 1 of 16 chains)
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_crossed \
 	  SCAN_NETLIST=$(CASES)/scan_chains_crossed.v STITCH_LOG=,scan_crossed,SCAN FAIL: chain 5 ends at scan_out\[6\])
+	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_unchained \
+	  SCAN_NETLIST=$(CASES)/scan_flop_unchained.v STITCH_LOG=,scan_unchained,SCAN FAIL: 32 of 33 scan flops are on a chain)
 	@$(call expect_fail,check-slvt SLVT_DESIGN=$(CASES)/slvt_heavy.v,slvt,SLVT FAIL: 40.0%)
 	@$(call expect_fail,check-idle CHECKS_DIR=$(CHECKS_DIR)/selftest/idle POWER_NETLIST=$(CASES)/idle_ungated.v \
 	  POWER_SPEF= POWER_SDC=$(CASES)/idle_ungated.sdc IDLE_VCD=$(CASES)/idle_ungated_idle.vcd \
@@ -254,13 +257,24 @@ check-selftest:
 	@rm -rf $(CHECKS_DIR)/selftest/flow && mkdir -p $(CHECKS_DIR)/selftest/flow && cp flow/*.tcl $(CHECKS_DIR)/selftest/flow/
 	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/settings.tcl
 	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/flow,floorplan,FAIL the settings give a core of {})
+	@rm -rf $(CHECKS_DIR)/selftest/spares && mkdir -p $(CHECKS_DIR)/selftest/spares
+# The cells of one cluster are moved 8 um west of the first unmirrored op-slot or pool
+# macro, into the bank channel on its west side and clear of the halos.
+	@awk 'FNR == NR {if ($$3 == "fakeram_256x64" && $$10 == "N" && x == "") {x = $$7; y = $$8} \
+	  if ($$2 == "spare_c05_tie_0") {tie_x = $$7; tie_y = $$8} next} \
+	  $$2 ~ /^spare_c05_/ && $$5 == "FIXED" {$$7 += x - 8000 - tie_x; $$8 += y + 20000 - tie_y} {print}' \
+	  $(FLOORPLAN_DEF) $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/channel.def
+	@sed 's/^\(    - spare_c07_nand2_1 \)NAND2x1_ASAP7_75t_R/\1NOR2x1_ASAP7_75t_R/' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/mix.def
+	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/channel.def,spares_channel,FAIL cluster spare_c05 has 20 cells in the bank channel)
+	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/mix.def,spares_mix,FAIL cluster spare_c07 does not hold the mix: spare_c07_nand2_1 is a NOR2x1)
+	@$(call expect_fail,spare-report SPARE_DEF=$(PNR_DIR)/5_scan_swap.def SPARE_REPORT_DIR=$(CHECKS_DIR)/selftest/spares/report,spares_report,holds no spare cells)
 	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
 
 # Hand-off views
 # The views that make views wrote are read back as the chip would read them: the
 # abstract against the GDS, the pin order, the bump feed points and the netlist, and
-# each timing model against the block's own timing at its corner. Figures of the
-# model that differ from the block's by more than VIEWS_TOLERANCE_PS fail.
+# each timing model against the block's own timing in its mode and at its corner.
+# Figures of the model that differ from the block's by more than VIEWS_TOLERANCE_PS fail.
 VIEWS_DIR ?= $(or $(HANDOFF_DIR),build/handoff)
 VIEWS_CHECKS_DIR ?= $(CHECKS_DIR)/views
 VIEWS_CORNERS ?= SS TT FF

@@ -34,7 +34,7 @@ LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_HOOKS) $(PNR_SDC) $(wildcard cons
 
 stage_script = $(FLOW_DIR)/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def clean-layout handoff-views write-views FORCE
+.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def spare-report clean-layout handoff-views write-views FORCE
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/6_place.odb
@@ -98,11 +98,25 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 	@test -s $@ || { echo "no picture written, see $(PNR_DIR)/picture.log"; exit 1; }
 
 # check-floorplan-def reads the placed DEF as it stands, without bringing the layout up to date.
+FLOORPLAN_DEF ?= $(PNR_DIR)/6_place.def
+
 check-floorplan: $(PNR_DIR)/6_place.odb
 	$(MAKE) check-floorplan-def
 
 check-floorplan-def:
-	env $(PNR_ENV) LAYOUT_DEF=$(PNR_DIR)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	env $(PNR_ENV) LAYOUT_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Spare cells left for metal-only changes, by cluster, and one line for each cell in
+# spares.tsv for the ECO stage. A DEF without spares fails.
+SPARE_DEF ?= $(PNR_DIR)/9_finish.def
+SPARE_REPORT_DIR ?= $(or $(CHECKS_DIR),build/checks)/spares
+
+spare-report:
+	@test -s $(SPARE_DEF) || { echo "spare report: cannot run, $(SPARE_DEF) is missing or empty"; exit 1; }
+	@mkdir -p $(SPARE_REPORT_DIR) && rm -f $(SPARE_REPORT_DIR)/spares.tsv $(SPARE_REPORT_DIR)/clusters.txt
+	@env $(PNR_ENV) LAYOUT_DEF=$(SPARE_DEF) REPORT_DIR=$(SPARE_REPORT_DIR) $(OPENROAD) -no_init -exit scripts/spare_report.tcl \
+	  > $(SPARE_REPORT_DIR)/run.log 2>&1 || { grep "^spare report:" $(SPARE_REPORT_DIR)/run.log || tail -n 5 $(SPARE_REPORT_DIR)/run.log; exit 1; }
+	@cat $(SPARE_REPORT_DIR)/clusters.txt
 
 clean-layout:
 	rm -rf $(PNR_DIR)

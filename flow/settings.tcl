@@ -156,10 +156,12 @@ set spare_keepout 3.0
 set spare_port_strip 12.0
 set spare_separation 10.0
 set spare_grid_pitch 2.0
-# Largest distance, along x plus y, from a register of a control group, or from any
-# point of the standard-cell area, to the nearest cluster
-set spare_group_reach 25.0
-set spare_area_reach 45.0
+# Largest distance, along x plus y, to the nearest cluster from a register of a control
+# group in the standard-cell area or in a bank channel, and from any point of the
+# standard-cell area, as the floorplan check measures it on the placed layout
+set spare_group_reach 30.0
+set spare_channel_reach 60.0
+set spare_area_reach 40.0
 
 # Clock tree
 # LVT clock buffers take the insertion delay from about 500 to 400 ps at SS. Every

@@ -28,6 +28,35 @@ set target_distance 30.0
 set target_chains 16
 set target_top_layer M7
 
+# Targets of the spare cells
+set target_spare_prefix spare_
+set target_spare_clusters 29
+set target_spare_mix {
+  inv INVx1_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nand3 NAND3x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  nor3 NOR3x1_ASAP7_75t_R 2
+  ao21 AO21x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 2
+  oa21 OA21x2_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 2
+}
+set target_spare_tie TIELOx1_ASAP7_75t_R
+set target_spare_ties 2
+set target_spare_cells 580
+# The 47 inputs of a cluster are shared by its two tie cells.
+set target_tie_fanout 24
+set target_macro_halo 2.0
+set target_bank_channel 12.0
+set target_port_strip 12.0
+set target_group_reach 30.0
+set target_channel_reach 60.0
+set target_area_reach 40.0
+set target_area_pitch 2.0
+
 # Settings
 if {$core_utilization != $target_utilization || $aspect_ratio != $target_ratio} {
   fail "the outline is set from $core_utilization utilization at $aspect_ratio:1, not $target_utilization at $target_ratio:1"
@@ -48,6 +77,73 @@ if {$sensor_max_distance > $target_distance} {
 }
 if {$scan_chains != $target_chains} {
   fail "$scan_chains scan chains, not $target_chains"
+}
+if {$macro_row_halo < $target_macro_halo} {
+  fail "macro row halo of $macro_row_halo um is under $target_macro_halo um"
+}
+
+# Spare settings
+set spare_settings {spare_prefix spare_cells spare_tie_cell spare_ties spare_clusters spare_port_strip
+  spare_group_reach spare_channel_reach spare_area_reach spare_groups}
+set missing {}
+foreach name $spare_settings {
+  if {![info exists $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  fail "the settings have no [join $missing {, }]"
+  set spare_groups {}
+} else {
+  if {$spare_prefix ne $target_spare_prefix} {
+    fail "spare cells are named $spare_prefix*, not $target_spare_prefix*"
+  }
+  set given [dict create]
+  foreach {kind master count} $spare_cells {
+    dict set given $kind "$master $count"
+  }
+  set wanted [dict create]
+  foreach {kind master count} $target_spare_mix {
+    dict set wanted $kind "$master $count"
+  }
+  set differences {}
+  dict for {kind entry} $wanted {
+    if {![dict exists $given $kind]} {
+      lappend differences "no $kind"
+    } elseif {[dict get $given $kind] ne $entry} {
+      lappend differences "$kind as [dict get $given $kind], not $entry"
+    }
+  }
+  foreach kind [dict keys $given] {
+    if {![dict exists $wanted $kind]} {
+      lappend differences "$kind, which is not in the mix"
+    }
+  }
+  if {[llength $differences] > 0 || [llength $spare_cells] != [llength $target_spare_mix]} {
+    fail "the settings give a spare mix other than the target: [join $differences {, }]"
+  }
+  if {$spare_tie_cell ne $target_spare_tie || $spare_ties != $target_spare_ties} {
+    fail "the settings tie each cluster with $spare_ties $spare_tie_cell, not $target_spare_ties $target_spare_tie"
+  }
+  if {$spare_clusters != $target_spare_clusters} {
+    fail "the settings ask for $spare_clusters spare clusters, not $target_spare_clusters"
+  }
+  if {$spare_port_strip < $target_port_strip} {
+    fail "the port strips kept free of spares are $spare_port_strip um wide, under $target_port_strip um"
+  }
+  if {$spare_group_reach > $target_group_reach} {
+    fail "the settings give a spare reach of $spare_group_reach um for the control groups, over $target_group_reach um"
+  }
+  if {$spare_channel_reach > $target_channel_reach} {
+    fail "the settings give a spare reach of $spare_channel_reach um for the control registers in bank channels, over $target_channel_reach um"
+  }
+  if {$spare_area_reach > $target_area_reach} {
+    fail "the settings give a spare reach of $spare_area_reach um over the standard-cell area, over $target_area_reach um"
+  }
+  if {[llength $spare_groups] == 0 || [llength $spare_groups] % 3 != 0} {
+    fail "the settings give no control groups for the spares, as name, patterns and excluded patterns"
+    set spare_groups {}
+  }
 }
 
 proc um {value} {
@@ -311,10 +407,19 @@ proc scan_source {net} {
   return ""
 }
 
+proc is_spare {inst} {
+  return [string match "$::target_spare_prefix*" [$inst getName]]
+}
+
+# A flop whose scan input comes from no register or port, as a tied spare's does,
+# follows nothing.
 set follower [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set source [scan_source [[$inst findITerm SI] getNet]]
+    if {$source eq ""} {
+      continue
+    }
     if {[dict exists $follower $source]} {
       fail "[$inst getName] and [[dict get $follower $source] getName] both follow $source"
     }
@@ -356,14 +461,402 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   puts [format "chain %2d: %5d flops on %s" $chain $length $clocks]
 }
 set unchained {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
-    lappend unchained [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[is_spare $inst]} {
+    if {[dict exists $on_chain $name]} {
+      fail "spare flop $name is on chain [dict get $on_chain $name]"
+    } else {
+      incr spare_flops
+    }
+  } elseif {![dict exists $on_chain $name]} {
+    lappend unchained $name
   }
 }
+puts "$spare_flops spare flops left out of the chains"
 if {[llength $unchained] > 0} {
   fail "[llength $unchained] scan flops are on no chain, such as [lrange $unchained 0 4]"
 }
+
+# Spare cells
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The largest distance from any of the points to the nearest of the places
+proc reach {points places} {
+  set largest 0
+  foreach point $points {
+    set nearest {}
+    foreach place $places {
+      set d [distance $point $place]
+      if {$nearest eq {} || $d < $nearest} {
+        set nearest $d
+      }
+    }
+    set largest [expr {max($largest, $nearest)}]
+  }
+  return $largest
+}
+
+# Keep-outs
+# The halos of the macros and of the sensor, the bank channels between two macros that
+# face each other at the same height, and the port register strips along the west and
+# east core edges
+set keepouts {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [string map {\\ {}} [$inst getName]]
+  if {$name eq $sensor_instance} {
+    set halo [to_dbu $target_halo]
+    set label "the sensor halo"
+  } else {
+    set halo [to_dbu $target_macro_halo]
+    set label "the halo of $name"
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend keepouts [list $label [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
+}
+set channel_boxes {}
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    lassign $left lx0 ly0 lx1 ly1
+    lassign $right rx0 ry0 rx1 ry1
+    set gap [expr {$rx0 - $lx1}]
+    if {$ly0 == $ry0 && $gap >= [to_dbu [expr {$target_bank_channel / 2}]] && $gap <= [to_dbu [expr {$target_bank_channel * 1.5}]]} {
+      lappend channel_boxes [list $lx1 $ly0 $rx0 $ly1]
+    }
+  }
+}
+set channels [llength $channel_boxes]
+
+# A stacked column of channels is one channel, since the gaps between the stacked
+# macros are narrower than their halos.
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach box $channel_boxes {
+    foreach other $channel_boxes {
+      lassign $box x0 y0 x1 y1
+      lassign $other ox0 oy0 ox1 oy1
+      if {$box ne $other && $x0 == $ox0 && $x1 == $ox1 && $oy0 >= $y1 && $oy0 - $y1 <= [to_dbu [expr {2 * $target_macro_halo}]]} {
+        set channel_boxes [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $channel_boxes $box] $other]
+        lappend channel_boxes [list $x0 $y0 $x1 $oy1]
+        set joined 1
+        break
+      }
+    }
+    if {$joined} {
+      break
+    }
+  }
+}
+foreach box $channel_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend keepouts [list [format "the bank channel at x %.1f to %.1f um" [um $x0] [um $x1]] $box]
+}
+set strip [to_dbu $target_port_strip]
+lappend keepouts [list "the west port strip" [list [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]]]
+lappend keepouts [list "the east port strip" [list [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]]]
+puts "spares: [llength $macro_boxes] macros and $channels bank channels in [llength $channel_boxes] columns"
+
+# Clusters and their cells
+set kinds [dict create]
+foreach {kind master count} $target_spare_mix {
+  dict set kinds $kind [list $master $count]
+}
+dict set kinds tie [list $target_spare_tie $target_spare_ties]
+set clusters [dict create]
+set spare_count 0
+set unfixed {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  incr spare_count
+  set name [$inst getName]
+  if {![regexp "^(${target_spare_prefix}c\\d+)_(\[a-z0-9\]+)_(\\d+)\$" $name -> cluster kind index]} {
+    fail "spare cell $name is not named as <cluster>_<kind>_<index>"
+    continue
+  }
+  dict lappend clusters $cluster [list $inst $kind $index]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend unfixed $name
+  }
+}
+puts "spares: $spare_count cells in [dict size $clusters] clusters"
+if {$spare_count != $target_spare_cells} {
+  fail "$spare_count spare cells, not $target_spare_cells"
+}
+for {set index 0} {$index < $target_spare_clusters} {incr index} {
+  set cluster [format "%sc%02d" $target_spare_prefix $index]
+  if {![dict exists $clusters $cluster]} {
+    fail "no spare cluster $cluster"
+  }
+}
+if {[dict size $clusters] != $target_spare_clusters} {
+  fail "[dict size $clusters] spare clusters, not $target_spare_clusters"
+}
+if {[llength $unfixed] > 0} {
+  fail "[llength $unfixed] spare cells are not fixed, such as [lrange $unfixed 0 4]"
+}
+
+# A spare is free while its inputs are on its own cluster's tie nets and its output
+# is open.
+set free_places [dict create]
+set cluster_places [dict create]
+set free_count 0
+dict for {cluster cells} $clusters {
+  set ties {}
+  for {set tie 0} {$tie < $target_spare_ties} {incr tie} {
+    lappend ties ${cluster}_low_$tie
+  }
+
+  # Mix
+  set wrong {}
+  set found {}
+  foreach cell $cells {
+    lassign $cell inst kind index
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kinds $kind] || $index >= [lindex [dict get $kinds $kind] 1]} {
+      lappend wrong "$name is no cell of the mix"
+    } elseif {$master ne [lindex [dict get $kinds $kind] 0]} {
+      lappend wrong "$name is a $master, not a [lindex [dict get $kinds $kind] 0]"
+    }
+    lappend found $name
+  }
+  dict for {kind entry} $kinds {
+    for {set index 0} {$index < [lindex $entry 1]} {incr index} {
+      if {"${cluster}_${kind}_$index" ni $found} {
+        lappend wrong "${cluster}_${kind}_$index is missing"
+      }
+    }
+  }
+  if {[llength $wrong] > 0} {
+    fail "cluster $cluster does not hold the mix: [join $wrong {, }]"
+  }
+
+  # Tie cells
+  for {set tie 0} {$tie < $target_spare_ties} {incr tie} {
+    set tie_cell [$block findInst ${cluster}_tie_$tie]
+    set net [$block findNet [lindex $ties $tie]]
+    set output [expr {$tie_cell eq "NULL" ? "NULL" : [$tie_cell findITerm L]}]
+    if {$output eq "NULL" || $net eq "NULL" || [$output getNet] ne $net} {
+      fail "${cluster}_tie_$tie does not drive [lindex $ties $tie]"
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $tie_cell} {
+        continue
+      }
+      incr loads
+      if {![string match ${cluster}_* [$load getName]] || ![$iterm isInputSignal]} {
+        fail "[lindex $ties $tie] reaches [$load getName]/[[$iterm getMTerm] getName], outside the spares of $cluster"
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      fail "[lindex $ties $tie] reaches a port"
+    }
+    if {$loads == 0 || $loads > $target_tie_fanout} {
+      fail "[lindex $ties $tie] has a fanout of $loads, not 1 to $target_tie_fanout"
+    }
+  }
+
+  # Connections and keep-outs
+  set used {}
+  set blocked [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach cell $cells {
+    lassign $cell inst kind
+    lassign [center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout label area
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        dict incr blocked $label
+      }
+    }
+    if {$kind eq "tie"} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
+        set free 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      lappend used [$inst getName]
+      continue
+    }
+    incr free_count
+    dict set free_places $kind $cluster 1
+  }
+  dict set cluster_places $cluster [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  if {[llength $used] > 0} {
+    fail "cluster $cluster has [llength $used] spares that are not tied and open, such as [lrange $used 0 2]"
+  }
+  dict for {label count} $blocked {
+    fail "cluster $cluster has $count cells in $label"
+  }
+}
+puts "spares: $free_count free spare cells"
+
+# Registers of the control groups, in the standard-cell area or in a bank channel
+set group_points [dict create]
+foreach {group patterns excluded} $spare_groups {
+  dict set group_points $group {{} {}}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [is_spare $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {group patterns excluded} $spare_groups {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set match 0
+      }
+    }
+    if {$match} {
+      set point [center $inst]
+      set side 0
+      foreach box $channel_boxes {
+        if {[inside $point $box]} {
+          set side 1
+        }
+      }
+      set points [dict get $group_points $group]
+      lset points $side [concat [lindex $points $side] [list $point]]
+      dict set group_points $group $points
+      break
+    }
+  }
+}
+
+# Grid over the standard-cell area, outside the keep-outs
+set pitch [to_dbu $target_area_pitch]
+set grid {}
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    set outside 1
+    foreach keepout $keepouts {
+      if {[inside [list $x $y] [lindex $keepout 1]]} {
+        set outside 0
+        break
+      }
+    }
+    if {$outside} {
+      lappend grid [list $x $y]
+    }
+  }
+}
+
+# Reach
+# For each kind, the distance along x plus y to the centroid of the nearest cluster
+# that still holds a free cell of that kind. Kinds whose clusters are the same share
+# one computation.
+set rows {}
+foreach {group patterns excluded} $spare_groups {
+  lassign [dict get $group_points $group] area_points channel_points
+  if {[llength $area_points] + [llength $channel_points] == 0} {
+    fail "no register matches the control group $group"
+  }
+  lappend rows [list $group "cell area" $area_points $target_group_reach "$group registers in the standard-cell area"]
+  lappend rows [list $group "channel" $channel_points $target_channel_reach "$group registers in bank channels"]
+}
+lappend rows [list grid "cell area" $grid $target_area_reach "points of the standard-cell area"]
+set kind_names {}
+foreach {kind master count} $target_spare_mix {
+  lappend kind_names $kind
+}
+set cache [dict create]
+set header [format "%-12s %-9s %6s" group place points]
+foreach kind $kind_names {
+  append header [format " %6s" $kind]
+}
+puts "spares: reach in um to the nearest cluster with a free cell of each kind"
+puts $header
+foreach row $rows {
+  lassign $row group place points limit description
+  set line [format "%-12s %-9s %6d" $group $place [llength $points]]
+  set missed {}
+  set worst 0
+  foreach kind $kind_names {
+    set holding [expr {[dict exists $free_places $kind] ? [lsort [dict keys [dict get $free_places $kind]]] : {}}]
+    if {[llength $holding] == 0} {
+      append line [format " %6s" none]
+      continue
+    }
+    if {[llength $points] == 0} {
+      append line [format " %6s" -]
+      continue
+    }
+    set key [list $group $place $holding]
+    if {![dict exists $cache $key]} {
+      dict set cache $key [reach $points [lmap cluster $holding {dict get $cluster_places $cluster}]]
+    }
+    set figure [um [dict get $cache $key]]
+    append line [format " %6.1f" $figure]
+    if {$figure > $limit} {
+      lappend missed $kind
+      set worst [expr {max($worst, $figure)}]
+    }
+  }
+  puts $line
+  if {[llength $missed] > 0} {
+    fail [format "%s lie up to %.1f um from a free %s, over %.0f um" $description $worst [join $missed {, }] $limit]
+  }
+}
+foreach kind $kind_names {
+  if {![dict exists $free_places $kind]} {
+    fail "no cluster holds a free $kind"
+  }
+}
+puts [format "spares: limits %.0f um for registers in the standard-cell area, %.0f um in bank channels, %.0f um over the grid" \
+  $target_group_reach $target_channel_reach $target_area_reach]
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"

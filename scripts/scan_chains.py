@@ -6,6 +6,7 @@ import re
 import sys
 
 CHAINS = 16
+SPARE_PREFIX = "spare_"
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -38,25 +39,32 @@ def read_netlist(path):
 
     loads = {}
     flops = 0
+    spares = 0
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         if cell in NOT_INSTANCES:
             continue
+        name = net_name(name)
         pins = {pin: net_name(net) for pin, net in CONNECTION.findall(body)}
-        if SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell) and name.startswith(SPARE_PREFIX):
+            # Spare flops have their inputs tied and QN open, and must stay off every chain.
+            spares += 1
+            if "SI" in pins:
+                loads.setdefault(pins["SI"], []).append(("spare", name, pins.get("QN")))
+        elif SCAN_FLOP.match(cell):
             flops += 1
             if "SI" not in pins or "QN" not in pins:
-                fail(f"scan flop {net_name(name)} lacks an SI or QN connection")
-            loads.setdefault(pins["SI"], []).append(("flop", net_name(name), pins["QN"]))
+                fail(f"scan flop {name} lacks an SI or QN connection")
+            loads.setdefault(pins["SI"], []).append(("flop", name, pins["QN"]))
         elif BUFFER.match(cell) or INVERTER.match(cell):
             if "A" in pins and "Y" in pins:
                 kind = "inverter" if INVERTER.match(cell) else "buffer"
-                loads.setdefault(pins["A"], []).append((kind, net_name(name), pins["Y"]))
+                loads.setdefault(pins["A"], []).append((kind, name, pins["Y"]))
     for target, source in ASSIGN.findall(text):
         loads.setdefault(net_name(source), []).append(("buffer", "assign", net_name(target)))
     if flops == 0:
         fail(f"{path} holds no scan flop")
-    return loads, flops
+    return loads, flops, spares
 
 
 def trace(loads, chain):
@@ -77,6 +85,8 @@ def trace(loads, chain):
             if outputs:
                 found.append(("end", int(outputs.group(1)), inverted))
             for kind, name, output in loads.get(current, []):
+                if kind == "spare":
+                    fail(f"spare flop {name} is on chain {chain}, after {stages} stages")
                 if kind == "flop":
                     found.append(("flop", name, inverted + 1, output))
                 else:
@@ -119,7 +129,8 @@ def main():
     parser.add_argument("--stitch-log", help="log of the stitching step, whose lengths must agree")
     args = parser.parse_args()
 
-    loads, flops = read_netlist(args.netlist)
+    loads, flops, spares = read_netlist(args.netlist)
+    print(f"scan chains: {spares} spare flop{'' if spares == 1 else 's'} found and left out of the count")
     chains = [trace(loads, chain) for chain in range(CHAINS)]
 
     # Cross-check against the stitching step
