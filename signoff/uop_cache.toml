@@ -71,6 +71,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
 
+# Spare cells
+# The 580 spare cells, all named spare_*, make no structure item and need no entry
+# here. Their inputs are tied low by tie cells of their own and their outputs are open,
+# so no net of theirs carries a constant to a load or goes unread. Their flops have
+# constant pins only, so timing finds no endpoint at them. The structure and
+# constrained checks passed with the spares in place and nothing listed (run 023).
+
 # Power
 [power]
 mode = "func"
