@@ -100,6 +100,7 @@ puts "route: every port meets exactly one buffer"
 # Cell counts
 set cells 0
 set hold_cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
@@ -109,8 +110,11 @@ foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
     incr hold_cells
   }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_cells
+  }
 }
-puts "route: $cells cells, $hold_cells of them hold cells"
+puts "route: $cells cells, $hold_cells of them hold cells and $spare_cells spare cells"
 report_design_area
 
 # Report on extracted wires, in functional mode

@@ -133,6 +133,7 @@ set spare_cells {
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_ties 2
+set spare_cluster_rows 2
 set spare_clusters 29
 
 # Control register groups that get clusters of their own: name, register patterns and
@@ -147,13 +148,22 @@ set spare_groups {
 }
 set spare_group_clusters 15
 
+# The first placement puts most of the line queue's control registers in pair A's bank
+# channel, 36 to 52 um from the nearest possible cluster, where a fix on its counters
+# failed setup by up to 103 ps. Those registers go to a region beside a cluster.
+set spare_region_groups {line_queue}
+set spare_region_size {6.0 24.0}
+set spare_region_type INCLUSIVE
+
 # A cluster's point keeps this far from macro halos, the sensor halo, the bank
 # channels and the core edge, and from the point of any other cluster.
 set spare_keepout 3.0
-# The fill and fetch registers stand within about 11 um of the west edge, beside their
-# pins, and the output lane registers fill the east band. No cluster stands in these
-# strips, so that none pushes a port register away from its pin.
-set spare_port_strip 12.0
+# No cluster stands in the strips of port registers along the west and east edges, so
+# that none pushes a port register away from its pin. The F1 registers stand within
+# about 11 um of the west edge and their 14 gate copies up to 20 um from it. The output
+# lane registers stand within about 17 um of the east edge, and 95% of the skid
+# registers within 25 um.
+set spare_port_strips {21.0 21.0}
 set spare_separation 10.0
 set spare_grid_pitch 2.0
 # Largest distance, along x plus y, to the nearest cluster from a register of a control
@@ -267,7 +277,7 @@ proc strengthen_macro_drivers {} {
   set buffer [[ord::get_db] findMaster $::hold_macro_driver]
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $::hold_delay_cells [[$inst getMaster] getName]] < 0} {
+    if {[lsearch -exact $::hold_delay_cells [[$inst getMaster] getName]] < 0 || [string match ${::spare_prefix}* [$inst getName]]} {
       continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {

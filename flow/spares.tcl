@@ -62,9 +62,9 @@ while {$joined} {
   }
 }
 set keepouts [concat $keepouts $channel_boxes]
-set strip [um_to_dbu $spare_port_strip]
-lappend keepouts [list [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]]
-lappend keepouts [list [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]]
+lassign $spare_port_strips west_strip east_strip
+lappend keepouts [list [$core xMin] [$core yMin] [expr {[$core xMin] + [um_to_dbu $west_strip]}] [$core yMax]]
+lappend keepouts [list [expr {[$core xMax] - [um_to_dbu $east_strip]}] [$core yMin] [$core xMax] [$core yMax]]
 puts "spares: [llength $macros] macros, $channels bank channels in [llength $channel_boxes] columns, the sensor and the port register strips kept out"
 
 # Candidate points
@@ -118,8 +118,10 @@ proc in_channel {point} {
 
 # Registers of each control group
 set group_registers [dict create]
+set group_instances [dict create]
 foreach {group patterns excluded} $spare_groups {
   dict set group_registers $group {}
+  dict set group_instances $group {}
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -141,9 +143,51 @@ foreach inst [$block getInsts] {
     }
     if {$match} {
       dict lappend group_registers $group [$inst getLocation]
+      dict lappend group_instances $group $inst
       break
     }
   }
+}
+
+# Control registers out of the bank channels
+# The registers of these groups that the first placement put in a bank channel move
+# into a region of the standard-cell area at the nearest free point to their centroid,
+# where a cluster can stand beside them. The timing-driven placement then keeps them
+# in the region and places their logic around them.
+foreach group $spare_region_groups {
+  set inside {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [dict get $group_instances $group] point [dict get $group_registers $group] {
+    if {[in_channel $point]} {
+      lappend inside $inst
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+  }
+  if {[llength $inside] == 0} {
+    continue
+  }
+  lassign [nearest [list [expr {round($sum_x / [llength $inside])}] [expr {round($sum_y / [llength $inside])}]] $candidates] centre
+  lassign $centre x y
+  lassign $spare_region_size width height
+  set half_width [expr {[um_to_dbu $width] / 2}]
+  set half_height [expr {[um_to_dbu $height] / 2}]
+  set region [odb::dbRegion_create $block ${group}_region]
+  odb::dbBox_create $region [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]
+  $region setRegionType $spare_region_type
+  set members [odb::dbGroup_create $region ${group}_registers]
+  foreach inst $inside {
+    $members addInst $inst
+    $inst setLocation $x $y
+  }
+  set points {}
+  foreach inst [dict get $group_instances $group] {
+    lappend points [$inst getLocation]
+  }
+  dict set group_registers $group $points
+  puts [format "spares: %d %s registers moved out of the bank channels into a region at %.1f %.1f um" \
+    [llength $inside] $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 # Takes the free candidate nearest to a point, and drops the candidates within the
@@ -221,7 +265,7 @@ while {[llength $places] < $spare_clusters} {
 }
 
 # Cells
-# The cells of a cluster stand in two rows from its point, on the sites, and stay fixed
+# The cells of a cluster stand in a few rows from its point, on the sites, and stay fixed
 # there while the logic is placed around them. Each input is tied low by one of the
 # cluster's tie cells in turn, and the outputs stay open. Spares and their tie nets are
 # kept from repair and resizing, and the chains were stitched before they were made.
@@ -303,14 +347,15 @@ foreach place $places {
     incr width [[$inst getMaster] getWidth]
   }
   lassign $point x0 y0
-  set left [expr {[$core xMin] + ($x0 - $width / 4 - [$core xMin]) / $site_width * $site_width}]
+  set row_width [expr {$width / $spare_cluster_rows}]
+  set left [expr {[$core xMin] + ($x0 - $row_width / 2 - [$core xMin]) / $site_width * $site_width}]
   set bottom [expr {[$core yMin] + ($y0 - [$core yMin]) / $row_height * $row_height}]
   set x $left
   set y $bottom
   foreach inst $cells {
-    if {$y == $bottom && $x - $left >= $width / 2} {
+    if {$x - $left >= $row_width && $y < $bottom + ($spare_cluster_rows - 1) * $row_height} {
       set x $left
-      set y [expr {$bottom + $row_height}]
+      set y [expr {$y + $row_height}]
     }
     set cell_width [[$inst getMaster] getWidth]
     set x [free_x $x $y $cell_width]
