@@ -99,12 +99,14 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/$(PNR_PICTURE_STAGE).odb flow/picture.tcl
 
 # check-floorplan-def reads the placed DEF as it stands, without bringing the layout up to date.
 FLOORPLAN_DEF ?= $(PNR_DIR)/6_place.def
+# An ECO that connects spare cells gives their number, and the check takes them as logic.
+SPARES_USED ?= 0
 
 check-floorplan: $(PNR_DIR)/6_place.odb
 	$(MAKE) check-floorplan-def
 
 check-floorplan-def:
-	env $(PNR_ENV) LAYOUT_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	env $(PNR_ENV) LAYOUT_DEF=$(FLOORPLAN_DEF) SPARES_USED=$(SPARES_USED) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Spare cells left for metal-only changes, by cluster, and one line for each cell in
 # spares.tsv for the ECO stage. A DEF without spares fails.

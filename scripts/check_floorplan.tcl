@@ -51,7 +51,7 @@ set target_spare_cells 580
 set target_tie_fanout 24
 set target_macro_halo 2.0
 set target_bank_channel 12.0
-set target_port_strip 12.0
+set target_port_strips {21.0 21.0}
 set target_group_reach 30.0
 set target_channel_reach 60.0
 set target_area_reach 40.0
@@ -83,7 +83,7 @@ if {$macro_row_halo < $target_macro_halo} {
 }
 
 # Spare settings
-set spare_settings {spare_prefix spare_cells spare_tie_cell spare_ties spare_clusters spare_port_strip
+set spare_settings {spare_prefix spare_cells spare_tie_cell spare_ties spare_clusters spare_port_strips
   spare_group_reach spare_channel_reach spare_area_reach spare_groups}
 set missing {}
 foreach name $spare_settings {
@@ -128,8 +128,10 @@ if {[llength $missing] > 0} {
   if {$spare_clusters != $target_spare_clusters} {
     fail "the settings ask for $spare_clusters spare clusters, not $target_spare_clusters"
   }
-  if {$spare_port_strip < $target_port_strip} {
-    fail "the port strips kept free of spares are $spare_port_strip um wide, under $target_port_strip um"
+  foreach side {west east} width $spare_port_strips target $target_port_strips {
+    if {$width eq "" || $width < $target} {
+      fail "the $side port strip kept free of spares is {$width} um wide, under $target um"
+    }
   }
   if {$spare_group_reach > $target_group_reach} {
     fail "the settings give a spare reach of $spare_group_reach um for the control groups, over $target_group_reach um"
@@ -411,6 +413,21 @@ proc is_spare {inst} {
   return [string match "$::target_spare_prefix*" [$inst getName]]
 }
 
+# A spare is free while every input is on a spare tie net. One that an ECO has
+# connected is logic like any other, and a connected spare flop must be on a chain.
+proc is_free_spare {inst} {
+  if {![is_spare $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "$::target_spare_prefix*_low_*" [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A flop whose scan input comes from no register or port, as a tied spare's does,
 # follows nothing.
 set follower [dict create]
@@ -467,7 +484,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[is_spare $inst]} {
+  if {[is_free_spare $inst]} {
     if {[dict exists $on_chain $name]} {
       fail "spare flop $name is on chain [dict get $on_chain $name]"
     } else {
@@ -477,7 +494,7 @@ foreach inst [$block getInsts] {
     lappend unchained $name
   }
 }
-puts "$spare_flops spare flops left out of the chains"
+puts "$spare_flops free spare flops left out of the chains"
 if {[llength $unchained] > 0} {
   fail "[llength $unchained] scan flops are on no chain, such as [lrange $unchained 0 4]"
 }
@@ -579,9 +596,9 @@ foreach box $channel_boxes {
   lassign $box x0 y0 x1 y1
   lappend keepouts [list [format "the bank channel at x %.1f to %.1f um" [um $x0] [um $x1]] $box]
 }
-set strip [to_dbu $target_port_strip]
-lappend keepouts [list "the west port strip" [list [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]]]
-lappend keepouts [list "the east port strip" [list [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]]]
+lassign $target_port_strips west_strip east_strip
+lappend keepouts [list "the west port strip" [list [$core xMin] [$core yMin] [expr {[$core xMin] + [to_dbu $west_strip]}] [$core yMax]]]
+lappend keepouts [list "the east port strip" [list [expr {[$core xMax] - [to_dbu $east_strip]}] [$core yMin] [$core xMax] [$core yMax]]]
 puts "spares: [llength $macro_boxes] macros and $channels bank channels in [llength $channel_boxes] columns"
 
 # Clusters and their cells
@@ -630,6 +647,7 @@ if {[llength $unfixed] > 0} {
 set free_places [dict create]
 set cluster_places [dict create]
 set free_count 0
+set used_spares {}
 dict for {cluster cells} $clusters {
   set ties {}
   for {set tie 0} {$tie < $target_spare_ties} {incr tie} {
@@ -728,14 +746,22 @@ dict for {cluster cells} $clusters {
     dict set free_places $kind $cluster 1
   }
   dict set cluster_places $cluster [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
-  if {[llength $used] > 0} {
-    fail "cluster $cluster has [llength $used] spares that are not tied and open, such as [lrange $used 0 2]"
-  }
+  set used_spares [concat $used_spares $used]
   dict for {label count} $blocked {
     fail "cluster $cluster has $count cells in $label"
   }
 }
 puts "spares: $free_count free spare cells"
+
+# The base layout uses no spare. An ECO that uses some gives their number in
+# SPARES_USED, and the others must still be free.
+set allowed_used 0
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set allowed_used $::env(SPARES_USED)
+}
+if {[llength $used_spares] != $allowed_used} {
+  fail "[llength $used_spares] spares are not tied and open, such as [lrange $used_spares 0 2], and $allowed_used may be used"
+}
 
 # Registers of the control groups, in the standard-cell area or in a bank channel
 set group_points [dict create]

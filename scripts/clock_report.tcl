@@ -137,9 +137,12 @@ if {[llength $sinks] == 0} {
 
 # Hold cells
 # Repair names its cells hold*. Any delay cell is counted as well, since only hold
-# repair may use them.
+# repair may use them, but the spare cells are not.
 set hold_cells {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match hold* [$inst getName]] || [string match HB*xp67_* [[$inst getMaster] getName]]} {
     lappend hold_cells $inst
   }

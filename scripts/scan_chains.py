@@ -7,6 +7,8 @@ import sys
 
 CHAINS = 16
 SPARE_PREFIX = "spare_"
+SPARE_TIE_NET = re.compile(r"^spare_c\d+_low_\d+$")
+SPARE_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -46,8 +48,11 @@ def read_netlist(path):
             continue
         name = net_name(name)
         pins = {pin: net_name(net) for pin, net in CONNECTION.findall(body)}
-        if SCAN_FLOP.match(cell) and name.startswith(SPARE_PREFIX):
-            # Spare flops have their inputs tied and QN open, and must stay off every chain.
+        free_spare = name.startswith(SPARE_PREFIX) and all(
+            SPARE_TIE_NET.match(pins.get(pin, "")) for pin in SPARE_FLOP_INPUTS)
+        if SCAN_FLOP.match(cell) and free_spare:
+            # A free spare flop has every input on its cluster's tie nets and must stay
+            # off every chain. One that an ECO has connected is a register like any other.
             spares += 1
             if "SI" in pins:
                 loads.setdefault(pins["SI"], []).append(("spare", name, pins.get("QN")))
@@ -130,7 +135,7 @@ def main():
     args = parser.parse_args()
 
     loads, flops, spares = read_netlist(args.netlist)
-    print(f"scan chains: {spares} spare flop{'' if spares == 1 else 's'} found and left out of the count")
+    print(f"scan chains: {spares} free spare flop{'' if spares == 1 else 's'} found and left out of the count")
     chains = [trace(loads, chain) for chain in range(CHAINS)]
 
     # Cross-check against the stitching step
