@@ -19,7 +19,12 @@ plan's section on the 1.0667 GHz grade, and rows 37 to 43 from the review of
 that grade, held on the plan's section and a draft of the specification's
 section Speed grade 2.0 with the first trial layouts. The review was given
 the proposed RTL change, which was committed while the review ran, and the
-findings came in before the release run. A ``test=`` entry is a run of the
+findings came in before the release run. Rows 44 to 53 come from the review
+of release 2.1's spare cells, held on the plan's section and a draft of the
+specification's section Spare cells with the trial layout of run 023, before
+the release run. The reviewer built each of the section's example fixes from
+the nearest cluster in a copy of the routed trial database and timed the
+changed paths at SS on placement estimates. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -458,6 +463,88 @@ are sign-off runs.
      - low
      - Both are measured on the release layout.
      - ``make check-idle``, ``make check-ir`` and sign-off ``ir`` (run 021)
+
+   * - 44
+     - 39 of the line queue's 47 control registers stood in pair A's bank
+       channel, 36 to 52 um from the nearest cluster. A saturating enable on
+       ``drop_full`` from the nearest cluster took its ``D`` slack from +74 to
+       about -92 ps at SS, and a buffer on one ``D`` net to about -80 ps.
+     - high
+     - The line queue's control registers that the first placement puts in
+       a bank channel move into a 6 x 24 um region beside a cluster. Their
+       reach is 10.1 um.
+     - ``make check-floorplan`` reach table, sign-off ``slack`` (run 025)
+   * - 45
+     - The CACHE_CTRL example needs eight cells, not five. Synthesis folded
+       the write decode into other nets, the new bit needs the core reset,
+       and the ``sensor_if`` registers are on chain 8, not chain 0.
+     - medium
+     - The specification's example rebuilds the decode, clears the bit on
+       reset and names chain 8.
+     - none needed, text
+   * - 46
+     - A new arc of ``head_state`` needs an ``ao22`` for each state bit, and
+       the ``D`` logic already carries the reset and flush, so a new next
+       state with a bit at 1 must keep them: five or six cells, not one to
+       four. The mix has no tie-high.
+     - medium
+     - The specification counts the cells, says that a multiplexer in front
+       of ``D`` keeps the reset and flush terms, and takes a constant 1 from
+       a spare ``inv`` on the tie net.
+     - none needed, text
+   * - 47
+     - The project's checks failed any ECO that used a spare. The scan check
+       read a stitched spare flop as a spare on a chain, and the floorplan
+       check failed every connected spare.
+     - medium
+     - A spare whose inputs leave the tie nets counts as logic, so a
+       connected spare flop must be on a chain, and the floorplan check takes
+       the number of connected spares in ``SPARES_USED``. The ECO's own chain
+       record replaces the stitching log.
+     - ``make check-scan``, ``make check-floorplan`` (run 025)
+   * - 48
+     - Five clusters stood 13 to 18 um from the west edge, among the F1 gate
+       copies, and five at 149 to 162 um among the output lane registers,
+       inside the port register bands that the 12 um strips were meant to
+       keep free. The F1 enable fell from 37.4 to 23.6 ps in sign-off.
+     - medium
+     - The strips are 21 um on both edges. The F1 enable keeps 31.9 ps in
+       the release layout, and the rest of the loss is the tree's own
+       variation between layouts.
+     - sign-off ``slack``, ``make path-report`` (run 025)
+   * - 49
+     - The text asked the ECO to repair hold after joining a spare flop to a
+       branch, but fillers and decaps take every free site, so no delay cell
+       can be added in metal, and the mix has none.
+     - low
+     - The specification says that such a hold miss is padded with a spare
+       ``buf`` or ``inv`` pair. The trial's worst case lost 3.9 ps and kept
+       15.2 ps.
+     - none needed, text
+   * - 50
+     - The draft quoted the spare step's reach, from before the
+       timing-driven placement, not the floorplan check's (34.0 against
+       38.4 um over the area).
+     - low
+     - The specification quotes the floorplan check on the release layout.
+     - ``make check-floorplan`` (run 025)
+   * - 51
+     - The floorplan check failed on the settings' area reach of 45 um,
+       over the 40 um target.
+     - low
+     - The settings hold the specification's 30, 60 and 40 um.
+     - ``make check-floorplan`` (run 025)
+   * - 52
+     - The draft named a missing section and left the wire delay open. A
+       wire of 36 to 52 um to a cluster costs 65 to 80 ps at SS each way.
+     - low
+     - The specification gives the figure in section Reach.
+     - none needed, text
+   * - 53
+     - The 580 spares include 58 tie cells, so 522 can serve a fix (0.9%).
+     - low
+     - The specification gives both counts.
+     - none needed, text
 
 Corrected figures
 =================

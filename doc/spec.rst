@@ -1685,6 +1685,319 @@ The static drop analysis charges each SRAM 2.23 mW (2 mW at 0.96 GHz scaled
 by frequency and rounded up) and the sensor 0.5 mW. The static drop came to 1.17% on ``VDD``, 1.34% on ``VSS`` and 0.10% on
 ``VDD_SENSOR`` (run 021), against 1.32%, 1.11% and 0.10% in release 1.3.
 
+Spare cells
+===========
+
+Release 2.1 is release 2.0 with spare cells, so that a later functional fix
+can be made in the metal and via layers alone, with every base layer of the
+production layout kept. A spare is an ordinary library cell that is placed,
+powered and tied off but drives nothing. A metal-only ECO disconnects a
+spare's inputs from their tie net, connects them and its output to existing
+nets, and reroutes only the nets that changed. The spares change no
+function, and they are not counted in the block's size figure, so cell
+counts are given with and without them.
+
+Mix
+---
+
+Every cluster holds the same 20 cells. They are RVT cells of low drive, so
+that they leak little and can be driven from any net. The flip-flop is the
+scan flop that the design uses, so that a new register can join a chain in
+the same ECO.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 14 26 10 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Typical use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 1
+     - an inverted term, ``Q`` from a flop's ``QN``, or a constant 1 from
+       the tie net
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 1
+     - a long wire, or a few ps of hold
+   * - ``nand2``, ``nand3``
+     - ``NAND2x1``, ``NAND3x1``
+     - 2, 2
+     - 2, 3
+     - added AND terms, a state decode
+   * - ``nor2``, ``nor3``
+     - ``NOR2x1``, ``NOR3x1``
+     - 2, 2
+     - 2, 3
+     - added OR terms, all-ones detection from ``QN`` outputs
+   * - ``ao21``, ``ao22``
+     - ``AO21x1``, ``AO22x1``
+     - 1, 2
+     - 3, 4
+     - a set term, a two-way multiplexer with an ``inv``
+   * - ``oa21``
+     - ``OA21x2``
+     - 1
+     - 3
+     - a clear term
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - 2
+     - an inverted condition, one bit of a compare
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 4
+     - a new register bit, with scan
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 0
+     - holds the cluster's spare inputs low
+
+The library has no multiplexer cell, so a two-way multiplexer is an ``ao22``
+with an ``inv`` on the select. One cluster can build an 8-bit all-ones
+detector and gate an enable with it, or two register bits with their load
+multiplexers, or several independent terms of two or three inputs.
+
+Examples
+--------
+
+These are the changes that a metal-only fix most often needs in this block.
+The design's flops have only a ``QN`` output, so every register bit is at
+hand inverted. Every register has a synchronous reset or none, so the reset
+and the flush that a register obeys are terms of its ``D`` logic, and a new
+multiplexer in front of ``D`` must keep them. The figures were worked on the
+run 023 trial layout, with the spares connected in a copy of the routed
+database and the changed paths timed at SS on placement estimates.
+
+*A saturating enable on a STATUS counter.* The four 8-bit counters of
+section Status counters wrap. To make ``installed`` stop at 255, its
+increment enable (``write_done & write_installed & ~flush``) must also need
+``installed != 255``. From the counter's ``QN`` outputs, a ``nor3`` of bits
+0 to 2, a ``nor3`` of bits 3 to 5 and a ``nor2`` of bits 6 and 7 give three
+partial all-ones terms, a ``nand3`` of them gives ``installed != 255``, and a
+``nand2`` with the enable and an ``inv`` give the new enable. That is six
+cells from the cluster beside the counter, with wires of 1.5 to 11.4 um, and
+``installed[7]`` keeps about 164 ps of setup (200 ps before). Note that
+synthesis may copy an enable for part of a counter's bits, and the fix must
+then reach every copy.
+
+*One more register bit in CACHE_CTRL.* A new read-write bit 2 takes a
+``flop`` and an ``ao22`` with an ``inv`` for its load multiplexer
+(``write ? xword[2] : bit``), where the write decode of address 0x02 is
+rebuilt from the address bits with a ``nand3`` and an ``inv``, because
+synthesis folded it into other nets. A ``nor2`` clears the bit on the core
+reset, as the register map requires, another ``inv`` reads the bit from
+``QN``, and an ``ao21`` adds it to bit 2 of the read multiplexer. That is
+eight cells. The flop's ``CLK`` joins the clock branch of the ``sensor_if``
+registers, its ``SE`` joins ``scan_en``, and it goes into chain 8 between two
+neighbouring ``sensor_if`` flops. On the trial layout all wires were 1.4 to
+10.5 um, and the read path kept about 477 ps.
+
+*One more term in a stage enable or a state transition.* The F2 stage loads
+on ``f1_valid``. An extra condition ``hold`` on such an enable is one
+``nor2`` on the enable's inverted net (``enable & ~hold``), or one ``oa21``
+or ``ao21`` for a term of two signals. The F2 gate's enable kept about
+230 ps with such a term from a cluster 21 um away. A new arc of the line
+queue's ``head_state`` needs the arc's condition (a ``nand2`` or ``nand3``)
+and an ``ao22`` for each of the two state bits, and where the new state has
+a bit at 1, the reset and flush terms of that bit's ``D`` logic as well.
+That is five or six cells. A constant 1 comes from a spare ``inv`` on the
+cluster's tie net. Where an enable drives a clock gate, the new term must
+also meet the gate's enable setup, which is the block's tightest on the F1
+and output lane gates (section Port register gates), so a term there must
+come from a register and not from a port.
+
+Count and clusters
+------------------
+
+About 1% of the placed cells is the usual share. Release 2.0 placed 57,849
+cells (run 021), so 578 spares are due. With 20 cells a cluster, 29
+clusters give 580 cells, of which 58 are tie cells and 522 can serve a fix
+(0.9%). They take 75.3 um2, 0.8% of the standard-cell area.
+
+Places
+------
+
+The spare step (``flow/spares.tcl``) runs in the placement stage, after the
+first global placement and the stitching of the chains, and before the
+timing-driven placement. It finds every place by query.
+
+The keep-outs come first: every SRAM with its 2 um row halo, the sensor with
+its 4 um halo, and the bank channels. A bank channel is the gap between two
+SRAMs that face each other at the same height, and the 11 such gaps join
+into three columns across the 0.48 um gaps between stacked macros: pair A's
+channel from position 0 to 5, and pair B's below and above the sensor. The
+read buses of every bank leave through these channels. Strips of 21 um
+along the west and east edges are kept out as well. The F1 registers stand
+within about 11 um of the west pins and their 14 gate copies up to 20 um
+from the edge, and the output lane registers stand within about 17 um of
+the east edge. A cluster there would push port registers and gates away
+from their pins. A cluster point must stand 3 um clear of every keep-out
+and 10 um from any other cluster's point.
+
+The first placement puts 37 of the line queue's 47 control registers (its
+state, occupancy, write and probe tracking and three of its four counters)
+in pair A's channel, 36 to 52 um from any point where a cluster may stand.
+A fix there failed setup at SS on the trial layout (section Reach). Those
+registers therefore move into a region of 6 x 24 um at the free point
+nearest to their centroid, and the timing-driven placement keeps them there
+and places their logic around them. The region stands beside pair B's
+sensor position, next to the line queue's ``installed`` counter.
+
+Then the control register groups each get one cluster at the centroid of
+their registers, and ten more clusters go, one at a time, to the register
+of any group that is farthest from every cluster. The groups are the
+following.
+
+.. list-table:: Control register groups
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Group
+     - Registers
+   * - packer
+     - ``u_fill_packer`` control, without the op, address, slot and field
+       data
+   * - line queue
+     - ``u_fill_packer.u_line_queue``, without the entries and the held rows
+   * - lookup
+     - the tag lookup's stage control, valid bits and PLRU trees
+   * - output skid
+     - ``u_output_skid`` control, without the op data
+   * - ring and sensor
+     - ``u_ring_node`` and ``u_sensor_if``
+
+A register that stands inside a bank channel counts there only with the
+distance beyond the nearest point outside the channel, since no cluster can
+come nearer to it. The other 14 clusters then go, one at a time, to the
+point of the standard-cell area that is farthest from every cluster.
+
+The cells of a cluster are put in two rows at its point, on the site grid
+and clear of the tap cells, and stay fixed while the rest of the logic is
+placed around them. ``make spare-report`` lists every cluster with its place
+and its free cells.
+
+Reach
+-----
+
+The reach is the largest distance, along x plus y, from a register of a
+group to the nearest cluster that still holds a free cell of a kind. Every
+cluster holds every kind, so until an ECO uses some cells it is the same for
+every kind. The floorplan check measures it on the placed layout, with the
+cluster at the centroid of its cells, and holds it to 30 um for registers in
+the standard-cell area, 60 um for registers in a bank channel and 40 um from
+any point of the standard-cell area.
+
+.. list-table:: Reach to the nearest cluster, every kind, in um (``make check-floorplan``, run 025)
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - Group
+     - Registers in the cell area
+     - Reach
+     - Registers in a channel
+     - Reach
+   * - packer
+     - 385
+     - 24.8
+     - 12
+     - 37.9
+   * - line queue
+     - 47
+     - 10.1
+     - 0
+     - none
+   * - lookup
+     - 1,005
+     - 29.7
+     - 17
+     - 38.2
+   * - output skid
+     - 12
+     - 6.4
+     - 0
+     - none
+   * - ring and sensor
+     - 47
+     - 13.1
+     - 107
+     - 29.1
+
+Any point of the standard-cell area lies within 30.5 um of a cluster. A wire
+from a register to a cluster 36 to 52 um away cost 65 to 80 ps at SS on the
+trial layout, each way. Before the line queue region, a saturating enable on
+``drop_full`` built from the nearest cluster took its ``D`` slack from
++74 ps to about -92 ps, and a buffer on one of its ``D`` nets to about
+-80 ps. The ring and sensor registers that stand in pair B's channel are
+beside the sensor on purpose (section Sensor), and their paths run on the
+5 ns ring clock or have hundreds of ps to spare, so a wire of 30 um costs
+them nothing that matters. The lookup's farthest registers are the valid
+and PLRU bits of the sets at the ends of the lookup band.
+
+Tie-off and keeping
+-------------------
+
+Each cluster has two ``TIELOx1`` cells of its own. Every input of a spare is
+tied to one of them in turn, which gives fanouts of 24 and 23 within about
+5 um. The outputs are left open, with no net. The flow keeps the spares
+from every later step:
+
+* They are placed fixed and marked do-not-touch, and so are their tie nets,
+  so that timing and design repair, resizing and the logic's own tie fanout
+  repair leave them as they are.
+* No spare clock pin is on a clock net, so the clock tree builder does not
+  see them, and the region gates' centroid leaves them out.
+* They are made after the chains are stitched, and no chain takes them.
+* Filler and decap cells go only on empty sites, so they never replace a
+  spare.
+* Every name starts with ``spare_``, as ``spare_c07_nand3_1`` and
+  ``spare_c07_low_0`` for a cell and a tie net of cluster 7.
+
+An ECO must clear do-not-touch on a spare and on its tie net before it can
+reconnect them. A spare whose inputs are all on its cluster's tie nets is
+free. One that an ECO has connected is logic like any other: the scan check
+then wants a connected spare flop on a chain, and the floorplan check takes
+the number of connected spares in ``SPARES_USED`` and holds the rest to the
+targets. The ECO's own record of the chains replaces the stitching log.
+
+Spare flip-flops
+----------------
+
+Each spare flop has ``CLK``, ``D``, ``SE`` and ``SI`` on its cluster's tie
+nets, and ``QN`` open. A flop with a constant clock is unclocked in timing,
+and it could have read as an unconstrained endpoint. On the trial layout of
+run 023 it did not. Every input of the 58 spare flops is constant, so none
+is an endpoint, and sign-off timed 56,380 endpoints as in release 2.0. Its
+constrained and structure checks passed with nothing listed, and the flow's
+own check for unconstrained endpoints at placement found none either. We
+therefore keep the clock tied low. A spare flop on a live clock branch would
+load the tree, toggle in idle and be balanced by the tree builder as a sink
+that serves no function, and its clock pin would still have to move to
+whichever branch the fix needs.
+
+Joining a spare flop to a clock branch in an ECO adds its ``CLK`` pin and
+the wire to the nearest leaf net of that branch. On the trial layout a leaf
+of 3 sinks came 1.3 ps later at SS (0.7 ps at FF), and a leaf of 13 sinks
+whose wire grew from 28 to 56 um came 3.9 ps later at SS and 1.7 ps at FF.
+Every register on that leaf moves by as much, and the worst hold on it fell
+by 3.9 ps to 15.2 ps. The ECO must time the branch again at both corners.
+A metal-only change cannot add a delay cell, because fillers and decaps take
+every free site, so a hold miss that follows must be padded with a spare
+``buf`` or ``inv`` pair.
+
+Cost
+----
+
+(leakage at TT and SS, idle power, drop and routing from run 025)
+
 Budgets
 =======
 

@@ -115,8 +115,7 @@ set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
 # Spare cells
 # Every cluster holds the same cells, each kind under a short name, and two tie cells
-# of its own that hold every spare input low. Section Spare cells of the specification
-# derives the mix, the count and the places.
+# of its own that hold every spare input low.
 set spare_prefix spare_
 set spare_cells {
   inv INVx1_ASAP7_75t_R 2
