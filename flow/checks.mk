@@ -267,6 +267,8 @@ check-selftest:
 	@sed 's/^\(    - spare_c07_nand2_1 \)NAND2x1_ASAP7_75t_R/\1NOR2x1_ASAP7_75t_R/' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/mix.def
 	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/channel.def,spares_channel,FAIL cluster spare_c05 has 20 cells in the bank channel)
 	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/mix.def,spares_mix,FAIL cluster spare_c07 does not hold the mix: spare_c07_nand2_1 is a NOR2x1)
+	@sed 's/ ( spare_c03_inv_0 A )//' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/used.def
+	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/used.def,spares_used,FAIL 1 spares are not tied and open)
 	@$(call expect_fail,spare-report SPARE_DEF=$(PNR_DIR)/5_scan_swap.def SPARE_REPORT_DIR=$(CHECKS_DIR)/selftest/spares/report,spares_report,holds no spare cells)
 	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
 
