@@ -3,9 +3,157 @@ Release notes
 =============
 
 The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
-1.041667 ns), all with the ports, pin order and outline of release 1.0.
-Release 2.0, a drop-in for release 1.3 at 1.0667 GHz, is described in the
-README.
+1.041667 ns), all with the ports, pin order and outline of release 1.0, and
+release 2.0, a drop-in for release 1.3 at 1.0667 GHz. Release 2.1, release
+2.0 with spare cells, is described in the README.
+
+Release 2.0
+===========
+
+Release 2.0 builds from its build commit ``48761eb`` (release commit
+``316322b``), since ``make finish`` now builds a later release's.
+
+Release 2.0 is the 1.0667 GHz speed grade (``core_clk`` at 937.5 ps) and a
+drop-in for release 1.3: the same function, register map, ports, pins, pin
+order, abstract, outline and macro and sensor places. The limits are those of
+release 1.3 with the new period, 2.23 mW per SRAM for the drop analysis and a
+goal of 8.533 G ops/s. The gates of the port registers that take an enable from
+a port were split at the clock tree stage, and the F1 gate opens on
+``fill_valid`` alone, so that the fill bus's enable fits the shorter cycle
+(``doc/spec.rst``, section Speed grade 2.0). The bench is release 1.3's,
+unchanged, and passes at 0.9375 ns in sign-off and at 1.041667 ns in ``make
+bench-960``.
+
+Its figures come from run 021 (``runs/020-release-2.0.rst``), a whole
+``make signoff SIGNOFF_FLAGS=--record`` and ``make views`` on a clean checkout
+of commit ``48761eb``. The later commits add documents and run records and
+change no built file. The same run on a clean checkout of ``b1f6ca2``, after
+the release commit, gave the same verdict and layout with the record check
+comparing every figure (run 022). Figures that rest on the SRAMs' typical-only views are
+estimates.
+
+=======================================  ===================  ===============================
+Target                                   Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +37.4 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +5.9 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +486.3 ps setup (SS),
+                                         hold                 +16.9 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +462.6 ps (SS), +19.3 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          3.8%
+Standard-cell idle power / full load     at most 15%          5.5% (TT), 7.5% (SS)
+Static drop, ``VDD``                     at most 2%           1.17%
+Static drop, ``VSS``                     at most 2%           1.34%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           8.533 G ops/s        8.533 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,865 (57,849 placed)
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make path-report``
+on the sign-off run (``runs/020/worst_paths.txt``).
+
+.. list-table:: Release 2.0's targets, against release 1.3 (run 016)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Release 1.3, 1,041.7 ps
+     - Release 2.0, 937.5 ps (run 021)
+   * - SIGNOFF PASS and the project's checks
+     - yes
+     - yes, from one ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+       checkout
+   * - setup, worst of each mode and corner
+     - +50.8 ps at SS
+     - +37.4 ps at SS (TT +147, FF +209, shift SS +456), at the F1 gate
+       enables; every class is in ``runs/020/worst_paths.txt``
+   * - hold, worst of each mode and corner
+     - +7.1 ps at FF
+     - +5.9 ps at FF (SS +22, TT +15, shift FF +6)
+   * - bench
+     - 16 of 16 at 1.041667 ns, 12 of 12 at 0.9375 ns
+     - 16 of 16 at 0.9375 ns in sign-off, 12 of 12 at 1.041667 ns
+       (``make bench-960``)
+   * - hit latency, throughput
+     - 7 cycles, 7.68 G ops/s
+     - 7 cycles, 8.533 G ops/s
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20, the same three survivors, each with its test
+   * - idle ratio TT / SS, and with DISABLE holding a line
+     - 4.6 / 6.6%, 6.4 / 8.4%
+     - 5.5 / 7.5%, 7.3 / 9.3%
+   * - static drop ``VDD`` / ``VSS`` / ``VDD_SENSOR``, SRAMs at 2 and 2.23 mW
+     - 1.32 / 1.11 / 0.10%
+     - 1.17 / 1.34 / 0.10%
+   * - abstract pins and pin order
+     - release 1.2's
+     - release 1.3's, byte for byte, read back by ``make check-views``
+   * - ``make -k check-views``
+     - passes, worst +1.51 ps
+     - passes at every corner, worst +1.34 ps
+   * - placed standard cells, area
+     - 58,094, 9,112 um2
+     - 57,849, 9,124 um2
+   * - hold cells, all / input ports / between branches
+     - 1,176 / 39 / 1,112
+     - 1,102 / 67 / 954
+   * - clock buffers, clock gates
+     - 727, 94
+     - 848, 155: buffers +17%, for the 61 gate copies, each with a tree of
+       its own
+   * - standard-cell power on the workload at TT, block power
+     - 18.27 mW, 61.87 mW
+     - 20.66 mW (+13%: 11% from the clock, the rest from the larger clock
+       tree and the faster cells), 69.15 mW with the SRAMs at 2.23 mW
+   * - SLVT, and LVT and SLVT together
+     - 2.9%, 8.1%
+     - 3.8%, 10.2%: 1,173 more cells on faster Vt, 121 of them LVT clock
+       buffers and the rest from repair at the shorter period
+
+Closed in this release:
+
+- The fill bus's gate enable, which the shorter cycle made fail by 23.1 ps
+  (run 018), keeps 37.4 ps. Each gate of the F1 registers and of the output
+  lanes is copied at the clock tree stage into copies of at most 48 registers
+  at their centroid, and the F1 gate opens on ``fill_valid`` alone. No
+  exception, budget or uncertainty was changed.
+- The path report has classes for the packer's stages, its loop, the line
+  queue, the PLRU update and every clock gate enable.
+- The hold margin was measured again on this layout: sign-off reads at most
+  4.4 ps worse than the flow, 2.4 ps at 99% (``make hold-compare``), so the
+  9 ps margin stays.
+- The specification has a section for the grade with the time and slack of
+  every path class, and the reset and crossing figures at both periods.
+
+Still open or weak:
+
+- The fill bus meets hold at FF by the F1 registers' lead over the reference
+  alone. In the release layout it needs no delay cell, with 10.8 ps of hold slack
+  in sign-off, 1.8 ps over the repair margin. In three trial layouts some gate
+  copies came later and 98 to 295 fill bus bits took delay cells.
+- Splitting the output lane gates did not help ``op_ready`` (43.3 ps against
+  52.1 ps unsplit in run 018). It stays because that layout was the best of
+  the trials on the F1 enable and hold cells.
+- The idle clock tree grew with the 14 F1 gate copies on the ungated trunk:
+  idle clock buffer power 0.45 mW at TT against 0.22 mW in release 1.3.
+- No ECO stage was needed: the routed layout signs off as built.
+- The scan chains and netlist are new, so the chip's patterns must be made
+  again, and the timing models changed (``doc/integration.rst``).
+- The bench runs at 1.041667 ns on the RTL only, and the checks inside the
+  design run on the RTL only.
+- Unchanged points of release 1.3 and earlier: the line queue's install rate,
+  the SRAM estimates, the empty SRAM and sensor cells, and no shift timing
+  model (release 1.3 below).
+
+Nothing stood in ``signoff/pending`` or ``tb/pending``.
+
 
 Release 1.3
 ===========

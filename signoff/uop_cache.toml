@@ -37,15 +37,15 @@ lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_dro
 model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
-# The F1 group registers capture the fill bus and are clocked about 85 ps ahead of the
-# register mean at SS (about 48 ps at FF, make clock-report, run 021), so that the bus
-# meets hold against the budget's -min 0 without delay cells (10.8 ps at FF). Their
-# gate is split into 14 copies of at most 48 registers, whose enables from fill_valid
-# keep 37.4 ps at SS, the block's worst setup (specification, sections Clock tree and
-# Speed grade 2.0).
+# The F1 group registers capture the fill bus and are clocked about 89 ps ahead of the
+# register mean at SS (about 49 ps at FF, make clock-report, run 025), so that the fill
+# bus meets hold with few delay cells (121 in run 025, worst 7.4 ps at FF). Their gate
+# is split into 14 copies of at most 48 registers, whose enables from fill_valid keep
+# 31.9 ps at SS, the block's worst setup (specification, sections Clock tree and Speed
+# grade 2.0).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, about 85 ps ahead of the mean at SS, so that the fill bus meets hold without delay cells (10.8 ps at FF), while the enables of their 14 split gates keep 37.4 ps of setup at SS (run 021)"
+reason = "the fill bus registers are built early on purpose, about 89 ps ahead of the mean at SS, so that the fill bus meets hold with few delay cells (121, worst 7.4 ps at FF), while the enables of their 14 split gates keep 31.9 ps of setup at SS (run 025)"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
@@ -76,7 +76,7 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 # here. Their inputs are tied low by tie cells of their own and their outputs are open,
 # so no net of theirs carries a constant to a load or goes unread. Their flops have
 # constant pins only, so timing finds no endpoint at them. The structure and
-# constrained checks passed with the spares in place and nothing listed (run 023).
+# constrained checks passed with the spares in place and nothing listed (runs 023 and 025).
 
 # Power
 [power]
