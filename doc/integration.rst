@@ -10,11 +10,224 @@ macros and the thermal and droop sensor. The chip supplies two clocks, two
 resets, the logic supplies, a quiet sensor supply and the scan signals, and
 chains the sixteen caches on one register ring.
 
-The figures below that come from the layout were measured on release 2.0 in
-runs 020 and 021, which build the same layout of one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
+The figures below that come from the layout were measured on release 2.1 in
+run 025, which builds one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
 The sections on earlier releases give the figures of those releases, and a
 table or sentence that names another run gives that run's. Each table names
 the command that gives its figures.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with 580 spare cells in 29 clusters, laid out
+again, so that a later functional fix can be made in the metal layers alone
+(Micro-op cache specification, section Spare cells). The RTL, function,
+register map, ports, constraints, clocks, pins, pin order, abstract, outline,
+macro and sensor places, supplies, bump points and sensor views are those of
+release 2.0. ``cmp`` finds no difference between run 025's
+``build/handoff/uop_cache.pins`` and ``uop_cache.lef`` and release 2.0's (run
+021), and the 25 macro and sensor placements of the routed DEF are the same.
+Run 025 built release 2.1 from a clean checkout of ``66ba8ed`` and signed it
+off (SIGNOFF PASS), with 31.9 ps of setup at SS and 5.1 ps of hold at FF.
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 2.1 against 2.0
+   * - netlist, GDS, parasitics
+     - 59,360 placed cells, 580 of them spares (57,849), and 9,292 um2 of
+       standard cells, of which 75.3 um2 are spares (9,124 um2). Hold cells
+       are 1,459 (1,102), of which 121 sit on ``fill_ops`` (none) and 1,226
+       between clock branches (954). The clock tree has 1,197 buffers (848).
+   * - spare cells
+     - Named ``spare_*``, each input tied low by a tie cell of its cluster
+       and each output open, placed fixed and powered. ``make spare-report``
+       lists every cluster with its place and its free cells, and writes one
+       line for each cell to ``build/checks/spares/spares.tsv`` for an ECO.
+   * - scan chains
+     - The same 12,315 flops in the same order in the same 16 chains, with
+       the same inversions, as a trace of both final layouts from
+       ``scan_in`` to ``scan_out`` shows. The 58 spare flops are on no chain.
+       The function is unchanged, so release 2.0's patterns apply, but their
+       fault coverage must be graded again on the new netlist.
+   * - timing models
+     - New at every corner, and each now comes with a shift model
+       (``uop_cache_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``) and the
+       constraints it is timed in (``uop_cache_shift_model.sdc``, section
+       Timing models). The SS and TT models ask 7.7 and 5.0 ps more hold at
+       ``op_ready`` than the block needs (section Reading the views back).
+   * - port registers
+     - The F1 registers are clocked 89 ps ahead of the mean of the core
+       registers at SS and 49 ps at FF (87 and 49 ps), in ``make
+       clock-report``. The ``core_clk`` mean at the registers moved 25 ps
+       later at SS and 16 ps at FF.
+   * - power
+     - Idle is 5.5% of full load at TT (5.5%). The block takes 69.9 mW on
+       the hit workload at TT with each SRAM charged 2.23 mW (69.1 mW). The
+       spares leak 66 nW at TT in all.
+
+.. list-table:: Port timing from the models in ps, run 021 (2.0) against run 025 (2.1), from ``make check-views``
+   :header-rows: 1
+   :widths: 24 18 14 14 14 14
+
+   * - Ports
+     - Figure
+     - SS 2.0
+     - SS 2.1
+     - FF 2.0
+     - FF 2.1
+   * - ``fetch_valid``, ``fetch_addr``
+     - setup
+     - -25.7
+     - -35.9
+     - -43.4
+     - -34.5
+   * -
+     - hold
+     - 326.8
+     - 365.7
+     - 215.7
+     - 230.1
+   * - ``fill_*``
+     - setup
+     - -28.1
+     - -46.6
+     - -18.8
+     - -29.1
+   * -
+     - hold
+     - 364.8
+     - 386.7
+     - 217.8
+     - 234.2
+   * - ``op_ready``
+     - setup
+     - -86.1
+     - -111.5
+     - -53.9
+     - -64.3
+   * -
+     - hold
+     - 350.4
+     - 374.1
+     - 208.2
+     - 228.7
+   * - ``ring_in``
+     - setup
+     - 486.1
+     - 483.9
+     - 228.2
+     - 228.5
+   * -
+     - hold
+     - 89.5
+     - 86.6
+     - 62.3
+     - 61.4
+   * - ``fetch_ready``
+     - clock to output
+     - 615.7 to 745.9
+     - 622.6 to 784.6
+     - 350.7 to 418.3
+     - 360.2 to 440.1
+   * - ``fill_ready``
+     - clock to output
+     - 637.3 to 737.0
+     - 614.2 to 706.3
+     - 370.9 to 424.2
+     - 352.0 to 403.3
+   * - ``op_valid``, ``op_data``
+     - clock to output
+     - 528.3 to 691.4
+     - 553.4 to 741.8
+     - 293.9 to 383.8
+     - 310.3 to 408.5
+   * - ``ring_out``
+     - clock to output
+     - 376.3 to 485.8
+     - 408.2 to 506.6
+     - 198.9 to 248.8
+     - 210.4 to 260.0
+
+Most core figures moved with the later tree. The hold asked at the inputs rose
+by 14 to 39 ps at SS, and the outputs leave up to 50 ps later at SS, but the
+earliest change moved later as well, by 7 to 25 ps at SS, except at
+``fill_ready``. The chip must retime its paths at the block's ports with the
+new models.
+
+.. list-table:: Clock insertion delay in ps, low, mean and high, from ``make check-views`` (run 020 and run 025)
+   :header-rows: 1
+   :widths: 18 20 20 21 21
+
+   * - Clock pins
+     - SS 2.0
+     - SS 2.1
+     - FF 2.0
+     - FF 2.1
+   * - ``core_clk``
+     - 309.1, 425.7, 488.6
+     - 333.4, 450.6, 505.1
+     - 177.8, 245.1, 281.6
+     - 196.7, 261.5, 293.4
+   * - ``ring_clk``
+     - 157.8, 174.2, 190.5
+     - 164.9, 182.8, 200.3
+     - 93.2, 102.6, 112.0
+     - 96.3, 105.4, 115.9
+   * - sensor ``CLK``
+     - 413.7, -, 467.9
+     - 415.4, -, 470.8
+     - 243.6, -, 274.7
+     - 245.6, -, 277.2
+
+.. list-table:: Power and static drop at TT, run 021 (2.0) against run 025 (2.1)
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Figure
+     - 2.0
+     - 2.1
+     - From
+   * - block, hit workload
+     - 69.1 mW
+     - 69.9 mW
+     - ``make signoff``, power check
+   * - standard cells, hit workload
+     - 20.7 mW
+     - 21.7 mW
+     - ``make checks`` (idle check)
+   * - standard-cell leakage
+     - 47.7 uW
+     - 50.5 uW
+     - ``make checks`` (idle check)
+   * - standard cells, idle
+     - 1.14 mW
+     - 1.19 mW
+     - ``make checks`` (idle check)
+   * - idle against full load, TT / SS
+     - 5.5% / 7.5%
+     - 5.5% / 7.6%
+     - ``make checks`` (idle check)
+   * - idle while DISABLE holds a line, TT / SS
+     - 7.3% / 9.3%
+     - 7.5% / 9.6%
+     - ``make checks`` (idle check)
+   * - clock buffers, idle
+     - 0.45 mW
+     - 0.49 mW
+     - ``make idle-detail``
+   * - static drop on ``VDD`` / ``VSS`` / ``VDD_SENSOR``
+     - 1.17 / 1.34 / 0.10%
+     - 1.17 / 1.21 / 0.10%
+     - ``make signoff``, IR check
+
+Because the pins, abstract and constraints are those of release 2.0, the chip
+keeps its floorplan and its routes to the block. It swaps the netlist, GDS,
+parasitics and timing models, all from ``build/handoff/``, and retimes its
+clock and the paths at the block's ports. Release 2.0 builds from its build
+commit, ``48761eb``.
 
 Release 2.0
 ===========
@@ -508,7 +721,7 @@ written in a session of their own, so that no view mixes corners or modes.
 ``make check-views`` then reads the views back as the chip would (section
 Reading the views back).
 
-.. list-table:: Hand-off views in ``build/handoff/`` (``make views``, run 020)
+.. list-table:: Hand-off views in ``build/handoff/`` (``make views``, run 025)
    :header-rows: 1
    :widths: 18 36 46
 
@@ -530,6 +743,10 @@ Reading the views back).
    * - timing models
      - ``uop_cache_ss.lib``, ``uop_cache_tt.lib``, ``uop_cache_ff.lib``
      - functional mode at SS (0.63 V, 100 C), TT and FF
+   * - shift models
+     - ``uop_cache_shift_ss.lib``, ``uop_cache_shift_tt.lib``,
+       ``uop_cache_shift_ff.lib``
+     - scan shift at SS, TT and FF, with ``scan_en`` timed on both clocks
    * - netlist
      - ``uop_cache.v``
      - the routed netlist with stitched scan chains
@@ -538,9 +755,11 @@ Reading the views back).
      - extracted from the routed layout (ASAP7 has one set of RC rules, so the
        three are the same extraction)
    * - constraints
-     - ``uop_cache_func.sdc``, ``uop_cache_shift.sdc``
+     - ``uop_cache_func.sdc``, ``uop_cache_shift.sdc``,
+       ``uop_cache_shift_model.sdc``
      - each mode as read on the final layout, with the port budgets tied to the
-       register clocked nearest the mean arrival, and the derates
+       register clocked nearest the mean arrival, and the derates, and the
+       constraints that the shift models are timed in
    * - sensor views
      - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``,
        ``_tt.lib``, ``_ff.lib``, ``thermal_droop_sensor.v``
@@ -867,8 +1086,70 @@ uses 222.1 ps and 90.4 ps of its 937.5 ps bound at SS (``make check-views``,
 run 020). The chip
 should treat both pins as asynchronous.
 
-No model is written for scan shift. Shift runs at 10 ns with 2.5 ns budgets, and
-the chip times it from the netlist, the parasitics and ``uop_cache_shift.sdc``.
+Scan shift models
+-----------------
+
+For scan shift there is a model at each corner as well, written like the
+functional ones in a session with one corner loaded, without the driving
+cells and on the same parasitics. Both clocks run at 10 ns and every port
+has 2.5 ns each way on its own clock. Chains 0 to 14 are timed on
+``core_clk`` and chain 15 on ``ring_clk``.
+
+The shift mode holds ``scan_en`` at 1, so a model made from it would carry no
+arc at ``scan_en``, which the chip must time at 100 MHz because it falls
+before every capture and rises after it. The shift models are therefore
+timed in ``uop_cache_shift_model.sdc``, which the views step derives from the
+shift constraints in three ways:
+
+* The case analysis on ``scan_en`` is taken out.
+* ``scan_en`` keeps its 2.5 ns budget on ``core_clk`` and gets the same budget
+  on ``ring_clk`` as well. It reaches the SE pins of both domains, 12,375 on
+  ``core_clk`` and 95 on ``ring_clk``.
+* Two false paths cut ``scan_en`` on ``core_clk`` to the ``ring_clk``
+  registers and ``scan_en`` on ``ring_clk`` to the ``core_clk`` registers, so
+  that each domain is timed on its own clock's budget. Without them the
+  crossing bound of 937.5 ps applies and fails by about 3.9 ns at SS.
+
+Nothing else in the shift timing moves: every figure of the block is the
+same in both files on release 2.0's layout. The model writer leaves the two
+false paths out, as it does the crossing exceptions, so the chip must cut the
+two cross pairings as ``uop_cache_shift_model.sdc`` does.
+
+.. list-table:: Scan ports in the shift models in ps (``make check-views``, run 025)
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Ports
+     - Figure
+     - SS
+     - FF
+   * - ``scan_in[14:0]``
+     - setup, hold
+     - -51.8, 382.3
+     - -27.1, 227.9
+   * - ``scan_in[15]``
+     - setup, hold
+     - 162.0, -8.3
+     - 76.0, 15.2
+   * - ``scan_en`` on ``core_clk``
+     - setup, hold
+     - 1,424.6, 365.6
+     - 657.2, 225.9
+   * - ``scan_en`` on ``ring_clk``
+     - setup, hold
+     - 827.9, -203.6
+     - 403.1, -92.5
+   * - ``scan_out[14:0]``
+     - clock to output
+     - 565.3 to 762.7
+     - 325.9 to 441.6
+   * - ``scan_out[15]``
+     - clock to output
+     - 483.3 to 572.3
+     - 244.5 to 284.8
+
+At every other port the shift models give the functional models' figures,
+because the port paths are the same in both modes.
 
 Reading the views back
 ======================
@@ -894,8 +1175,27 @@ an abstract without its M3 blockage and a model of the wrong corner.
   the parasitics and the functional constraints, with the chip's clocks,
   derates, drivers and loads. Setup and hold are compared at inputs of every
   interface and clock to output at its outputs, and a figure more than 5 ps off
-  fails. On run 020 every figure agrees within 1.34 ps at SS, 1.17 ps at TT
-  and 1.20 ps at FF (56, 56 and 54 figures).
+  fails.
+* Each shift model in the same way, against the block's timing in
+  ``uop_cache_shift_model.sdc``, with every ``scan_in`` and ``scan_out`` bit
+  and the setup and hold of ``scan_en`` on each clock as well. An input
+  without a setup or hold check fails, so a model without its ``scan_en``
+  arcs fails. ``make check-views-selftest`` reads the FF shift model at SS,
+  which must fail.
+
+On run 025 every figure agrees within 5 ps but one at SS and TT, in both
+modes alike. At FF all agree within 3.93 ps (56 and 116 figures).
+
+.. code-block:: text
+
+   MODEL FAIL: SS: 1 of 56 figures differ by more than 5 ps, such as hold at op_ready 366.5 ps in the block, 374.1 in the model
+   MODEL FAIL: TT: 1 of 56 figures differ by more than 5 ps, such as hold at op_ready 278.4 ps in the block, 283.4 in the model
+   MODEL PASS: FF, 56 figures within 5.0 ps of the block's own timing, worst +3.93 ps
+
+This is open in ``signoff/pending``. The models ask the chip to hold
+``op_ready`` 7.7 ps longer at SS and 5.0 ps longer at TT than the block
+needs, which is on the safe side. On run 024, the same flow without the line
+queue region, every figure agreed within 2.54 ps.
 
 Up to release 1.1 the hold at ``op_ready`` was the exception. The models gave
 it as 285.6, 220.6 and 180.0 ps at SS, TT and FF against the block's own 278.6,
@@ -911,8 +1211,10 @@ the safe side, because the chip was asked to hold ``op_ready`` about 7 ps
 longer than the block needs. With the layouts of releases 1.2, 1.3 and 2.0
 the models and the block agree at ``op_ready`` too (350.4 ps in the model and
 350.1 ps in the block at SS in run 020, 336.2 and 335.9 ps in run 016, 312.1
-and 309.6 ps in release 1.2), but the cause was not worked on and may come
-back with another layout.
+and 309.6 ps in release 1.2). It came back with release 2.1's layout, where
+the block's hold at ``op_ready`` is set by the skid register
+``u_output_skid.output_valid`` through an ``AO332`` gate, 366.5 ps at SS
+against 374.1 ps in the model.
 
 Resets
 ======

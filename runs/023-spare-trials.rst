@@ -87,8 +87,10 @@ that ``make clock-report`` puts on the fill bus.
      -
      -
 
-Every trial's placed slack is within 5% of the period (46.9 ps), and no
-trial overflowed in global routing.
+Every trial's placed slack is within 5% of the period (46.9 ps). The first
+global route of each trial left 12 to 35 congestion markers in
+``8_route_congestion.rpt`` (28 for release 2.0), the incremental routes
+cleared them, and the router left no violation in any trial.
 
 What the trials showed
 ----------------------

@@ -237,3 +237,33 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,124
      - ``b1f6ca2``
+   * - `023 <023-spare-trials.rst>`_
+     - route, eight trial layouts of the spare cells; sign-off's timing and
+       logic checks on trial C
+     - +23.6 (C)
+     - 0
+     - +5.3 (C)
+     - 0
+     - 0
+     - 9,206 (C)
+     - ``84fc9c4`` to ``bcee4c7``
+   * - `024 <025-release-2.1.rst>`_
+     - SIGNOFF PASS, whole run and views, trial C without the line queue
+       region, before the review's fixes
+     - +23.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 9,206
+     - ``d07e773``
+   * - `025 <025-release-2.1.rst>`_
+     - SIGNOFF PASS, whole run, views and the bench at 1.041667 ns, release
+       2.1; the views' read-back fails at SS and TT on the ``op_ready`` hold
+     - +31.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,292
+     - ``66ba8ed``
