@@ -1996,7 +1996,23 @@ every free site, so a hold miss that follows must be padded with a spare
 Cost
 ----
 
-(leakage at TT and SS, idle power, drop and routing from run 025)
+The 580 spares take 75.3 um2 and leak 66 nW at TT in all (``make
+idle-detail``, run 025), and by the usual factor of about seven some 0.5 uW
+at SS, an estimate. They never switch, so idle power and the drop do not see them: the idle
+ratio stayed at 5.5% at TT, and the worst static drop fell from 1.34% to
+1.21% on ``VSS`` (run 025). They use only their own pins on M1, so they take
+no routing track until an ECO connects them. The wire length rose by 2.3%
+and the global router's congestion markers from 28 to 34, which comes from
+the new placement and the larger clock tree rather than from the spares.
+
+The layout around them did change. With the line queue region and the
+strips, the clock tree builder made smaller leaf clusters, 1,197 buffers
+against 848, and the tree is 25 ps longer at SS. The F1 gate copies came
+later against the reference register, which gave the F1 enable 31.9 ps of
+setup (37.4 ps in release 2.0) and took the fill bus's hold from 10.8 ps
+without delay cells to 7.4 ps with 121 of them. Section Port register gates
+explains why these two pull against each other. The hold cells rose from
+1,102 to 1,459 in all.
 
 Budgets
 =======
