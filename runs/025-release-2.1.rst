@@ -1,5 +1,5 @@
 Runs 024 to 026: release 2.1 with spare cells
-==============================================
+=============================================
 
 Release 2.1 is release 2.0 with 29 clusters of 20 spare cells, placed by the
 spare step of the placement stage (``runs/023-spare-trials.rst``). Runs 024
@@ -191,7 +191,24 @@ stands in ``signoff/pending``. Every other figure agrees within 3.93 ps.
 Run 026
 -------
 
-(filled in from run 026)
+Run 026 repeated ``make signoff`` without ``--record`` on a clean checkout of
+``86193a8``, after run 025's records and the comment changes, then ``make
+views``, ``make -k check-views``, ``make check-views-selftest``, ``make
+check-selftest``, ``make check-floorplan-def`` and ``make spare-report``. It
+gave SIGNOFF PASS with the record check comparing every figure with
+``runs/signoff.csv``, and its DEF is identical to run 025's. ``cmp`` finds
+the pin order and abstract identical to release 2.0's.
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   selftest spares_used: failed as expected, FAIL 1 spares are not tied and open, such as spare_c03_inv_0, and 0 may be used
+   CHECKS SELFTEST PASS: every check failed on its bad input
+   check_floorplan: passed
+
+``make -k check-views`` failed on the same figure as in run 025, and every
+other step exited 0.
 
 Not checked
 -----------

@@ -267,3 +267,14 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,292
      - ``66ba8ed``
+   * - `026 <025-release-2.1.rst>`_
+     - SIGNOFF PASS with the record compared, views, read-back (same
+       ``op_ready`` miss), selftests and floorplan check, repeat after run
+       025's records
+     - +31.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,292
+     - ``86193a8``
