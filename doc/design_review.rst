@@ -22,7 +22,7 @@ the proposed RTL change, which was committed while the review ran, and the
 findings came in before the release run. Rows 44 to 53 come from the review
 of release 2.1's spare cells, held on the plan's section and a draft of the
 specification's section Spare cells with the trial layout of run 023, before
-the release run. The reviewer built each of the section's example fixes from
+the release run. The review built each of the section's example fixes from
 the nearest cluster in a copy of the routed trial database and timed the
 changed paths at SS on placement estimates. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
