@@ -249,6 +249,8 @@ check-selftest:
 	  SCAN_NETLIST=$(CASES)/scan_chains_crossed.v STITCH_LOG=,scan_crossed,SCAN FAIL: chain 5 ends at scan_out\[6\])
 	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_unchained \
 	  SCAN_NETLIST=$(CASES)/scan_flop_unchained.v STITCH_LOG=,scan_unchained,SCAN FAIL: 32 of 33 scan flops are on a chain)
+	@$(call expect_fail,check-scan CHECKS_DIR=$(CHECKS_DIR)/selftest/scan_gate \
+	  SCAN_NETLIST=$(CASES)/scan_gate_held.v STITCH_LOG=,scan_gate,SCAN FAIL: gate chain3_gate holds chain net chain3_q0 at 1)
 	@$(call expect_fail,check-slvt SLVT_DESIGN=$(CASES)/slvt_heavy.v,slvt,SLVT FAIL: 40.0%)
 	@$(call expect_fail,check-idle CHECKS_DIR=$(CHECKS_DIR)/selftest/idle POWER_NETLIST=$(CASES)/idle_ungated.v \
 	  POWER_SPEF= POWER_SDC=$(CASES)/idle_ungated.sdc IDLE_VCD=$(CASES)/idle_ungated_idle.vcd \

@@ -384,8 +384,41 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Nets that the scan enable holds in shift mode: its port's net, and the output of
+# every cell whose inputs all lie on such nets
+set scan_enable_nets [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $scan_enable_nets $net]} {
+    continue
+  }
+  dict set scan_enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set held 1
+    set output "NULL"
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        if {[$other getNet] eq "NULL" || ![dict exists $scan_enable_nets [$other getNet]] && [$other getNet] ne $net} {
+          set held 0
+        }
+      } elseif {[$other isOutputSignal]} {
+        set output [$other getNet]
+      }
+    }
+    if {$held && $output ne "NULL"} {
+      lappend pending $output
+    }
+  }
+}
+
 # The register or port that drives a net, through the buffers and inverters that repair
-# put on scan nets
+# put on scan nets, and through the gates that an ECO put on them, whose inputs all lie
+# on nets that the scan enable holds but one
 proc scan_source {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -401,10 +434,20 @@ proc scan_source {net} {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $::scan_enable_nets [$iterm getNet]] && [$iterm getNet] ni $inputs} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
       return ""
     }
-    set net [[$inst findITerm A] getNet]
+    set net [lindex $inputs 0]
   }
   return ""
 }
@@ -839,6 +882,7 @@ foreach {kind master count} $target_spare_mix {
   lappend kind_names $kind
 }
 set cache [dict create]
+set eco_misses {}
 set header [format "%-12s %-9s %6s" group place points]
 foreach kind $kind_names {
   append header [format " %6s" $kind]
@@ -872,9 +916,16 @@ foreach row $rows {
     }
   }
   puts $line
-  if {[llength $missed] > 0} {
+  if {[llength $missed] > 0 && $allowed_used > 0} {
+    lappend eco_misses [format "%s lie up to %.1f um from a free %s, over %.0f um" $description $worst [join $missed {, }] $limit]
+  } elseif {[llength $missed] > 0} {
     fail [format "%s lie up to %.1f um from a free %s, over %.0f um" $description $worst [join $missed {, }] $limit]
   }
+}
+# The limits hold the places of the spares as the release placed them. After an ECO
+# the table shows what the next fix still has, and a miss is listed without failing.
+foreach miss $eco_misses {
+  puts "spares left after the ECO: $miss"
 }
 foreach kind $kind_names {
   if {![dict exists $free_places $kind]} {

@@ -20,6 +20,19 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 NOT_INSTANCES = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
+# Gates that an ECO may put on a chain, gated by the scan enable
+GATE = re.compile(r"^(AO21|AO22|OA21|NOR2|NOR3|NAND2|NAND3|XOR2)x\w*_ASAP7_75t_(R|L|SL)$")
+GATE_FUNCTIONS = {
+    "AO21": lambda p: (p["A1"] & p["A2"]) | p["B"],
+    "AO22": lambda p: (p["A1"] & p["A2"]) | (p["B1"] & p["B2"]),
+    "OA21": lambda p: (p["A1"] | p["A2"]) & p["B"],
+    "NOR2": lambda p: 1 - (p["A"] | p["B"]),
+    "NOR3": lambda p: 1 - (p["A"] | p["B"] | p["C"]),
+    "NAND2": lambda p: 1 - (p["A"] & p["B"]),
+    "NAND3": lambda p: 1 - (p["A"] & p["B"] & p["C"]),
+    "XOR2": lambda p: p["A"] ^ p["B"],
+}
+
 
 def fail(message):
     print(f"SCAN FAIL: {message}")
@@ -40,6 +53,7 @@ def read_netlist(path):
     text = re.sub(r"//[^\n]*", "", text)
 
     loads = {}
+    gates = []
     flops = 0
     spares = 0
     for match in INSTANCE.finditer(text):
@@ -65,14 +79,61 @@ def read_netlist(path):
             if "A" in pins and "Y" in pins:
                 kind = "inverter" if INVERTER.match(cell) else "buffer"
                 loads.setdefault(pins["A"], []).append((kind, name, pins["Y"]))
+        elif GATE.match(cell) and "Y" in pins:
+            gate = (name, GATE.match(cell).group(1), pins)
+            gates.append(gate)
+            for net in {net for pin, net in pins.items() if pin != "Y"}:
+                loads.setdefault(net, []).append(("gate", name, gate))
     for target, source in ASSIGN.findall(text):
         loads.setdefault(net_name(source), []).append(("buffer", "assign", net_name(target)))
     if flops == 0:
         fail(f"{path} holds no scan flop")
-    return loads, flops, spares
+    return loads, flops, spares, shift_constants(loads, gates)
 
 
-def trace(loads, chain):
+def shift_constants(loads, gates):
+    """Nets held in shift mode: scan_en at 1, through buffers, inverters and gates whose
+    inputs are all held."""
+    values = {"scan_en": 1}
+    pending = ["scan_en"]
+    while pending:
+        net = pending.pop()
+        for load in loads.get(net, []):
+            if load[0] in ("buffer", "inverter"):
+                output, value = load[2], values[net] ^ (load[0] == "inverter")
+            elif load[0] == "gate":
+                _, function, pins = load[2]
+                inputs = {pin: values.get(net_in) for pin, net_in in pins.items() if pin != "Y"}
+                if None in inputs.values():
+                    continue
+                output, value = pins["Y"], GATE_FUNCTIONS[function](inputs)
+            else:
+                continue
+            if output not in values:
+                values[output] = value
+                pending.append(output)
+    return values
+
+
+def gate_stage(gate, net, constants):
+    """A gate on a chain net passes the chain in shift mode where its other inputs are
+    held: returns 0 for a buffer, 1 for an inverter, None for logic or a blocked chain."""
+    _, function, pins = gate
+    inputs = {pin: net_in for pin, net_in in pins.items() if pin != "Y"}
+    if any(net_in != net and net_in not in constants for net_in in inputs.values()):
+        return None
+    outputs = []
+    for value in (0, 1):
+        values = {pin: value if net_in == net else constants[net_in] for pin, net_in in inputs.items()}
+        outputs.append(GATE_FUNCTIONS[function](values))
+    if outputs == [0, 1]:
+        return 0
+    if outputs == [1, 0]:
+        return 1
+    fail(f"gate {gate[0]} holds chain net {net} at {outputs[0]} in shift mode")
+
+
+def trace(loads, chain, constants):
     """Follow scan_in[chain] to the scan_out port that it reaches, counting stages and inversions."""
     net = f"scan_in[{chain}]"
     stages = 0
@@ -94,6 +155,10 @@ def trace(loads, chain):
                     fail(f"spare flop {name} is on chain {chain}, after {stages} stages")
                 if kind == "flop":
                     found.append(("flop", name, inverted + 1, output))
+                elif kind == "gate":
+                    stage = gate_stage(output, current, constants)
+                    if stage is not None:
+                        pending.append((output[2]["Y"], inverted + stage))
                 else:
                     pending.append((output, inverted + (kind == "inverter")))
         if not found:
@@ -134,9 +199,9 @@ def main():
     parser.add_argument("--stitch-log", help="log of the stitching step, whose lengths must agree")
     args = parser.parse_args()
 
-    loads, flops, spares = read_netlist(args.netlist)
+    loads, flops, spares, constants = read_netlist(args.netlist)
     print(f"scan chains: {spares} free spare flop{'' if spares == 1 else 's'} found and left out of the count")
-    chains = [trace(loads, chain) for chain in range(CHAINS)]
+    chains = [trace(loads, chain, constants) for chain in range(CHAINS)]
 
     # Cross-check against the stitching step
     if args.stitch_log:
