@@ -10,9 +10,10 @@
 BENCH_960_PERIOD_NS ?= 1.041667
 BENCH_DIR ?= build/bench_960
 BENCH_RTL_FILES ?= $(SIM_RTL_FILES)
+BENCH_DESIGN ?= design.json
 PYTHON ?= python3
 
-bench_960_count := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+bench_960_count := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' 2>/dev/null)
 bench_960_logs := $(foreach run,$(shell seq 1 $(or $(bench_960_count),0)),$(BENCH_DIR)/run$(run).log)
 
 .PHONY: bench-960 bench-960-inputs bench-960-selftest
@@ -24,8 +25,8 @@ bench-960-inputs:
 	$(need_sim)
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' "-v $(CELL_MODELS)" $(BENCH_RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | sed 's/ *+period_ns=[0-9.]*//' \
-	  > $(BENCH_DIR)/runs.txt || { echo "BENCH-960 FAIL: cannot read the bench runs from design.json"; exit 1; }
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' | sed 's/ *+period_ns=[0-9.]*//' \
+	  > $(BENCH_DIR)/runs.txt || { echo "BENCH-960 FAIL: cannot read the bench runs from $(BENCH_DESIGN)"; exit 1; }
 
 # Line N of runs.txt holds the plusargs of run N.
 $(BENCH_DIR)/run%.log: bench-960-inputs
@@ -42,7 +43,7 @@ bench_960_judge = ( failed=""; failures=0; count=0; \
       || grep -q -e "BENCH FAIL" -e "ERROR" -e '$$error' -e "[Aa]ssertion" $$log; then \
       failures=$$((failures + 1)); failed="$$failed, $$plusargs ($$log)"; fi; \
   done < $(BENCH_DIR)/runs.txt; \
-  if [ $$count -eq 0 ]; then echo "BENCH-960 FAIL: design.json lists no bench runs"; exit 1; fi; \
+  if [ $$count -eq 0 ]; then echo "BENCH-960 FAIL: $(BENCH_DESIGN) lists no bench runs"; exit 1; fi; \
   if [ $$failures -gt 0 ]; then echo "BENCH-960 FAIL: $$failures of $$count runs at $(BENCH_960_PERIOD_NS) ns: $${failed\#, }"; exit 1; fi; \
   echo "BENCH-960 PASS: $$count runs at $(BENCH_960_PERIOD_NS) ns" )
 
