@@ -24,7 +24,12 @@ of release 2.1's spare cells, held on the plan's section and a draft of the
 specification's section Spare cells with the trial layout of run 023, before
 the release run. The review built each of the section's example fixes from
 the nearest cluster in a copy of the routed trial database and timed the
-changed paths at SS on placement estimates. A ``test=`` entry is a run of the
+changed paths at SS on placement estimates. Rows 54 to 63 come from the review
+of ECO 2, the saturating STATUS counters, held on the plan's section, the
+specification and a plan of the fix with its spares, cut and joined nets, wire
+lengths and timing from a trial of the layout stage (run 027), before the
+release run. The review worked every count and event near the top through the
+plan's gates, with a small model of them. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -545,6 +550,92 @@ are sign-off runs.
      - low
      - The specification gives both counts.
      - none needed, text
+   * - 54
+     - After the fix the remaining spares lie up to 90 to 100 um from the
+       line queue's and the lookup's registers, against the reach limits of
+       30 and 40 um, and the plan neither ran the floorplan check with
+       ``SPARES_USED`` nor listed the miss.
+     - high
+     - The limits hold the places of the spares as the release placed
+       them. A fix uses spares, so on the ECO layout the floorplan check,
+       run with ``SPARES_USED=75``, prints the reach of what is left and
+       lists each kind over the limit without failing. The specification
+       (section ECO 2) and the run record give the figures, and the README
+       lists them as weak.
+     - ``make eco2-check-floorplan`` (run 028)
+   * - 55
+     - No bench run reached 254 or 255, so 253 + 2, 254 + 2, a read in the
+       saturating cycle and a reset at 255 were untested, and a layout
+       without the bit 0 gate (254 + 2 giving 0) would pass.
+     - medium
+     - The plan omitted the bench patch. ``eco/bench.patch`` gives the model
+       the rule and adds the saturation test at the end of ``test=dedup``,
+       and ``make eco2-bench-selftest`` makes each counter wrap again and
+       expects the test to fail.
+     - ``test=dedup`` on the ECO level, sign-off ``bench`` and ``gatesim``,
+       ``make eco2-bench-selftest`` (run 028)
+   * - 56
+     - Shift mode of the new gates was covered by no named check, since the
+       equivalence checks hold ``scan_en`` at 0. A scan input gate built
+       without its inverter would invert a chain and pass them.
+     - medium
+     - The ECO level's project checks run the shift simulation through all
+       16 chains and the four-state simulation on the ECO's own netlist, and
+       the chain trace follows each gate by its function with the scan
+       enable held.
+     - ``make eco2-checks`` (``check-scan``, ``check-xprop``) (run 028)
+   * - 57
+     - The ``xor2`` scan input gates are not constant in functional mode.
+       Each passes its count bit, so its path is timed and toggles, which
+       the plan's text and timing table left out.
+     - medium
+     - The stage times the scan inputs as well as ``D`` and ``SE`` and
+       stops on a miss, and the specification says which gates toggle.
+     - sign-off ``slack``, the stage's own report (run 028)
+   * - 58
+     - The plan justified the ``xor2`` form by count bits being 1 at
+       saturation, which is false for the duplicate counter's bit 0 at 254.
+       An ``xor2`` on that bit would turn 254 into 252.
+     - low
+     - The stage uses the ``xor2`` only where the chain is a bit that the
+       term reads, which leaves out that bit 0, and the text says so.
+     - sign-off ``equiv`` and ``rtl`` (run 028)
+   * - 59
+     - Timing covered functional setup at SS and hold at FF only, and
+       compared the stage's timing with the release's sign-off figures.
+     - low
+     - The run record compares the two levels' sign-off runs in every mode
+       and corner.
+     - sign-off ``slack`` on both levels (run 028)
+   * - 60
+     - Long new wires on small inputs were not checked for antennas, and a
+       diode cannot be added in metal.
+     - medium
+     - The kit has no antenna rules, so the sign-off command's antenna check
+       does not apply, as for the release.
+     - sign-off ``antenna`` (N/A, run 028)
+   * - 61
+     - The plan said M1 to M7 where the flow routes signals on M2 to M7.
+     - low
+     - Signals are routed on M2 to M7, and the vias to the cells' pins put
+       shapes on M1 and V1 as well. The frozen check gives the layers that
+       changed.
+     - sign-off ``frozen`` (run 028)
+   * - 62
+     - The ceiling of 250 rerouted nets would pass about 95 more than the
+       trial needed.
+     - low
+     - The ceiling is the plan's count of nets to route with room for 30
+       neighbours.
+     - sign-off ``goals`` (run 028)
+   * - 63
+     - The trials that decided the design cited no run, and "4 + 1 reset
+       nets" was unexplained.
+     - low
+     - Run 027 records the trials. Four terms read the reset, and the bit 0
+       gate of the trial read one more through its ``oa21``, which the fix
+       no longer uses.
+     - run 027
 
 Corrected figures
 =================

@@ -336,10 +336,15 @@ word. A write of 0x1 therefore flushes and enables the cache, and 0x3 flushes
 and disables it. Of the two resets only a core reset clears DISABLE
 (specification, section Cache disable).
 
-The STATUS fields are 8-bit counters that wrap. Only a core reset clears them,
-and reads do not. The simulation model of the sensor returns
-``{CTRL, 4'b1010}``. For example, after a write of 0x0A5 to SENSOR_CTRL a read
-of SENSOR_READING returns 0xA5A.
+Each STATUS field is an 8-bit counter that saturates. After every core cycle
+it holds its previous value plus the events of that cycle, but never more than
+255, and it stays at 255 until a core reset. We stop the counters there because
+a driver that polls STATUS cannot tell a counter that wrapped from one that is
+low. Releases up to 2.1 wrap, and release 2.2 saturates. Only a core reset
+clears the counters, and reads do not.
+
+The simulation model of the sensor returns ``{CTRL, 4'b1010}``. For example,
+after a write of 0x0A5 to SENSOR_CTRL a read of SENSOR_READING returns 0xA5A.
 
 Reset at the ports
 ==================
@@ -483,6 +488,19 @@ Rows that do not name DISABLE assume that it stays 0.
    * - a STATUS read during traffic
      - The counters are read in the core cycle that performs the request. Its
        order against nearby installs and drops is free.
+   * - a STATUS read in the cycle in which a counter reaches 255
+     - The read takes the counters as they stand at the start of that cycle,
+       so it does not see the cycle's events. It returns the count from before
+       the step, which is 254, or 253 or 254 for a double step of
+       ``drop_duplicate``, and every later read returns 255 until a core reset. As for any STATUS
+       read, the ports do not show which cycle that is.
+   * - a core reset while a counter is at 255 or reaches it
+     - The reset wins. The counter is 0 from the first edge in reset, and an
+       event in any cycle of the reset, the first one included, is not
+       counted. A read caught by the reset returns the value from before it
+       (such as 255) or the count after it.
+   * - a ring reset while a counter is at 255
+     - The counter stays at 255.
    * - a SENSOR_READING read after a SENSOR_CTRL write
      - Because transfers through the crossing are serialized, the read sees the
        reading taken with the new ``CTRL``.
