@@ -6,7 +6,7 @@ ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
 ECO2_HANDOFF_DIR := build/handoff_eco2
 ECO2_SIGNOFF_DIR := build/signoff/uop_cache_eco2
 
-.PHONY: eco2-bench-960 eco2-bench-selftest eco2-check-selftest eco2-idle-detail eco2-source eco2-synth eco2-layout eco2-finish eco2-checks eco2-signoff eco2-path-report eco2-pictures \
+.PHONY: eco2-bench-960 eco2-bench-selftest eco2-check-selftest eco2-idle-detail eco2-masks eco2-source eco2-synth eco2-layout eco2-finish eco2-checks eco2-signoff eco2-path-report eco2-pictures \
   eco2-views eco2-check-views eco2-spare-report eco2-check-floorplan
 
 # Patched copy of the sources
@@ -138,6 +138,19 @@ eco2-check-selftest: $(ECO2_PNR_DIR)/9_finish.odb
 
 eco2-signoff: eco2-finish
 	signoff run signoff/uop_cache_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR)
+
+# Masks that the fix changed: the sign-off command's frozen check, with every metal
+# and via layer held, on a copy of the ECO level's configuration in the build folder
+ECO2_ALL_LAYERS := "V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"
+
+eco2-masks: eco2-finish
+	@mkdir -p $(ECO2_DIR)
+	@sed 's/^layers = .*/layers = [$(ECO2_ALL_LAYERS)]/' signoff/uop_cache_eco2.toml > $(ECO2_DIR)/uop_cache_eco2_masks.toml
+	@grep -q '^layers = \["V0"' $(ECO2_DIR)/uop_cache_eco2_masks.toml || { echo "eco2-masks: no layers line in signoff/uop_cache_eco2.toml"; exit 1; }
+	-signoff run $(ECO2_DIR)/uop_cache_eco2_masks.toml --only frozen --out $(ECO2_DIR)/masks > $(ECO2_DIR)/masks.log 2>&1
+	@$(PYTHON) -c 'import json, sys; items = [item for item in json.load(open(sys.argv[1]))["checks"]["frozen"]["items"] \
+	  if item["name"].startswith("layer/")]; assert items, "no layer items"; \
+	  print("\n".join("%-10s %s" % (item["name"][6:], item["text"][:60]) for item in items))' $(ECO2_DIR)/masks/report.json
 
 # Worst paths of the ECO level's sign-off run
 eco2-path-report:

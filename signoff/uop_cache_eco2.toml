@@ -20,12 +20,12 @@ gds = "build/eco2/pnr/9_finish.gds"
 # The changed nets are routed on the signal layers M1 to M7 and their vias. Nets
 # that the fix must route again whole, such as the scan-enable leaf nets that lose
 # the counters' SE pins, already run partly on M6 and M7, so those layers change
-# too. The power grid's layers M8 and M9, and the vias V7 to V9 that only the grid
-# uses, are held.
+# too. The power grid's layers M8 and M9, the vias V7 to V9 that only the grid
+# uses, and V0 inside the cells are held.
 [frozen]
 start = "build/pnr/9_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only fix on the release's base masks: spare cells connected by signal routing below the power grid"
 
 # Ceilings of the ECO, set from its plan before the run
