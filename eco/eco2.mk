@@ -64,7 +64,7 @@ eco2-layout: $(ECO2_PNR_DIR)/8_route.odb
 eco2-finish: $(ECO2_PNR_DIR)/9_finish.odb $(ECO2_SYNTH_NETLIST)
 
 # Number of spare cells that the stage connected, from its log
-eco2_spares_used = $$(grep -o "^eco2: [0-9]* spare cells connected" $(ECO2_PNR_DIR)/8_route.log | grep -o "[0-9][0-9]*")
+eco2_spares_used = $$(sed -n 's/^eco2: \([0-9][0-9]*\) spare cells connected$$/\1/p' $(ECO2_PNR_DIR)/8_route.log)
 
 # Project checks on the ECO level
 # The same checks as the release's, on the patched RTL and bench, the ECO's
