@@ -12,12 +12,70 @@ chains the sixteen caches on one register ring.
 
 The figures below that come from the layout were measured on release 2.1 in
 run 025, which builds one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
-The sections on earlier releases give the figures of those releases, and a
-table or sentence that names another run gives that run's. Each table names
-the command that gives its figures.
+Release 2.2 is release 2.1 with a metal-only fix, and its own section gives the
+figures of run 028, which builds both levels. The sections on earlier releases
+give the figures of those releases, and a table or sentence that names another
+run gives that run's. Each table names the command that gives its figures.
 
-Release 2.1
+Release 2.2
 ===========
+
+Release 2.2 is release 2.1 with the STATUS counters saturating at 255 instead
+of wrapping (Micro-op cache interface, section Registers), made as a change of
+the metal layers alone on release 2.1's routed layout. Every cell keeps its
+master and place, fill included, so the base layers are release 2.1's, and 75
+of its spare cells are connected. The hand-off views are those of the ECO level
+``uop_cache_eco2``, in ``build/handoff_eco2/`` after ``make views``. Run 028
+built both levels from a clean checkout of ``8ed7fde`` and signed both off.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 2.2 against 2.1
+   * - register behaviour
+     - Each STATUS counter holds 255 where release 2.1 wrapped. Nothing else
+       in the function, the register map or the ports changes.
+   * - GDS
+     - M1 to M7 and the vias V1 to V6 change, for 155 nets routed again
+       around 75 connected spares. V0, V7 to V9, M8, M9 (the power grid), the
+       cells, the fill and the outline are release 2.1's (``make eco2-masks``
+       and the sign-off command's ``frozen`` check).
+   * - netlist and parasitics
+     - The same 164,282 instances, with 75 ``spare_*`` cells now connected,
+       31 ``SE`` and 31 ``SI`` pins of the counters' flops and one ``D`` pin
+       on new nets, and new ``eco2_*`` nets. New SPEF at every corner.
+   * - timing models
+     - New at every corner, functional and shift. Every port figure of the
+       functional models is within 1.43 ps of release 2.1's, and the shift
+       models ask 7.2 ps more setup of ``scan_en`` at SS (4.7 ps at FF),
+       which now also reaches the counters' selects. The SS and TT models
+       still ask 7.6 and 5.0 ps more hold at ``op_ready`` than the block
+       (``make check-views``, section Reading the views back).
+   * - scan chains
+     - The same flops in the same order and the same 16 chains with the same
+       inversions. The counters' scan inputs now pass through a gate that the
+       scan enable opens, and their scan enables through an OR with a
+       saturation term, both transparent in shift mode. Release 2.1's
+       patterns still shift. A capture with a counter at 255, or 254 for
+       ``drop_duplicate``, now loads the held count, so the patterns'
+       expected values and the fault coverage must be taken again from the
+       new netlist.
+   * - LEF, pin order, bump points
+     - Byte for byte release 2.1's (``cmp`` of run 028's views of both
+       levels).
+   * - SDC
+     - The same constraints. The port budgets name as ``-reference_pin``
+       the register at the mean clock arrival, which the view step picks on
+       the extracted layout, and it is now ``lane_ops[124]`` of lane 0 in
+       place of ``lane_ops[135]``. Both hang on the same gate of the tree, and the
+       files are equal with that name removed.
+   * - power
+     - The block takes 69.88 mW on the hit workload at TT (69.87), and idle
+       stays at 5.5% of full load. The scan input gates behind an OR are
+       constant in functional mode, and the terms and selects change only as
+       the counters' bits do.
 
 Release 2.1 is release 2.0 with 580 spare cells in 29 clusters, laid out
 again, so that a later functional fix can be made in the metal layers alone

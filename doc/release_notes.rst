@@ -4,8 +4,167 @@ Release notes
 
 The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
 1.041667 ns), all with the ports, pin order and outline of release 1.0, and
-release 2.0, a drop-in for release 1.3 at 1.0667 GHz. Release 2.1, release
-2.0 with spare cells, is described in the README.
+release 2.0, a drop-in for release 1.3 at 1.0667 GHz, and release 2.1, release
+2.0 with spare cells. Release 2.2, release 2.1 with a metal-only fix, is
+described in the README.
+
+Release 2.1
+===========
+
+Release 2.1 is the base level of release 2.2, whose RTL, bench, constraints and
+layout scripts are release 2.1's, so ``make finish`` still builds it. Its build
+commit is ``66ba8ed`` and its release commit ``65823bf``.
+
+Release 2.1 has release 2.0's RTL, bench, constraints, function, register
+map, pins, pin order, abstract, outline and macro and sensor places, and the
+same limits. It adds 580 spare cells in 29 clusters of 20 (inverters, a
+buffer, NAND, NOR, AND-OR, OR-AND, XOR and two scan flops, with two tie cells
+each), placed by query next to the control logic where fixes land and kept
+out of the sensor halo, the bank channels and the port register strips
+(``doc/spec.rst``, section Spare cells). The line queue's control registers
+were moved out of pair A's bank channel, so that a cluster stands beside
+them. The hand-off also has a scan shift timing model at every corner.
+
+The figures come from run 025 (``runs/025-release-2.1.rst``), a whole ``make
+signoff SIGNOFF_FLAGS=--record``, ``make views`` and the project's other
+checks on a clean checkout of commit ``66ba8ed``. The later commits add
+documents, run records, a selftest and comments, and change no built file
+but the comments of ``flow/settings.tcl``. The same run without ``--record``
+on a clean checkout of ``86193a8`` gave the same verdict and the same DEF with
+the record check comparing every figure (run 026). Figures that rest on the
+SRAMs' typical-only views are estimates.
+
+=======================================  ===================  ===============================
+Target                                   Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +31.9 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +5.1 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +550.1 ps setup (SS),
+                                         hold                 +13.5 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +490.8 ps (SS), +13.3 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          3.8%
+Standard-cell idle power / full load     at most 15%          5.5% (TT), 7.6% (SS)
+Static drop, ``VDD``                     at most 2%           1.17%
+Static drop, ``VSS``                     at most 2%           1.21%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           8.533 G ops/s        8.533 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,865 (59,360 placed, 580 spares)
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make path-report``
+on the sign-off run (``runs/025/worst_paths.txt``).
+
+.. list-table:: Release 2.1's targets, against release 2.0 (run 021)
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 (run 025)
+   * - SIGNOFF PASS and the project's checks
+     - yes
+     - SIGNOFF PASS and every check of ``make signoff``, from one ``make
+       signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+   * - setup, worst of each mode and corner
+     - +37.4 ps at SS
+     - +31.9 ps at SS (TT +144.9, FF +199.0, shift SS +467.7), at the F1
+       gate enables; every class is in ``runs/025/worst_paths.txt``
+   * - hold, worst of each mode and corner
+     - +5.9 ps at FF
+     - +5.1 ps at FF (SS +20.8, TT +15.0, shift FF +5.1); the fill bus
+       +7.4 ps at FF with 121 delay cells (10.8 ps, none)
+   * - bench
+     - 16 of 16 at 0.9375 ns, 12 of 12 at 1.041667 ns
+     - the same, unchanged bench
+   * - spares
+     - none
+     - 29 clusters of 20, 580 cells (522 usable and 58 tie cells), the mix,
+       keep-outs and reach as specified, every spare tied, open and on no
+       chain (``make check-floorplan``, ``make check-scan``)
+   * - reach, control registers to a cluster
+     - none
+     - 6.4 to 29.7 um in the standard-cell area, 29.1 to 38.2 um in the bank
+       channels, 30.5 um over the area (limits 30, 60 and 40 um)
+   * - abstract pins and pin order
+     - release 1.3's
+     - release 2.0's, byte for byte (``cmp``), read back by ``make
+       check-views``
+   * - ``make -k check-views``, shift models included
+     - passes, no shift model
+     - fails at SS and TT on one figure each: the models ask 7.7 and 5.0 ps
+       more hold at ``op_ready`` than the block (open, below); passes at FF
+       within 3.93 ps
+   * - idle ratio TT / SS; with DISABLE holding a line
+     - 5.5 / 7.5%; 7.3 / 9.3%
+     - 5.5 / 7.6%; 7.5 / 9.6%
+   * - static drop ``VDD`` / ``VSS`` / ``VDD_SENSOR``, SRAMs at 2.23 mW
+     - 1.17 / 1.34 / 0.10%
+     - 1.17 / 1.21 / 0.10%
+   * - placed cells with and without spares, area
+     - 57,849, 9,124 um2
+     - 59,360 and 58,780, 9,292 um2 (75.3 um2 of spares)
+   * - hold cells
+     - 1,102
+     - 1,459 (+32%: 121 on the fill bus and 272 more between branches on a
+       longer clock tree)
+   * - clock buffers
+     - 848
+     - 1,197 (+41%: the tree builder made smaller leaf clusters on the new
+       placement, see ``runs/025-release-2.1.rst``)
+   * - standard-cell power on the workload at TT, leakage, block power
+     - 20.66 mW, 47.7 uW, 69.15 mW
+     - 21.68 mW, 50.5 uW, 69.87 mW; the spares leak 66 nW
+   * - SLVT, and LVT and SLVT together
+     - 3.8%, 10.2%
+     - 3.8%, 11.3%
+
+Closed in this release:
+
+- Spare cells, placed by a scripted step in the placement stage from the
+  floorplan by query, kept from repair, resizing, the clock tree, fillers and
+  the chains, and listed by ``make spare-report`` for an ECO.
+- The scan and floorplan checks know the spares: a free spare flop must be
+  on no chain, a connected one on a chain, and the floorplan check holds the
+  spares to their count, mix, ties, keep-outs and reach. Each fails on a bad
+  input in ``make check-selftest``.
+- A review of the plan on a trial layout worked each example fix from the
+  nearest cluster. Its high finding, a fix on the line queue's control that
+  failed setup by up to 103 ps, led to the line queue region
+  (``doc/design_review.rst``, rows 44 to 53).
+- Scan shift timing models at every corner, with ``scan_en`` timed on both
+  clocks, read back by ``make check-views`` (``doc/integration.rst``).
+- The scan chains are those of release 2.0, flop for flop.
+- No ECO stage was needed: the routed layout signs off as built.
+
+Still open or weak:
+
+- ``make -k check-views`` fails at SS and TT on the hold at ``op_ready``,
+  which the models give 7.7 and 5.0 ps above the block's own, on the safe
+  side. A skid register sets this hold on this layout, as in releases 1.0 and
+  1.1, and the cause lies in the model writer's table for the pin. It stands
+  in ``signoff/pending``, so release 2.1 is signed off by the sign-off
+  command but not every one of its targets is met.
+- The F1 enable setup and the fill bus's hold pull against each other and
+  move by 20 to 40 ps between layouts. This layout has 31.9 ps of setup and
+  121 delay cells on the fill bus.
+- The hold margin of 9 ps is 1.7 times the difference that ``make
+  hold-compare`` measured on this layout (5.2 ps at most, 3.8 ps at 99%),
+  under the twice that set it.
+- The example fixes were timed on a trial layout with placement estimates.
+  No ECO has been routed on the release layout.
+- The lookup's reach is 29.7 um against the floorplan check's 30 um limit.
+- Unchanged from release 2.0: the bench at 1.041667 ns and the checks inside
+  the design run on the RTL only; the line queue's install rate, the SRAM
+  estimates and the empty SRAM and sensor cells (below).
+
+``signoff/pending`` holds the ``op_ready`` item above, and ``tb/pending`` is
+not used.
 
 Release 2.0
 ===========
