@@ -169,7 +169,6 @@ close $spares_file
 puts "eco2: [llength $free_spares] free spare gates in the table"
 
 set used_spares {}
-set new_nets {}
 set tie_nets {}
 set cut_nets {}
 
@@ -206,7 +205,6 @@ proc use_spare {inst name inputs {output NULL}} {
   }
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $::block $name]
-    lappend ::new_nets $output
   }
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
