@@ -2093,7 +2093,9 @@ counter:
 * Each register's ``SI`` pin gets a gate that passes the chain in shift mode and
   gives 1 in functional mode where ``full`` is 1. Where the chain comes from a
   count bit that the same term reads, an ``xor2`` of the chain and the inverted
-  scan enable serves, because that bit is 1 whenever the term is. Otherwise the
+  scan enable serves. In functional mode it turns the chain, which is that
+  bit's ``QN``, back into the bit, and the bit is 1 whenever the term is.
+  Otherwise the
   gate is an ``ao21`` or ``ao22`` that ORs the chain with the inverted scan
   enable, or an inverter of the chain followed by a ``nand2`` or ``nand3`` with
   the scan enable.
