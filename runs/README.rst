@@ -278,3 +278,36 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,292
      - ``86193a8``
+   * - `027 <027-eco2-trials.rst>`_
+     - ECO 2 layout stage in six forms on release 2.1's database; sign-off
+       of the ECO level on trials D (in part) and F
+     - +32.0 (F)
+     - 0
+     - +5.0 (F)
+     - 0
+     - 0
+     - 9,292
+     - working tree after ``65823bf``
+   * - `028 <028-release-2.2.rst>`_
+     - SIGNOFF PASS at both levels, whole run with ``--record``, views and
+       selftests, release 2.2; the ECO level's floorplan check failed on a
+       make rule and passed after its fix; the views' read-back fails at SS
+       and TT on the ``op_ready`` hold
+     - +35.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,292
+     - ``8ed7fde``
+   * - `029 <028-release-2.2.rst>`_
+     - SIGNOFF PASS at both levels with the record compared, ``make signoff``
+       exit 0, views, read-back (same ``op_ready`` miss) and the changed
+       layers, repeat after run 028's fix
+     - +35.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,292
+     - ``d972871``
