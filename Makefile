@@ -22,12 +22,6 @@ CORE_PERIOD_NS := 0.9375
 SRAM_VIEWS := build/views/fakeram_256x64.lib build/views/fakeram7_64x256.lib
 SYNTH_NETLIST := build/synth/uop_cache.v
 
-# ECO 2, on patched copies of the sources (eco/eco2.mk)
-ECO2_DIR := build/eco2
-ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(RTL_FILES))
-ECO2_BENCH_FILES := $(patsubst tb/%,$(ECO2_DIR)/tb/%,$(BENCH_FILES))
-ECO2_SYNTH_NETLIST := $(ECO2_DIR)/synth/uop_cache.v
-
 # A stage runs again only when the sha256 of its prerequisites differs from
 # the sums that its last successful run recorded. Dates alone only wake the
 # rule up: an unchanged stage just touches its target. The sums are taken
@@ -40,7 +34,6 @@ include tools/tools.mk
 include flow/checks.mk
 include flow/paths.mk
 include flow/bench.mk
-include eco/eco2.mk
 
 # SRAM views for sign-off and synthesis
 # The kit's Liberty gives each macro a clock energy of its own, so a copy
@@ -58,21 +51,17 @@ bench:
 	signoff run signoff/uop_cache.toml --only design,bench
 
 # Continuous integration
-# The function checks of both levels, the flow through placement with its own
-# stops, the placed netlist against the RTL, the early sign-off of the placed
-# DEF and of the ECO level's synthesized netlist, the floorplan check, the whole
-# bench at the 0.96 GHz grade's period and the proof of the one mutant that
-# sign-off leaves undecided, each with its selftest. Each step fails the target
-# on its own.
+# The function checks, the flow through placement with its own stops, the
+# placed netlist against the RTL, the early sign-off of the placed DEF, the
+# floorplan check, the whole bench at the 0.96 GHz grade's period and the proof
+# of the one mutant that sign-off leaves undecided, each with its selftest, and
+# the saturation test on counters that wrap. Each step fails the target on its
+# own.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff run signoff/uop_cache.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	$(MAKE) eco2-source
-	signoff run signoff/uop_cache_eco2.toml --only $(CI_FUNCTION) --out build/signoff/ci-eco2-function -j $(SIGNOFF_JOBS)
-	$(MAKE) eco2-synth
-	signoff run signoff/uop_cache_eco2.toml --early $(ECO2_SYNTH_NETLIST) --out build/signoff/ci-eco2-early -j $(SIGNOFF_JOBS)
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
 	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
@@ -81,24 +70,20 @@ ci:
 	$(MAKE) bench-960-selftest
 	$(MAKE) prove-fault-17
 	$(MAKE) prove-fault-17-selftest
+	$(MAKE) bench-saturate-selftest
 
 # Sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-# Both levels are rebuilt first, release 2.1 from the RTL to GDS and ECO 2 on
-# its routed database. Each level's verdict, the project's own checks on it and
-# the bench at the 0.96 GHz grade's period are all needed, so a failure of one
-# still lets the others run, and the target fails if any does.
-signoff: finish eco2-finish
+# The block is rebuilt from the RTL to GDS first. The verdict, the project's own
+# checks and the bench at the 0.96 GHz grade's period are all needed, so a
+# failure of one still lets the others run, and the target fails if any does.
+signoff: finish
 	@status=0; \
 	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) bench-960 || status=1; \
-	signoff run signoff/uop_cache_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) || status=1; \
-	$(MAKE) eco2-checks || status=1; \
-	$(MAKE) eco2-bench-960 || status=1; \
 	exit $$status
 
-# Hand-off views of both levels, in build/handoff/ and build/handoff_eco2/
-views: finish eco2-finish
+# Hand-off views, in build/handoff/
+views: finish
 	$(MAKE) handoff-views
-	$(MAKE) eco2-views

@@ -17,6 +17,16 @@ figures of run 028, which builds both levels. The sections on earlier releases
 give the figures of those releases, and a table or sentence that names another
 run gives that run's. Each table names the command that gives its figures.
 
+Release 2.3
+===========
+
+Release 2.3 is the next base layout. Its RTL holds the saturating STATUS
+counters of release 2.2, which synthesis now builds as ordinary logic, so the
+counters' scan flops take their scan inputs from the chain and their scan
+enables from the scan-enable tree like every other flop. The scan capture
+note of release 2.2 below therefore closes with release 2.3. Test patterns
+are generated from release 2.3's netlist.
+
 Release 2.2
 ===========
 

@@ -517,12 +517,12 @@ once, and the others count at most one per cycle. Lines dropped by a flush or
 by DISABLE (rule 5) are not counted. Core reset clears the counters, and flush
 leaves them. They are read over the ring as STATUS.
 
-From release 2.2 the counters saturate. After each core cycle a counter holds
-its previous value plus that cycle's events, but never more than 255, and it
-stays at 255 until a core reset. Releases up to 2.1 wrap. We changed this
-because a driver that polls STATUS cannot tell a counter that wrapped from one
-that is low. How a STATUS read or a reset meets a counter at 255 is given in
-the Micro-op cache interface, section Requests that meet.
+The counters saturate. After each core cycle a counter holds its previous
+value plus that cycle's events, but never more than 255, and it stays at 255
+until a core reset, so a driver that polls STATUS can tell a large count from
+one that wrapped. How a STATUS read or a reset meets a counter at 255 is given
+in the Micro-op cache interface, section Requests that meet. Releases up to
+2.1 wrap, and release 2.2 made the change in metal (see the release notes).
 
 .. list-table:: Saturation
    :header-rows: 1
@@ -2050,195 +2050,6 @@ without delay cells to 7.4 ps with 121 of them. Section Port register gates
 explains why these two pull against each other. The hold cells rose from
 1,102 to 1,459 in all.
 
-ECO 2: saturating status counters
-=================================
-
-Release 2.2 makes the four STATUS counters saturate (section Status counters)
-as a metal-only change on release 2.1's routed layout. Every cell keeps its
-master and its place, fill included, and the change only connects free spare
-cells. The RTL change is ``eco/rtl.patch`` and the bench's is
-``eco/bench.patch``. ``make`` applies both to a copy in ``build/eco2``, so
-``rtl/`` and ``tb/`` stay those of release 2.1, and ``eco/eco2_layout.tcl``
-makes the layout change on release 2.1's finished database.
-
-The netlist as found
---------------------
-
-Each counter bit is a scan flop (``SDFHx1``) with only a ``QN`` output, so the
-count is read inverted. Synthesis folded the synchronous core reset and the
-increment enable into each bit's ``D`` logic, and timing repair then spread the
-drop events over several nets that the three drop counters share. The
-saturating enable of the worked example in section Spare cells therefore has no
-single net to gate here. The drop counters' sums also arrive late, from the
-packer's close logic, with 69.8 to 107.7 ps of setup at SS in release 2.1 (run
-025), and those of ``installed`` with 192 ps or more.
-
-A gate in front of each ``D`` pin was tried first. A spare ``ao21`` beside the
-register cost 55 to 65 ps at SS, because the spares are small RVT cells, and
-only cluster ``spare_c01`` lies within 10 um of the drop counters. Most drop
-bits then missed setup, by up to 190 ps (run 027).
-
-Holding the count in the scan multiplexer
------------------------------------------
-
-The fix holds a saturated counter through the scan flop's own input
-multiplexer, which loads ``SI`` where ``SE`` is 1 and ``D`` otherwise. For each
-counter:
-
-* A term ``full`` is 1 where the count is 255 and the core reset is not
-  asserted. Two ``nor3`` and a ``nor2`` read the eight ``QN`` bits, a ``nand3``
-  joins them, and a ``nor2`` with the reset gives the term.
-* The ``SE`` pins of the counter's registers leave the scan-enable tree for a
-  select, the OR of ``full`` and ``scan_en``.
-* Each register's ``SI`` pin gets a gate that passes the chain in shift mode and
-  gives 1 in functional mode where ``full`` is 1. Where the chain comes from a
-  count bit that the same term reads, an ``xor2`` of the chain and the inverted
-  scan enable serves. In functional mode it turns the chain, which is that
-  bit's ``QN``, back into the bit, and the bit is 1 whenever the term is.
-  Otherwise the
-  gate is an ``ao21`` or ``ao22`` that ORs the chain with the inverted scan
-  enable, or an inverter of the chain followed by a ``nand2`` or ``nand3`` with
-  the scan enable.
-
-In functional mode a counter's next state is thus 255 where ``full`` is 1 and
-the sum otherwise. Its sums keep their own paths, and the select has more than
-110 ps of setup. A scan input behind an OR is then constant, while one behind
-an ``xor2`` follows its count bit, which is timed like any other path. The
-``xor2`` serves only where the chain is a bit that the term reads, so never on
-the duplicate counter's bit 0, which is 0 at 254. In shift mode the select is 1
-and every gate passes its chain, so the chains keep their order, length and
-inversions.
-
-The duplicate counter can step by two, so from 254 its sum wraps to 0. Its term
-is a count of 254 or more outside reset and holds bits 7 to 1 in the same way.
-Bit 0 keeps its scan pins, and its ``D`` pin gets the one gate of the fix on a
-late path, an ``ao21`` that ORs the sum's bit 0 with the term ANDed with the
-inverted sum of one upper bit. From 254 and 255 an upper bit of the sum is 0
-exactly when the sum wrapped. The stage takes the bit whose sum arrives first,
-and where an inverter drives it, as for bit 4 in release 2.1, that inverter's
-input is the inverted bit without a further gate.
-
-.. list-table:: Next state of ``drop_duplicate`` near the top
-   :header-rows: 1
-   :widths: 14 14 18 18 18 18
-
-   * - Count
-     - Drops
-     - Sum
-     - Bits 7 to 1
-     - Bit 0
-     - Next
-   * - 253
-     - 2
-     - 255
-     - sum
-     - sum
-     - 255
-   * - 254
-     - 0
-     - 254
-     - held at 1
-     - sum, 0
-     - 254
-   * - 254
-     - 1
-     - 255
-     - held at 1
-     - sum, 1
-     - 255
-   * - 254
-     - 2
-     - 0
-     - held at 1
-     - forced to 1
-     - 255
-   * - 255
-     - 1 or 2
-     - 0 or 1
-     - held at 1
-     - forced to 1, or sum 1
-     - 255
-
-Placement of the gates
-----------------------
-
-The stage takes the spares from ``make spare-report``'s table of release 2.1
-and checks each again in the database: every input on a tie net of its cluster
-and the output open. Each connected spare leaves its tie net on every input.
-The gates are taken in this order:
-
-1. the ``ao21`` of the duplicate counter's bit 0, next to its register;
-2. each counter's term, in the nearest cluster that holds the five cells, the
-   drop counters first;
-3. each counter's select, beside its term;
-4. the scan input gates. Where a chain comes from a count bit, that bit already
-   runs to its counter's term, so the gate goes to the term's cluster or the one
-   nearest to it, and the bit's new wire has a single end. A count bit's
-   ``QN`` is a small driver, and in a trial with two long branches on one bit
-   its edges reached 400 ps at SS, over the library's 320 ps limit. The gates
-   whose count bit runs to the farthest term are placed first.
-
-The reset and the scan enable come from the nearest net of their buffer trees
-with the polarity needed, and each cluster with scan input gates has its own
-inverter of the scan enable. The stage then routes again every net on a pin of
-a connected spare and every tie net that the spares left, checks setup and hold
-at the counters' ``D`` and ``SE`` pins and the slew and capacitance limits on
-extracted wires, and stops on a miss.
-
-In release 2.2 the stage connected 75 spares in seven clusters (run 028):
-
-.. list-table:: Spares connected
-   :header-rows: 1
-   :widths: 16 10 74
-
-   * - Cluster
-     - Cells
-     - Use
-   * - ``spare_c01``
-     - 14
-     - term and select of ``drop_full``, the ``ao21`` of ``drop_duplicate``
-       bit 0, four scan input gates
-   * - ``spare_c04``
-     - 14
-     - term and select of ``drop_duplicate``, five scan input gates
-   * - ``spare_c02``
-     - 14
-     - term and select of ``drop_overflow``, five scan input gates
-   * - ``spare_c03``
-     - 14
-     - term and select of ``installed``, five scan input gates
-   * - ``spare_c13``
-     - 13
-     - eight scan input gates
-   * - ``spare_c07``
-     - 4
-     - three scan input gates
-   * - ``spare_c11``
-     - 2
-     - one scan input gate
-
-The scan input gates are 14 ``ao21`` or ``ao22``, 5 ``xor2`` and 12 pairs of an
-inverter and a NAND, and each of the seven clusters has an inverter of the
-scan enable. No spare flop, ``buf`` or ``oa21`` is used.
-
-What it changes
----------------
-
-The fix cuts 31 ``SE`` pins from five scan-enable leaf nets, 31 ``SI`` pins from
-their chain nets and one ``D`` pin. The changed nets are routed on the signal
-layers M2 to M7, with vias down to the cells' pins on M1. Some nets that must
-be routed again whole, such as the
-scan-enable leaf nets that lose the counters' pins, already ran on M6 and M7,
-so those layers change as well. M8, M9 and the vias above M7 carry only the
-power grid and are untouched. The sign-off command's ``frozen`` check holds the
-ports, pins, pin order, outline, placement, base layers, clock tree and those
-upper layers, with no cell added, removed, moved or resized.
-
-After the ECO the remaining spares lie farther from the line queue and the
-lookup, because 75 of the central clusters' gates are used. The floorplan
-check prints the reach of what is left (section Spare cells), and a second fix
-in this area would have to come from clusters 60 to 100 um away.
-
 Budgets
 =======
 
@@ -2489,21 +2300,21 @@ take the write once or not at all, and its cycle is then not checked.
 interfaces whose DISABLE takes effect a cycle late and a cycle early, and both
 must fail on the cycle of the write.
 
-The ECO 2 level's bench (``eco/bench.patch``) gives the reference model the
-saturating counters and ends ``test=dedup`` with the saturation test, which
-also runs alone as ``+test=status_saturate``. With port traffic only, it drives
-each counter to 254 and past 255 and reads STATUS over the ring at 254, at 255
-and after three to five more events. ``drop_duplicate`` takes its double step
-once from 253 and, after a core reset, once from 254. For every step that
-reaches 255 a STATUS read is aimed at that very cycle, and it must land there
-and return the count from before the step. Then STATUS reads ``ffffffff``, a
-core reset follows, and it reads 0. The twelve runs stay within the sign-off
-command's limit, so the test has no run of its own. ``test=ring_flush`` starts
-each DISABLE round with a core reset, because the round counts its installs by
-the difference of two STATUS readings, which a saturated ``installed`` would
-spoil. ``make eco2-bench-selftest`` makes four copies of the patched line
-queue, each with one counter wrapping again, and the saturation test must fail
-on each with the STATUS read that shows the wrap.
+The reference model has the saturating counters, and ``test=dedup`` ends with
+the saturation test, which also runs alone as ``+test=status_saturate``. With
+port traffic only, it drives each counter to 254 and past 255 and reads STATUS
+over the ring at 254, at 255 and after three to five more events.
+``drop_duplicate`` takes its double step once from 253 and, after a core
+reset, once from 254. For every step that reaches 255 a STATUS read is aimed at
+that very cycle, and it must land there and return the count from before the
+step. Then STATUS reads ``ffffffff``, a core reset follows, and it reads 0. The
+twelve runs stay within the sign-off command's limit, so the test has no run of
+its own. ``test=ring_flush`` starts each DISABLE round with a core reset,
+because the round counts its installs by the difference of two STATUS
+readings, which a saturated ``installed`` would spoil. ``make
+bench-saturate-selftest`` makes four copies of the line queue, each with one
+counter's full term tied low so that it wraps again, and the saturation test
+must fail on each with the STATUS read that shows the wrap.
 
 When the region clocks run is not visible at the ports. Its effect shows in the
 idle power ratio, which is measured on the routed netlist.

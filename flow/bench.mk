@@ -57,3 +57,34 @@ bench-960-selftest:
 	@$(call expect_fail,bench-960 BENCH_DIR=$(CHECKS_DIR)/selftest/bench_early \
 	  BENCH_RTL_FILES="$(filter-out rtl/sensor_if.v,$(SIM_RTL_FILES)) $(CASES)/sensor_if_disable_early.v",bench_early,CACHE_CTRL write performed in cycle [0-9]*)
 	@echo "BENCH-960 SELFTEST PASS: the bench failed on a DISABLE a cycle late and a cycle early"
+
+# Saturation test on counters that wrap
+# Each copy of the line queue ties one counter's full term low (for
+# drop_duplicate also the term of its two-event step), so that the counter
+# wraps as it did up to release 2.1. The saturation test alone runs on each copy
+# at the 0.96 GHz grade's period and must fail on the first STATUS read that
+# shows the wrap.
+SATURATE_DIR = $(CHECKS_DIR)/selftest/saturate
+
+saturate_wrap_copy = sed "s/\(wire $(1)_\(full\|high\)\) = .*;/\1 = 1'b0;/" rtl/fill_line_queue.v \
+  > $(SATURATE_DIR)/fill_line_queue_$(1).v; \
+  if cmp -s rtl/fill_line_queue.v $(SATURATE_DIR)/fill_line_queue_$(1).v; then \
+  echo "BENCH SATURATE SELFTEST FAIL: no full term of $(1) found in rtl/fill_line_queue.v"; exit 1; fi
+
+saturate_wrap_bench = $(call expect_fail,bench-960 BENCH_DIR=$(SATURATE_DIR)/$(1) BENCH_DESIGN=$(SATURATE_DIR)/saturate.json \
+  BENCH_RTL_FILES="$(filter-out rtl/fill_line_queue.v,$(SIM_RTL_FILES)) $(SATURATE_DIR)/fill_line_queue_$(1).v",saturate_$(1),$(2))
+
+.PHONY: bench-saturate-selftest
+
+bench-saturate-selftest:
+	@mkdir -p $(SATURATE_DIR)
+	@echo '{"bench": {"plusargs": ["+test=status_saturate"]}}' > $(SATURATE_DIR)/saturate.json
+	@$(call saturate_wrap_copy,installed)
+	@$(call saturate_wrap_bench,installed,STATUS installed read [0-9]* after further events)
+	@$(call saturate_wrap_copy,drop_full)
+	@$(call saturate_wrap_bench,drop_full,STATUS drop_full read [0-9]* after further events)
+	@$(call saturate_wrap_copy,drop_overflow)
+	@$(call saturate_wrap_bench,drop_overflow,STATUS drop_overflow read [0-9]* after further events)
+	@$(call saturate_wrap_copy,drop_duplicate)
+	@$(call saturate_wrap_bench,drop_duplicate,STATUS drop_duplicate read 0 after two events from 254)
+	@echo "BENCH SATURATE SELFTEST PASS: the saturation test failed on each of the four counters wrapping"

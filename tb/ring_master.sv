@@ -50,6 +50,12 @@ module ring_master (
   realtime   ctrl_request_ns = 0;
   int        request_edges_left = 0;
 
+  // Ring edge that raises the request of the last read
+  bit        frame_read = 0;
+  int        read_requests = 0;
+  realtime   read_request_ns = 0;
+  int        read_edges_left = 0;
+
   initial begin
     ring_rst_n = 0;
     ring_in = 8'h00;
@@ -151,6 +157,7 @@ module ring_master (
       end
       ring_in = 8'h00;
       request_edges_left = 0;
+      read_edges_left = 0;
       last_checked = 0;
       last_position = -1;
       last_byte = 8'h00;
@@ -171,6 +178,8 @@ module ring_master (
         // The node takes the last byte at the next rising edge and raises its request one edge later.
         if (frame_position == 5 && frame_ctrl && accepted)
           request_edges_left = 2;
+        if (frame_position == 5 && frame_read && accepted)
+          read_edges_left = 2;
         frame_position = frame_position == 5 ? -1 : frame_position + 1;
       end else begin
         ring_in = idle_byte();
@@ -184,7 +193,7 @@ module ring_master (
     pin_low_history[0] = pin_low;
   end
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     if (request_edges_left > 0) begin
       request_edges_left--;
       if (request_edges_left == 0) begin
@@ -192,6 +201,14 @@ module ring_master (
         ctrl_requests++;
       end
     end
+    if (read_edges_left > 0) begin
+      read_edges_left--;
+      if (read_edges_left == 0) begin
+        read_request_ns = $realtime;
+        read_requests++;
+      end
+    end
+  end
 
   // Tasks start at a rising edge so that the process above picks them up at the next falling one.
 
@@ -224,6 +241,7 @@ module ring_master (
     frame_bytes[4] = data[23:16];
     frame_bytes[5] = data[31:24];
     frame_ctrl = header[6:5] == OP_WRITE && header[4] == 0 && header[3:0] == 0 && address == 8'h02;
+    frame_read = header[6:5] == OP_READ && header[4] == 0 && header[3:0] == 0;
     frame_aborted = 0;
     frame_done = 0;
     frame_pending = 1;
@@ -235,6 +253,7 @@ module ring_master (
     address_back = returned[1];
     data_back = {returned[5], returned[4], returned[3], returned[2]};
     frame_ctrl = 0;
+    frame_read = 0;
   endtask
 
   // Status 0 done, 1 ended by a ring reset

@@ -10,6 +10,13 @@ package uop_model_pkg;
   localparam int WAYS = 8;
   localparam int STAGES = 7;
 
+  // STATUS fields, by byte
+  localparam int COUNT_INSTALLED = 0;
+  localparam int COUNT_DROP_FULL = 1;
+  localparam int COUNT_DROP_OVERFLOW = 2;
+  localparam int COUNT_DROP_DUPLICATE = 3;
+  localparam int COUNT_MAX = 255;
+
   typedef enum int {SLOT_NONE, SLOT_LOOKUP, SLOT_PROBE, SLOT_WRITE} slot_kind_t;
   typedef enum int {HEAD_NEW, HEAD_WANT_PROBE, HEAD_PROBING, HEAD_HAVE_ROWS, HEAD_ISSUED} head_state_t;
 
@@ -161,7 +168,8 @@ class line_store;
     int           drop_full;
     int           drop_overflow;
     int           drop_duplicate;
-    bit [31:0]    status_offsets [$];
+    bit [31:0]    status_others [$];
+    int           counted [4];
 
     // Write window bookkeeping
     bit           window_written;
@@ -251,7 +259,8 @@ class line_store;
       drop_full = 0;
       drop_overflow = 0;
       drop_duplicate = 0;
-      status_offsets = '{32'd0};
+      status_others.delete();
+      counted = '{default: 0};
       cache_disabled = 0;
       flush_next = 0;
       pushed = 0;
@@ -349,17 +358,27 @@ class line_store;
       return {drop_duplicate[7:0], drop_overflow[7:0], drop_full[7:0], installed[7:0]};
     endfunction
 
-    function bit [31:0] add_bytes(bit [31:0] a, bit [31:0] b);
-      bit [31:0] sum;
-      for (int i = 0; i < 4; i++)
-        sum[8*i +: 8] = a[8*i +: 8] + b[8*i +: 8];
-      return sum;
+    // Each counter stops at 255 and stays there until a core reset.
+    function void count_event(int field);
+      counted[field]++;
+      case (field)
+        COUNT_INSTALLED: installed = installed < COUNT_MAX ? installed + 1 : COUNT_MAX;
+        COUNT_DROP_FULL: drop_full = drop_full < COUNT_MAX ? drop_full + 1 : COUNT_MAX;
+        COUNT_DROP_OVERFLOW: drop_overflow = drop_overflow < COUNT_MAX ? drop_overflow + 1 : COUNT_MAX;
+        default: drop_duplicate = drop_duplicate < COUNT_MAX ? drop_duplicate + 1 : COUNT_MAX;
+      endcase
+      foreach (status_others[i])
+        if (status_others[i][8*field +: 8] != 8'(COUNT_MAX))
+          status_others[i][8*field +: 8] = status_others[i][8*field +: 8] + 8'd1;
     endfunction
 
-    // Merged copies may disagree on the counters, so each copy keeps the offsets it may be off by.
+    // Merged copies may disagree on the counters, so each copy also keeps the words of the copies
+    // merged into it. They all see the same events from then on.
     function bit status_matches(bit [31:0] value);
-      foreach (status_offsets[i])
-        if (add_bytes(status_word(), status_offsets[i]) == value)
+      if (status_word() == value)
+        return 1;
+      foreach (status_others[i])
+        if (status_others[i] == value)
           return 1;
       return 0;
     endfunction
@@ -369,28 +388,19 @@ class line_store;
       drop_full = value[15:8];
       drop_overflow = value[23:16];
       drop_duplicate = value[31:24];
-      status_offsets = '{32'd0};
+      status_others.delete();
+    endfunction
+
+    function void add_status(bit [31:0] value);
+      if (status_matches(value))
+        return;
+      status_others.push_back(value);
     endfunction
 
     function void join_status(uop_model other);
-      bit [31:0] offset;
-      bit known;
-      foreach (other.status_offsets[i]) begin
-        offset = subtract_bytes(add_bytes(other.status_word(), other.status_offsets[i]), status_word());
-        known = 0;
-        foreach (status_offsets[j])
-          if (status_offsets[j] == offset)
-            known = 1;
-        if (!known)
-          status_offsets.push_back(offset);
-      end
-    endfunction
-
-    function bit [31:0] subtract_bytes(bit [31:0] a, bit [31:0] b);
-      bit [31:0] difference;
-      for (int i = 0; i < 4; i++)
-        difference[8*i +: 8] = a[8*i +: 8] - b[8*i +: 8];
-      return difference;
+      add_status(other.status_word());
+      foreach (other.status_others[i])
+        add_status(other.status_others[i]);
     endfunction
 
     function bit [1215:0] expected_data(response_t r);
@@ -626,6 +636,7 @@ class line_store;
       int probe_entry;
       group_t group;
 
+      counted = '{default: 0};
       if (in.rst) begin
         clear_core();
         return;
@@ -766,7 +777,7 @@ class line_store;
           if (!stage[2].cancelled && !flush) begin
             valid_bits[set][stage[2].way] = 1;
             plru_touch(set, stage[2].way);
-            installed++;
+            count_event(COUNT_INSTALLED);
             for (int r = 0; r < RECORDS; r++)
               if (records[r].valid) begin
                 if (records[r].addr == stage[2].addr)
@@ -791,7 +802,7 @@ class line_store;
         if (probe_entry >= 0) begin
           // A probe that hits frees its entry at the end of S1.
           if (probe_hit) begin
-            drop_duplicate++;
+            count_event(COUNT_DROP_DUPLICATE);
             queue[probe_entry].occupied = 0;
           end else begin
             queue[probe_entry].rows = stage[1].rows;
@@ -838,9 +849,9 @@ class line_store;
         if (cache_disabled && close_kind != 0 && close_kind != 4)
           disabled_counted++;
         case (close_kind)
-          1: drop_overflow++;
-          2: drop_duplicate++;
-          3: drop_full++;
+          1: count_event(COUNT_DROP_OVERFLOW);
+          2: count_event(COUNT_DROP_DUPLICATE);
+          3: count_event(COUNT_DROP_FULL);
           4: disabled_drops++;
           default: begin
             pushed = 1;
