@@ -28,12 +28,6 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	@$(call redo_if_changed,$(@D)/inputs.sha256,$(call SYNTH_RUN,$(RTL_FILES)))
 	@grep FLOW-040 $(@D)/synth.log; cat $(@D)/summary.rpt
 
-# The ECO's patched RTL, resynthesized by the same script for its equivalence check
-$(ECO2_SYNTH_NETLIST): $(ECO2_RTL_FILES) $(filter-out $(RTL_FILES),$(SYNTH_INPUTS))
-	@mkdir -p $(@D)
-	@$(call redo_if_changed,$(@D)/inputs.sha256,$(call SYNTH_RUN,$(ECO2_RTL_FILES)))
-	@grep FLOW-040 $(@D)/synth.log; cat $(@D)/summary.rpt
-
 # Equivalence
 EQUIV_PASS := build/equiv/pass
 # The netlist is proved against the RTL with scan_en held low and the scan
