@@ -13,9 +13,9 @@ CHECKS_DIR ?= build/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: idle-detail checks check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
+.PHONY: idle-detail checks check-keepout check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
 
-checks: check-xprop check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir
+checks: check-xprop check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-keepout
 
 # Verdicts
 # Every check ends in one line "NAME PASS: ..." or "NAME FAIL: ...". A run
@@ -204,6 +204,19 @@ IR_REPORT ?= build/signoff/uop_cache/report.json
 check-ir:
 	@$(PYTHON) scripts/ir_summary.py $(IR_REPORT)
 
+# Sensor keep-out on the routed layout
+# The floorplan check finds the blockages over the halo on the placed layout. This
+# reads every routed wire and via, special nets included, so that a shape of M1 to
+# M5 in the sensor or its halo fails however it got there.
+ROUTED_DEF ?= $(PNR_DIR)/9_finish.def
+KEEPOUT_DIR ?= $(CHECKS_DIR)/keepout
+
+check-keepout:
+	@$(call need_file,$(ROUTED_DEF),KEEPOUT)
+	@mkdir -p $(KEEPOUT_DIR)
+	@$(call verdict,env $(PNR_ENV) LAYOUT_DEF=$(ROUTED_DEF) $(OPENROAD) -no_init -exit scripts/check_keepout.tcl,$(KEEPOUT_DIR)/run.log,KEEPOUT) \
+	  || { grep -h "^keepout: net" $(KEEPOUT_DIR)/run.log; exit 1; }
+
 # Clock branches and hold cells
 # A report for judging the clock tree, with no verdict. Routed stages are timed
 # on the extracted SPEF, and earlier stages on placement estimates.
@@ -211,19 +224,25 @@ CLOCK_STAGE ?= 8_route
 CLOCK_RESULTS_DIR ?= $(PNR_DIR)
 CLOCK_SPEF ?= $(if $(filter 8_route 9_finish,$(CLOCK_STAGE)),$(CLOCK_RESULTS_DIR)/8_route.spef)
 CLOCK_REPORT_DIR ?= $(CHECKS_DIR)/clock
+# Spare clusters and regions for the places, and the placed cells for the free space
+# that the tree builder found. CLOCK_AREA_DEF may name another release's layout.
+CLOCK_AREA_DEF ?= $(CLOCK_RESULTS_DIR)/$(CLOCK_STAGE).def
+CLOCK_PLACE_DEF ?= $(CLOCK_RESULTS_DIR)/6_place.def
 
 .PHONY: clock-report
 
 clock-report:
 	$(need_pnr)
-	@for input in $(CLOCK_RESULTS_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF); do \
+	@for input in $(CLOCK_RESULTS_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) $(CLOCK_AREA_DEF) $(CLOCK_PLACE_DEF); do \
 	  test -s $$input || { echo "clock-report: cannot run, $$input is missing or empty"; exit 1; }; \
 	done
 	@mkdir -p $(CLOCK_REPORT_DIR) && rm -f $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_*.txt
 	@env $(PNR_ENV) RESULTS_DIR=$(CLOCK_RESULTS_DIR) STAGE=$(CLOCK_STAGE) SPEF=$(CLOCK_SPEF) REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	  AREA_DEF=$(CLOCK_AREA_DEF) PLACE_DEF=$(CLOCK_PLACE_DEF) \
 	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE).log 2>&1 \
 	  || { tail -n 5 $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE).log; exit 1; }
-	@cat $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_branches.txt $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_hold.txt
+	@cat $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_branches.txt $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_hold.txt \
+	  $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_leaves.txt
 
 # Checks on bad inputs
 # Each check must fail on its case in tests/cases, with the reason given.
@@ -272,6 +291,17 @@ check-selftest:
 	@sed 's/ ( spare_c03_inv_0 A )//' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/used.def
 	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/used.def,spares_used,FAIL 1 spares are not tied and open)
 	@$(call expect_fail,spare-report SPARE_DEF=$(PNR_DIR)/5_scan_swap.def SPARE_REPORT_DIR=$(CHECKS_DIR)/selftest/spares/report,spares_report,holds no spare cells)
+	@rm -rf $(CHECKS_DIR)/selftest/keepout && mkdir -p $(CHECKS_DIR)/selftest/keepout
+	@$(call need_file,$(ROUTED_DEF),selftest keepout)
+# One M3 wire is added to the first routed net, running up through the middle of the
+# sensor from 4 um below its halo to 4 um above it.
+	@awk '$$3 == "thermal_droop_sensor" && $$5 == "FIXED" {x = $$7 + 6000; y = $$8} /^NETS / {nets = 1} {print} \
+	  nets && !added && /^ *\+ ROUTED / && !/;[[:space:]]*$$/ {print "      NEW M3 ( " x " " y - 8000 " ) ( * " y + 24000 " )"; added = 1}' \
+	  $(ROUTED_DEF) > $(CHECKS_DIR)/selftest/keepout/crossing.def
+	@$(call expect_fail,check-keepout ROUTED_DEF=$(CHECKS_DIR)/selftest/keepout/crossing.def \
+	  KEEPOUT_DIR=$(CHECKS_DIR)/selftest/keepout/crossing,keepout_wire,KEEPOUT FAIL: .* nets in the sensor halo .*M3 [1-9])
+	@$(call expect_fail,check-keepout ROUTED_DEF=$(FLOORPLAN_DEF) KEEPOUT_DIR=$(CHECKS_DIR)/selftest/keepout/placed,keepout_placed,KEEPOUT FAIL: .* holds no routed signal wires)
+	@$(call expect_fail,check-keepout ROUTED_DEF=$(CHECKS_DIR)/selftest/keepout/missing.def,keepout_missing,KEEPOUT FAIL: cannot run)
 	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
 
 # Hand-off views

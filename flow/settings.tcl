@@ -309,7 +309,8 @@ proc save_stage {stage} {
 }
 
 # Steps that routers differ in
-# The plain commands below build a tree without the planned skew and leave it as built.
+# The plain commands below build a tree without the planned skew and leave it as built,
+# and time the timing model sessions with the timer's own defaults.
 # The make include names a file that redefines them for the router in use.
 proc build_clock_tree {} {
   clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers
@@ -320,6 +321,8 @@ proc balance_clock_tree {} {}
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
 }
+
+proc prepare_model_timing {} {}
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)

@@ -59,6 +59,7 @@ if {[regexp {^(SHIFT_)?(SS|TT|FF)$} $view -> shift corner]} {
     set mode_sdc shift_model.sdc
     set model ${design_name}_shift_$corner
   }
+  prepare_model_timing
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
