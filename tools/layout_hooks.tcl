@@ -18,3 +18,11 @@ proc balance_clock_tree {} {
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# The model writer counts the inputs of a gate that one port reaches as switching
+# together more often than the block's own timing does. At the output skid's AO332
+# gates this asked 7.3 ps more hold at op_ready at SS, where the block's own check
+# moves by 0.1 ps with the setting, so the model sessions time such inputs one by one.
+proc prepare_model_timing {} {
+  set_joint_inputs 0
+}
