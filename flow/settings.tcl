@@ -147,6 +147,21 @@ set spare_groups {
 }
 set spare_group_clusters 15
 
+# Late control groups, whose fixes land on paths with little setup to spare. In release
+# 2.2 a small RVT gate 10 um from the drop counters cost 55 to 65 ps, and only one
+# cluster stood that near. Each of these groups gets one of the first clusters, beside its
+# middle register, from the same share of cells.
+set spare_late_groups {
+  line_queue_counters {u_fill_packer.u_line_queue.installed* u_fill_packer.u_line_queue.drop_*} {}
+  line_queue_control {u_fill_packer.u_line_queue.*} {*g_entry* *held_rows* *installed* *drop_*}
+  packer_close {u_fill_packer.line_open* u_fill_packer.line_overflow* u_fill_packer.line_op_count* u_fill_packer.line_field_count* u_fill_packer.line_field_valid* u_fill_packer.f2_valid* u_fill_packer.f2_start* u_fill_packer.f2_end*} {}
+  lookup_control {u_tag_lookup.s?_* u_tag_lookup.head_* u_tag_lookup.record_valid*} {*addr* *row*}
+  ring_sensor {u_ring_node.* u_sensor_if.*} {}
+}
+# Largest distance, along x plus y, from the middle register of a late group to the
+# nearest cell of a cluster, as the floorplan check measures it on the placed layout
+set spare_late_reach 10.0
+
 # The first placement puts most of the line queue's control registers in pair A's bank
 # channel, 36 to 52 um from the nearest possible cluster, where a fix on its counters
 # failed setup by up to 103 ps. Those registers go to a region beside a cluster.

@@ -206,7 +206,8 @@ proc take_place {point} {
 }
 
 # Cluster places
-# Each control group first gets a cluster at the centroid of its registers. Further
+# Each late group, and then each control group without a cluster near its centroid,
+# gets a cluster at the centroid of its registers. Further
 # clusters go, one by one, to the register of any group that lies farthest from every
 # cluster, until the groups hold their share. A register in a bank channel counts only
 # the distance beyond the nearest point outside the channel, since no cluster may come
@@ -214,6 +215,55 @@ proc take_place {point} {
 # point of the grid farthest from every cluster.
 set places {}
 set grid_points $candidates
+
+# Late control groups first
+# Each takes the free point nearest to its middle register, the one with the least
+# distance to all the others, so that the cluster stands beside most of the group even
+# where the registers lie in two or three places.
+foreach {group patterns excluded} $spare_late_groups {
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set match 0
+      }
+    }
+    if {$match} {
+      lappend points [$inst getLocation]
+    }
+  }
+  if {[llength $points] == 0} {
+    error "spares: no register matches the $group late group"
+  }
+  set middle {}
+  set least {}
+  foreach point $points {
+    set total 0
+    foreach other $points {
+      incr total [distance $point $other]
+    }
+    if {$least eq {} || $total < $least} {
+      set middle $point
+      set least $total
+    }
+  }
+  set place [take_place $middle]
+  lappend places [list $group $place]
+  puts [format "spares: late group %s, %d registers, cluster %.1f um from the middle register" $group [llength $points] \
+    [expr {double([distance $place $middle]) / $dbu}]]
+}
+
 set focus_registers {}
 foreach {group patterns excluded} $spare_groups {
   set registers [dict get $group_registers $group]
@@ -232,7 +282,9 @@ foreach {group patterns excluded} $spare_groups {
     lappend focus_registers [list $group $point $offset]
   }
   set centroid [list [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]]
-  lappend places [list $group [take_place $centroid]]
+  if {[lindex [nearest $centroid [lmap place $places {lindex $place 1}]] 1] > $separation} {
+    lappend places [list $group [take_place $centroid]]
+  }
 }
 while {[llength $places] < $spare_group_clusters} {
   set farthest {}
