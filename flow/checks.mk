@@ -278,6 +278,16 @@ check-selftest:
 	@rm -rf $(CHECKS_DIR)/selftest/flow && mkdir -p $(CHECKS_DIR)/selftest/flow && cp flow/*.tcl $(CHECKS_DIR)/selftest/flow/
 	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/settings.tcl
 	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/flow,floorplan,FAIL the settings give a core of {})
+# Late groups: a reach that no cluster meets, a group that matches no register, and a
+# group without its list of excluded patterns
+	@rm -rf $(CHECKS_DIR)/selftest/late && for case in reach unmatched malformed; do \
+	  mkdir -p $(CHECKS_DIR)/selftest/late/$$case && cp flow/*.tcl $(CHECKS_DIR)/selftest/late/$$case/; done
+	@sed -i 's/^set spare_late_reach .*/set spare_late_reach 0.5/' $(CHECKS_DIR)/selftest/late/reach/settings.tcl
+	@sed -i '/^set spare_late_groups/,/^}/s/^  ring_sensor .*/  ring_sensor {u_ring_nodes.*} {}/' $(CHECKS_DIR)/selftest/late/unmatched/settings.tcl
+	@sed -i '/^set spare_late_groups/,/^}/s/^\(  ring_sensor .*\) {}$$/\1/' $(CHECKS_DIR)/selftest/late/malformed/settings.tcl
+	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/late/reach,late_reach,FAIL late group [a-z_]*: the middle register .* over 0.5 um)
+	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/late/unmatched,late_unmatched,FAIL no register matches the late group ring_sensor)
+	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/late/malformed,late_malformed,FAIL the settings give no usable late groups)
 	@rm -rf $(CHECKS_DIR)/selftest/spares && mkdir -p $(CHECKS_DIR)/selftest/spares
 # The cells of one cluster are moved 8 um west of the first unmirrored op-slot or pool
 # macro, into the bank channel on its west side and clear of the halos.

@@ -20,6 +20,7 @@ source $::env(FLOW_DIR)/spares.tcl
 
 # Placement with the chains
 global_placement -density $place_density -timing_driven -incremental
+source $::env(FLOW_DIR)/spares_follow.tcl
 
 # Port buffers
 # Each port that switches keeps a buffer of its own to the end of the flow. Later

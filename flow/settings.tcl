@@ -152,8 +152,7 @@ set spare_group_clusters 15
 # cluster stood that near. Each of these groups gets one of the first clusters, beside its
 # middle register, from the same share of cells.
 set spare_late_groups {
-  line_queue_counters {u_fill_packer.u_line_queue.installed* u_fill_packer.u_line_queue.drop_*} {}
-  line_queue_control {u_fill_packer.u_line_queue.*} {*g_entry* *held_rows* *installed* *drop_*}
+  line_queue {u_fill_packer.u_line_queue.*} {*g_entry* *held_rows*}
   packer_close {u_fill_packer.line_open* u_fill_packer.line_overflow* u_fill_packer.line_op_count* u_fill_packer.line_field_count* u_fill_packer.line_field_valid* u_fill_packer.f2_valid* u_fill_packer.f2_start* u_fill_packer.f2_end*} {}
   lookup_control {u_tag_lookup.s?_* u_tag_lookup.head_* u_tag_lookup.record_valid*} {*addr* *row*}
   ring_sensor {u_ring_node.* u_sensor_if.*} {}

@@ -215,14 +215,12 @@ proc take_place {point} {
 # point of the grid farthest from every cluster.
 set places {}
 set grid_points $candidates
+set late_patterns [dict create]
 
-# Late control groups first
-# Each takes the free point nearest to its middle register, the one with the least
-# distance to all the others, so that the cluster stands beside most of the group even
-# where the registers lie in two or three places.
-foreach {group patterns excluded} $spare_late_groups {
+# The placed registers that a late group's patterns match
+proc late_group_points {patterns excluded} {
   set points {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
@@ -243,9 +241,11 @@ foreach {group patterns excluded} $spare_late_groups {
       lappend points [$inst getLocation]
     }
   }
-  if {[llength $points] == 0} {
-    error "spares: no register matches the $group late group"
-  }
+  return $points
+}
+
+# The point with the least distance to all the others
+proc middle_point {points} {
   set middle {}
   set least {}
   foreach point $points {
@@ -258,8 +258,22 @@ foreach {group patterns excluded} $spare_late_groups {
       set least $total
     }
   }
+  return $middle
+}
+
+# Late control groups first
+# Each takes the free point nearest to its middle register, the one with the least
+# distance to all the others, so that the cluster stands beside most of the group even
+# where the registers lie in two or three places.
+foreach {group patterns excluded} $spare_late_groups {
+  set points [late_group_points $patterns $excluded]
+  if {[llength $points] == 0} {
+    error "spares: no register matches the $group late group"
+  }
+  set middle [middle_point $points]
   set place [take_place $middle]
   lappend places [list $group $place]
+  dict set late_patterns $group [list $patterns $excluded]
   puts [format "spares: late group %s, %d registers, cluster %.1f um from the middle register" $group [llength $points] \
     [expr {double([distance $place $middle]) / $dbu}]]
 }
@@ -363,7 +377,36 @@ proc row_orient {x y width} {
   }
   error "spares: no row holds a cell at [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] um"
 }
+# Puts a cluster's cells in rows from its point, clear of every fixed cell, and fixes them
+proc place_cells {cells point} {
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  lassign $point x0 y0
+  set row_width [expr {$width / $::spare_cluster_rows}]
+  set left [expr {[$::core xMin] + ($x0 - $row_width / 2 - [$::core xMin]) / $::site_width * $::site_width}]
+  set bottom [expr {[$::core yMin] + ($y0 - [$::core yMin]) / $::row_height * $::row_height}]
+  set x $left
+  set y $bottom
+  foreach inst $cells {
+    if {$x - $left >= $row_width && $y < $bottom + ($::spare_cluster_rows - 1) * $::row_height} {
+      set x $left
+      set y [expr {$y + $::row_height}]
+    }
+    set cell_width [[$inst getMaster] getWidth]
+    set x [free_x $x $y $cell_width]
+    $inst setOrient [row_orient $x $y $cell_width]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    dict lappend ::fixed_spans $y [list $x [expr {$x + $cell_width}]]
+    incr x $cell_width
+  }
+}
+
 set index 0
+set late_clusters {}
 foreach place $places {
   lassign $place group point
   set cluster [format "%sc%02d" $spare_prefix $index]
@@ -394,30 +437,11 @@ foreach place $places {
     $net setDoNotTouch 1
   }
 
-  set width 0
-  foreach inst $cells {
-    incr width [[$inst getMaster] getWidth]
+  place_cells $cells $point
+  if {$index < [dict size $late_patterns]} {
+    lappend late_clusters [list $group $cluster $cells]
   }
   lassign $point x0 y0
-  set row_width [expr {$width / $spare_cluster_rows}]
-  set left [expr {[$core xMin] + ($x0 - $row_width / 2 - [$core xMin]) / $site_width * $site_width}]
-  set bottom [expr {[$core yMin] + ($y0 - [$core yMin]) / $row_height * $row_height}]
-  set x $left
-  set y $bottom
-  foreach inst $cells {
-    if {$x - $left >= $row_width && $y < $bottom + ($spare_cluster_rows - 1) * $row_height} {
-      set x $left
-      set y [expr {$y + $row_height}]
-    }
-    set cell_width [[$inst getMaster] getWidth]
-    set x [free_x $x $y $cell_width]
-    $inst setOrient [row_orient $x $y $cell_width]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
-    dict lappend fixed_spans $y [list $x [expr {$x + $cell_width}]]
-    incr x $cell_width
-  }
   puts [format "spares: cluster %s for %s at %.1f %.1f um, %d cells" $cluster $group \
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $cells]]
   incr index

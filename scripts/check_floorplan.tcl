@@ -56,6 +56,7 @@ set target_group_reach 30.0
 set target_channel_reach 60.0
 set target_area_reach 40.0
 set target_area_pitch 2.0
+set target_late_reach 10.0
 
 # Settings
 if {$core_utilization != $target_utilization || $aspect_ratio != $target_ratio} {
@@ -84,7 +85,7 @@ if {$macro_row_halo < $target_macro_halo} {
 
 # Spare settings
 set spare_settings {spare_prefix spare_cells spare_tie_cell spare_ties spare_clusters spare_port_strips
-  spare_group_reach spare_channel_reach spare_area_reach spare_groups}
+  spare_group_reach spare_channel_reach spare_area_reach spare_groups spare_late_groups spare_late_reach}
 set missing {}
 foreach name $spare_settings {
   if {![info exists $name]} {
@@ -94,6 +95,8 @@ foreach name $spare_settings {
 if {[llength $missing] > 0} {
   fail "the settings have no [join $missing {, }]"
   set spare_groups {}
+  set spare_late_groups {}
+  set spare_late_reach $target_late_reach
 } else {
   if {$spare_prefix ne $target_spare_prefix} {
     fail "spare cells are named $spare_prefix*, not $target_spare_prefix*"
@@ -145,6 +148,31 @@ if {[llength $missing] > 0} {
   if {[llength $spare_groups] == 0 || [llength $spare_groups] % 3 != 0} {
     fail "the settings give no control groups for the spares, as name, patterns and excluded patterns"
     set spare_groups {}
+  }
+  if {![string is double -strict $spare_late_reach] || $spare_late_reach <= 0 || $spare_late_reach > $target_late_reach} {
+    fail "the settings give a spare reach of {$spare_late_reach} um for the late groups, not a figure from 0 to $target_late_reach um"
+    set spare_late_reach $target_late_reach
+  }
+
+  # Late groups, as name, patterns and excluded patterns
+  set problems {}
+  if {[catch {llength $spare_late_groups} count] || $count == 0 || $count % 3 != 0} {
+    lappend problems "not a list of name, patterns and excluded patterns"
+  } else {
+    set names {}
+    foreach {group patterns excluded} $spare_late_groups {
+      if {![regexp {^[a-z0-9_]+$} $group] || $group in $names} {
+        lappend problems "the name {$group} is empty, repeated or not a word"
+      }
+      if {[catch {llength $patterns} count] || $count == 0 || [catch {llength $excluded}]} {
+        lappend problems "$group has no list of patterns"
+      }
+      lappend names $group
+    }
+  }
+  if {[llength $problems] > 0} {
+    fail "the settings give no usable late groups for the spares: [join $problems {, }]"
+    set spare_late_groups {}
   }
 }
 
@@ -689,6 +717,7 @@ if {[llength $unfixed] > 0} {
 # is open.
 set free_places [dict create]
 set cluster_places [dict create]
+set free_cells {}
 set free_count 0
 set used_spares {}
 dict for {cluster cells} $clusters {
@@ -787,6 +816,7 @@ dict for {cluster cells} $clusters {
     }
     incr free_count
     dict set free_places $kind $cluster 1
+    lappend free_cells [list $cluster [center $inst]]
   }
   dict set cluster_places $cluster [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
   set used_spares [concat $used_spares $used]
@@ -922,6 +952,87 @@ foreach row $rows {
     fail [format "%s lie up to %.1f um from a free %s, over %.0f um" $description $worst [join $missed {, }] $limit]
   }
 }
+
+# Late groups
+# A register belongs to the first late group that matches it. The middle register has
+# the least distance to the rest of its group, and the nearest free spare cell to it
+# must lie within the late reach. Tie cells can serve no fix, so they are left out.
+set late_registers [dict create]
+foreach {group patterns excluded} $spare_late_groups {
+  dict set late_registers $group {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [is_spare $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {group patterns excluded} $spare_late_groups {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set match 0
+      }
+    }
+    if {$match} {
+      dict lappend late_registers $group [list [string map {\\ {}} $name] [center $inst]]
+      break
+    }
+  }
+}
+puts [format "spares: late groups, distance in um from the middle register to the nearest free spare cell, limit %.1f um" \
+  $spare_late_reach]
+puts [format "%-20s %9s %8s %8s %-10s %8s  %s" group registers x_um y_um cluster distance "middle register"]
+dict for {group registers} $late_registers {
+  if {[llength $registers] == 0} {
+    fail "no register matches the late group $group"
+    continue
+  }
+  set middle {}
+  set least {}
+  foreach register $registers {
+    set total 0
+    foreach other $registers {
+      incr total [distance [lindex $register 1] [lindex $other 1]]
+    }
+    if {$least eq {} || $total < $least} {
+      set middle $register
+      set least $total
+    }
+  }
+  lassign $middle name point
+  set nearest {}
+  set nearest_cluster none
+  foreach cell $free_cells {
+    set d [distance $point [lindex $cell 1]]
+    if {$nearest eq {} || $d < $nearest} {
+      set nearest $d
+      set nearest_cluster [lindex $cell 0]
+    }
+  }
+  if {$nearest eq {}} {
+    puts [format "%-20s %9d %8.1f %8.1f %-10s %8s  %s" $group [llength $registers] [um [lindex $point 0]] [um [lindex $point 1]] \
+      none - $name]
+    continue
+  }
+  puts [format "%-20s %9d %8.1f %8.1f %-10s %8.1f  %s" $group [llength $registers] [um [lindex $point 0]] [um [lindex $point 1]] \
+    $nearest_cluster [um $nearest] $name]
+  if {[um $nearest] > $spare_late_reach} {
+    set miss [format "late group %s: the middle register %s lies %.1f um from the nearest free spare cell, in %s, over %.1f um" \
+      $group $name [um $nearest] $nearest_cluster $spare_late_reach]
+    if {$allowed_used > 0} {
+      lappend eco_misses $miss
+    } else {
+      fail $miss
+    }
+  }
+}
+
 # The limits hold the places of the spares as the release placed them. After an ECO
 # the table shows what the next fix still has, and a miss is listed without failing.
 foreach miss $eco_misses {

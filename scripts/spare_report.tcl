@@ -26,6 +26,14 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Late groups, as name, patterns and excluded patterns
+if {![info exists spare_late_groups] || [catch {llength $spare_late_groups} count] || $count == 0 || $count % 3 != 0} {
+  fail "the settings give no late groups as name, patterns and excluded patterns"
+}
+if {![info exists spare_late_reach]} {
+  fail "the settings have no spare_late_reach"
+}
+
 set kinds {}
 foreach {kind master count} $spare_cells {
   lappend kinds $kind
@@ -73,6 +81,7 @@ append header "  tie fanout"
 lappend lines $header
 set total_cells 0
 set total_free 0
+set free_cells {}
 set total_kinds [dict create]
 foreach cluster [lsort [dict keys $clusters]] {
   set cells [lsort -index 0 [dict get $clusters $cluster]]
@@ -108,6 +117,7 @@ foreach cluster [lsort [dict keys $clusters]] {
       dict incr free_kinds $kind
       dict incr total_kinds $kind
       incr free
+      lappend free_cells [list $cluster $x $y]
     }
     puts $table [join [list $name $cluster $kind [[$inst getMaster] getName] \
       [format %.3f $x] [format %.3f $y] $is_free] \t]
@@ -129,8 +139,99 @@ foreach kind $kinds {
   append line [format " %5d" [expr {[dict exists $total_kinds $kind] ? [dict get $total_kinds $kind] : 0}]]
 }
 lappend lines $line
+
+# Late groups
+# A register belongs to the first late group that matches it, and the middle register
+# has the least distance to the rest of its group. Distances run along x plus y to the
+# nearest free spare cell, tie cells left out.
+proc nearest_free {x y} {
+  set best {}
+  set best_cluster none
+  foreach cell $::free_cells {
+    lassign $cell cluster cell_x cell_y
+    set d [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+    if {$best eq {} || $d < $best} {
+      set best $d
+      set best_cluster $cluster
+    }
+  }
+  return [list $best_cluster $best]
+}
+
+set late_registers [dict create]
+foreach {group patterns excluded} $spare_late_groups {
+  dict set late_registers $group {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [string match ${spare_prefix}* $name]} {
+    continue
+  }
+  foreach {group patterns excluded} $spare_late_groups {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set match 0
+      }
+    }
+    if {$match} {
+      set box [$inst getBBox]
+      dict lappend late_registers $group [list [string map {\\ {}} $name] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      break
+    }
+  }
+}
+set late_lines {}
+lappend late_lines [format "%-20s %5s %8s %8s %-10s %8s %8s %8s  %s" group regs x_um y_um cluster distance median largest \
+  "middle register"]
+dict for {group registers} $late_registers {
+  if {[llength $registers] == 0} {
+    fail "no register matches the late group $group"
+  }
+  if {[llength $free_cells] == 0} {
+    lappend late_lines [format "%-20s %5d %8s %8s %-10s" $group [llength $registers] - - none]
+    continue
+  }
+  set middle {}
+  set least {}
+  foreach register $registers {
+    lassign $register name x y
+    set total 0.0
+    foreach other $registers {
+      set total [expr {$total + abs($x - [lindex $other 1]) + abs($y - [lindex $other 2])}]
+    }
+    if {$least eq {} || $total < $least} {
+      set middle $register
+      set least $total
+    }
+  }
+  set distances [lsort -real [lmap register $registers {lindex [nearest_free [lindex $register 1] [lindex $register 2]] 1}]]
+  set count [llength $distances]
+  set half [expr {$count / 2}]
+  if {$count % 2} {
+    set median [lindex $distances $half]
+  } else {
+    set median [expr {([lindex $distances [expr {$half - 1}]] + [lindex $distances $half]) / 2.0}]
+  }
+  lassign $middle name x y
+  lassign [nearest_free $x $y] cluster distance
+  lappend late_lines [format "%-20s %5d %8.1f %8.1f %-10s %8.1f %8.1f %8.1f  %s" $group $count $x $y $cluster $distance \
+    $median [lindex $distances end] $name]
+}
+
 set report [open $report_dir/clusters.txt w]
 puts $report "Spare cells of [file tail $::env(LAYOUT_DEF)]: free cells by kind, at each cluster's centroid"
 puts $report [join $lines \n]
+puts $report ""
+puts $report [format "Late groups: distance in um from the middle register (x_um, y_um) to the nearest free spare cell,\
+  limit %.1f um, and its median and largest over the registers of the group" $spare_late_reach]
+puts $report [join $late_lines \n]
 close $report
 puts "spare report: [dict size $clusters] clusters, $total_cells cells, $total_free free, in $report_dir"
