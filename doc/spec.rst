@@ -1121,6 +1121,62 @@ about 90 ps from the mean at SS (run 021), beyond the 46.9 ps that sign-off
 holds port registers to at this period, and are listed as offset registers
 in the sign-off configuration with this reason.
 
+Tree and hold from release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changed only the placement, with the spare clusters, the line
+queue region and wider port strips, and its tree grew from 848 to 1,197
+buffers, 25 ps later at SS on the mean of the sinks, with 1,459 hold cells
+against 1,102. We traced it on the routed layouts of runs 021 and 025 with
+``make clock-report``, which lists each leaf of the tree, and by building the
+tree again on copies of both placements.
+
+* The leaves shrank. The tree builder aims at 37.5 ps of clock slew at the
+  registers where the rows have room, and eases the aim where they are
+  crowded. In release 2.0 the line queue's control registers stood in pair
+  A's bank channel, with the rows there 65% full, and the builder eased its
+  aim for the whole tree. 155 of its 607 leaves drove above 37.5 ps, up to
+  47 ps, with a median of 20 sinks a leaf. Release 2.1 moved those registers
+  into the region beside a cluster, and every leaf met the aim, with a
+  median of 14 sinks and 778 leaves. Moving the same 37 registers back into
+  the channel on release 2.1's placement gave 1,075 buffers, and moving them
+  out on release 2.0's gave the aim back. Row use around the leaves is
+  otherwise within two points between the releases.
+* The insertion follows the F1 branch. The F1 registers are asked 90 ps
+  ahead, and the builder makes that lead by delaying the rest of the tree,
+  so the mean of the sinks lies 86 to 89 ps after the F1 branch's mean in
+  every layout we built (437.3 ps after 350.7 ps in run 021, 462.3 ps after
+  373.9 ps in run 025). Building the lead costs buffers as well: on one
+  placement of release 2.3 the same tree without the F1 request had 781
+  buffers, and 1,060 with it.
+* The hold cells follow a few picoseconds of skew. Of the 358 more cells,
+  280 sit between the tag records' rows and the line queue's held rows,
+  whose capture branch went from 10 to 13 levels and came 5.4 ps after the
+  launch branch at FF, where it was 1.0 ps ahead. The fill bus took 121
+  cells because the F1 copies came later against the reference register.
+  The F1 to F2 copies and the fill bus pull against each other, since the
+  F1 lead that the ports need is the skew that the copies must cover. The
+  builder places an asked latency to within 11 to 18 ps (its own report),
+  while the count of either class moves by hundreds of cells over 5 ps.
+
+From release 2.3 the tree's own settings carry the leaves that release 2.0
+had by chance. The leaves drive at most 32 sinks at up to 45 ps of slew at
+the registers, which is release 2.0's largest leaf and slew. The tree uses no
+buffer under x8, because a BUFx4 on the way from the root to the west edge
+took 61 ps in one stage, and every picosecond of the F1 branch is paid again
+by the whole tree. The F1 and macro offsets, the hold margin and the
+uncertainty stay. The spares stay at 580 in 29 clusters, and the late control
+groups take the first of them (section Spare cells).
+
+Release 2.3 is judged against release 2.0 (run 021) with the spares in
+place. The clock buffers should come to at most 848, the mean insertion of
+the ``core_clk`` sinks at SS to at most 437.3 ps, the hold cells to at most
+1,102 with at most 121 on the fill bus, and the hold margin to at least twice
+the largest difference between the flow's hold and sign-off's that ``make
+hold-compare`` measures on the same layout, with the worst hold at FF at 0
+or above. Setup must be met in every mode and corner, and the block's power
+at TT and its idle ratio must not rise above release 2.2's.
+
 Scan
 ====
 
@@ -1886,10 +1942,45 @@ nearest to their centroid, and the timing-driven placement keeps them there
 and places their logic around them. The region stands beside pair B's
 sensor position, next to the line queue's ``installed`` counter.
 
+From release 2.3 four late control groups take the first four clusters. A
+fix on their paths has little setup to spare, and ECO 2 showed what a wire
+costs there: only one cluster stood within 10 um of the drop counters, and a
+small RVT gate there cost 55 to 65 ps at SS (release notes, release 2.2).
+Each late group's cluster goes to the free point nearest to its middle
+register, the one with the least distance along x plus y to the others, so
+that it stands beside most of the group even where the registers lie in two
+or three places. The timing-driven placement then moves registers, and on
+the first trial it pulled the packer's close registers apart and left their
+cluster 21 um from every one of them. So once that placement is done, each
+late cluster moves again to the free point nearest to its group's middle
+register as placed, and the legalization that follows makes room for it.
+The floorplan check holds the distance from each middle register to the
+nearest free spare cell to 10 um on the placed layout, and ``make
+spare-report`` lists each late group's nearest cluster and distance.
+
+.. list-table:: Late control groups
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Group
+     - Registers
+   * - line queue
+     - ``u_fill_packer.u_line_queue``, its counters and control, without the
+       entries and the held rows
+   * - packer close
+     - the packer's open line, overflow, op and field counts, field valid
+       bits and the F2 valid, start and end bits
+   * - lookup control
+     - the tag lookup's stage control and head registers, without addresses
+       and rows
+   * - ring and sensor
+     - ``u_ring_node`` and ``u_sensor_if``
+
 Then the control register groups each get one cluster at the centroid of
-their registers, and ten more clusters go, one at a time, to the register
-of any group that is farthest from every cluster. The groups are the
-following.
+their registers, unless a cluster already stands within 10 um of it, and
+further clusters go, one at a time, to the register of any group that is
+farthest from every cluster, until 15 clusters stand by the groups. The
+groups are the following.
 
 .. list-table:: Control register groups
    :header-rows: 1
