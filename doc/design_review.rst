@@ -29,7 +29,10 @@ of ECO 2, the saturating STATUS counters, held on the plan's section, the
 specification and a plan of the fix with its spares, cut and joined nets, wire
 lengths and timing from a trial of the layout stage (run 027), before the
 release run. The review worked every count and event near the top through the
-plan's gates, with a small model of them. A ``test=`` entry is a run of the
+plan's gates, with a small model of them. Rows 64 to 68 come from the review of
+release 2.3's tree, hold and spare plan, held on the specification's sections
+Tree and hold from release 2.3 and Places with the first trial layout of the
+plan, before the release run. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -636,6 +639,58 @@ are sign-off runs.
        gate of the trial read one more through its ``oa21``, which the fix
        no longer uses.
      - run 027
+   * - 64
+     - The leaf settings alone do not bring the tree back to release 2.0's
+       848 buffers. On the trial it had 1,060, with the F1 lead costing about
+       280 of them, and the mean insertion was judged on a clock report of
+       an earlier layout. The F1 enable kept only 10.3 ps in the flow.
+     - high
+     - The mean insertion on the trial's own report is 417.1 ps at SS,
+       under release 2.0's 437.3 ps, so the settings stay. The buffer target
+       is missed, and ``signoff/pending`` gives the cause and the attempts.
+       The F1 enable is the worst setup class and keeps a positive slack in
+       sign-off.
+     - ``make clock-report``, ``make path-report``, sign-off ``slack``
+       (run 030)
+   * - 65
+     - The trial has 1,117 hold cells against 1,102, and the rule that the
+       margin is twice the flow-to-sign-off difference was not measured; run
+       025 had 5.2 ps, which would need 10.4 ps.
+     - high
+     - ``make hold-compare`` on the trial gave at most 4.0 ps, so the 9 ps
+       margin keeps twice the difference, and the release run measures it on
+       its own layout. The hold cell target is missed, in
+       ``signoff/pending`` with its cause.
+     - ``make hold-compare``, ``make clock-report`` (run 030)
+   * - 66
+     - A late cluster is placed before the timing-driven placement, which
+       pulled the packer's close registers apart and left their middle
+       register 14.9 um from any spare. The line queue's counters and
+       control took two clusters a few um apart, and the ring and sensor
+       group's middle register lies near the end of a bank channel.
+     - high
+     - Each late cluster now moves after the timing-driven placement to the
+       free point nearest its group's middle register as placed, and the
+       line queue is one late group. The middle registers lie 0.4 to 6.8 um
+       from a spare on the trial. The ring and sensor group has the least
+       room (6.8 um), and its paths run on the ring clock or keep hundreds
+       of ps. No trial fix was timed on the packer's close registers.
+     - ``make check-floorplan``, ``make spare-report`` (run 030)
+   * - 67
+     - Nothing checked the 10 um distance that the plan gives for the late
+       groups, and the spare report did not list them.
+     - medium
+     - The floorplan check fails where a late group's middle register is
+       over 10 um from a free spare, where a late group matches no register
+       and on malformed settings. Three selftest cases see it fail.
+     - ``make check-floorplan``, ``make check-selftest`` (run 030)
+   * - 68
+     - The trial's clock report came from an earlier layout than the
+       trial's database, so the report and the database disagreed.
+     - medium
+     - The reports were taken again on the trial, and the run record takes
+       its figures from the release run's own reports.
+     - ``make clock-report`` (run 030)
 
 Corrected figures
 =================

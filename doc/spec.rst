@@ -1161,7 +1161,8 @@ tree again on copies of both placements.
 
 From release 2.3 the tree's own settings carry the leaves that release 2.0
 had by chance. The leaves drive at most 32 sinks at up to 45 ps of slew at
-the registers, which is release 2.0's largest leaf and slew. The tree uses no
+the registers, release 2.0's largest leaf and the largest slew at a register
+that the tree builder reported for it. The tree uses no
 buffer under x8, because a BUFx4 on the way from the root to the west edge
 took 61 ps in one stage, and every picosecond of the F1 branch is paid again
 by the whole tree. The F1 and macro offsets, the hold margin and the
