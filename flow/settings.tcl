@@ -190,11 +190,15 @@ set spare_area_reach 40.0
 # LVT clock buffers take the insertion delay from about 500 to 400 ps at SS. Every
 # clock path that two branches don't share is derated by 5% each way, so a shorter tree
 # costs fewer hold cells between gate branches and at the input ports.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
 # The F1 registers' lead of 90 ps is built by delaying the rest of the tree behind them,
 # so the mean insertion is the F1 branch's own latency plus about 88 ps. A BUFx4 on the
-# way to the west edge took 61 ps in one stage, so the tree uses no buffer under x8.
-set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+# way to the west edge took 61 ps in one stage, so the levels above the leaves use no
+# buffer under x8. The leaves keep the small sizes, since a tree of x8 and larger
+# throughout took 0.5 mW more at TT.
+set cts_tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaf clusters of up to 32 sinks at a clock slew of up to 45 ps at the registers. These
 # are release 2.0's leaves, which the tree builder reached only because crowded rows in
 # a bank channel eased its slew aim. Left to its own aim of 37.5 ps, it built release
@@ -336,7 +340,8 @@ proc save_stage {stage} {
 # and time the timing model sessions with the timer's own defaults.
 # The make include names a file that redefines them for the router in use.
 proc build_clock_tree {} {
-  clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers -sink_clustering_size $::cts_leaf_sinks
+  clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers -sink_clustering_buffer $::cts_leaf_buffers \
+    -sink_clustering_size $::cts_leaf_sinks
 }
 
 proc balance_clock_tree {} {}
