@@ -6,6 +6,8 @@ proc build_clock_tree {} {
   clock_tree_synthesis \
     -root_buf $::cts_root_buffer \
     -buf_list $::cts_buffers \
+    -tree_buf $::cts_tree_buffers \
+    -sink_clustering_buffer $::cts_leaf_buffers \
     -sink_clustering_size $::cts_leaf_sinks \
     -max_slew $::cts_leaf_slew \
     -latency_as_skew
