@@ -14,20 +14,20 @@ uop_cache,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache,bench_lookups_per_kcycle_during_fills_double,600
 uop_cache,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache,cell_area_um2,9292.01
+uop_cache,cell_area_um2,9261
 uop_cache,core_area_um2,49250.1
 uop_cache,die_area_um2,49743.9
 uop_cache,excepted_endpoints,324
 uop_cache,exceptions,8
 uop_cache,hit_gops,8.53333
-uop_cache,hold_slack_ns,0.005148
+uop_cache,hold_slack_ns,0.003077
 uop_cache,max_delays_ns,0.9375
 uop_cache,period_ns,0.9375
-uop_cache,power_mw,69.8737
-uop_cache,setup_slack_ns,0.031924
-uop_cache,synth_cells,47865
+uop_cache,power_mw,69.4834
+uop_cache,setup_slack_ns,0.032251
+uop_cache,synth_cells,47773
 uop_cache,timed_endpoints,56380
-uop_cache,wire_length_um,686628
+uop_cache,wire_length_um,686532
 uop_cache_eco1,bench_cycles,3057
 uop_cache_eco1,bench_hit_latency_cycles,7
 uop_cache_eco1,bench_hit_lines_per_kcycle,1000
