@@ -13,19 +13,60 @@ chains the sixteen caches on one register ring.
 The figures below that come from the layout were measured on release 2.1 in
 run 025, which builds one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
 Release 2.2 is release 2.1 with a metal-only fix, and its own section gives the
-figures of run 028, which builds both levels. The sections on earlier releases
+figures of run 028, which builds both levels. Release 2.3, the next base layout,
+has its own section with the figures of run 031. The sections on earlier releases
 give the figures of those releases, and a table or sentence that names another
 run gives that run's. Each table names the command that gives its figures.
 
 Release 2.3
 ===========
 
-Release 2.3 is the next base layout. Its RTL holds the saturating STATUS
-counters of release 2.2, which synthesis now builds as ordinary logic, so the
-counters' scan flops take their scan inputs from the chain and their scan
-enables from the scan-enable tree like every other flop. The scan capture
-note of release 2.2 below therefore closes with release 2.3. Test patterns
-are generated from release 2.3's netlist.
+Release 2.3 is the next base layout, a drop-in for release 2.2. Its RTL holds
+the saturating STATUS counters of release 2.2, which synthesis now builds as
+ordinary logic, so the counters' scan flops take their scan inputs from the
+chain and their scan enables from the scan-enable tree like every other flop.
+The scan capture note of release 2.2 below therefore closes. Run 031 built
+release 2.3 from a clean checkout of ``6f59c4c`` and signed it off, with
+32.3 ps of setup at SS and 3.1 ps of hold at FF, and run 032 repeated it.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 2.3 against 2.2
+   * - register behaviour
+     - None. The STATUS counters saturate as in release 2.2.
+   * - GDS
+     - Every layer is new, from a new placement and routing in the same
+       outline, with the macros and the sensor in release 2.2's places.
+   * - netlist and parasitics
+     - New: 58,952 placed cells (59,360), 580 of them spares, 848 clock
+       buffers (1,197) and 1,339 hold cells (1,459). New SPEF at every
+       corner.
+   * - timing models
+     - New at every corner, functional and shift. The read-back passes at
+       every corner in both modes, every figure within 2.5 ps of the block's
+       own timing, and the hold at ``op_ready`` that the SS and TT models of
+       releases 2.1 and 2.2 overstated now agrees (308.5 ps at SS against the
+       block's 311.0 ps).
+   * - clock
+     - The mean insertion of the ``core_clk`` registers at SS is 414.0 ps
+       (462.3 ps in release 2.2), which the models carry inside the block.
+   * - scan chains
+     - 16 chains, stitched by location on the new placement, so the order
+       within a chain is new. Test patterns are generated from release 2.3's
+       netlist.
+   * - LEF, pin order, bump points
+     - Byte for byte release 2.2's (``cmp`` of run 031's views).
+   * - SDC
+     - The same constraints. The register named as the mean clock arrival is
+       now ``u_bank_array.g_slot[1].read_data[15]`` for ``core_clk`` and
+       ``u_ring_node.rdata_q[27]`` for ``ring_clk``, and the files are equal
+       with those names removed.
+   * - power
+     - 69.48 mW on the hit workload at TT (69.88 mW). The standard cells idle
+       at release 2.2's 1.194 mW, 5.7% of their 21.065 mW under the workload.
 
 Release 2.2
 ===========

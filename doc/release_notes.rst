@@ -4,12 +4,173 @@ Release notes
 
 The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
 1.041667 ns), all with the ports, pin order and outline of release 1.0, and
-release 2.0, a drop-in for release 1.3 at 1.0667 GHz, and release 2.1, release
-2.0 with spare cells. Release 2.2, release 2.1 with a metal-only fix, is
-described in the README.
+release 2.0, a drop-in for release 1.3 at 1.0667 GHz, release 2.1, release 2.0
+with spare cells, and release 2.2, release 2.1 with a metal-only fix. Release
+2.3, the next base layout with release 2.2's fix in its RTL, is described in
+the README.
 
 Release 2.2
 ===========
+
+Release 2.2 is release 2.1's layout with one change in the metal layers alone:
+each of the four 8-bit STATUS counters stops at 255 instead of wrapping, so that
+a driver polling STATUS can tell a large count from a wrapped one
+(Micro-op cache interface). It was made as a block takes a fix after its base masks
+are made. Release 2.1's RTL, bench, constraints and layout scripts were kept,
+and ``make`` built both levels: release 2.1 from the RTL and the ECO level
+``uop_cache_eco2`` on release 2.1's routed database. The RTL and bench changes
+were patches in ``eco/`` that make applied to a copy, and ``eco/eco2_layout.tcl``
+connected 75 free spare cells by query and routed again only the nets that they
+touched. A saturated counter is held through its scan flops' own input
+multiplexer, because its sums arrive too late for a spare gate in front of the
+``D`` pins (below). The ``eco2-*`` make targets named in this section are
+those of commit ``9ba882c``, the last to hold the ECO level.
+
+The figures come from run 028 (``runs/028-release-2.2.rst``), a whole ``make
+signoff SIGNOFF_FLAGS=--record`` of both levels, ``make views`` and the
+project's other checks on a clean checkout of commit ``8ed7fde``. The later
+commits add documents, run records, the renewed sign-off record, ``make
+eco2-masks`` with V0 among the held layers, the fix of the make rule that
+reads the number of connected spares, and an unused list taken out of the
+layout stage, which then gave run 028's DEF byte for byte. None of them changes
+a built file.
+Run 029 repeated ``make signoff`` without ``--record`` on a clean
+checkout of ``d972871``: SIGNOFF PASS at both levels with the record compared,
+the same DEFs, every project check passed, and the target exited 0. Figures that rest on the SRAMs' typical-only views are
+estimates.
+
+Both levels gave SIGNOFF PASS. The table holds release 2.2, the ECO level, and
+the next one what the fix changed against release 2.1 (run 025).
+
+=======================================  ===================  ===============================
+Target                                     Limit                Result
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +35.4 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +5.0 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +549.8 ps setup (SS),
+                                         hold                 +14.9 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +491.3 ps (SS), +13.0 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          3.8%
+Standard-cell idle power / full load     at most 15%          5.5% (TT), 7.6% (SS)
+Static drop, ``VDD``                     at most 2%           1.17%
+Static drop, ``VSS``                     at most 2%           1.21%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           8.533 G ops/s        8.533 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,773 (59,360 placed, 580 spares)
+Cells added, removed, moved, resized     0 each               0, 0, 0, 0
+Nets routed again                        at most 175          155
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict, both levels            SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make
+eco2-path-report`` on the sign-off run (``runs/028/worst_paths_eco2.txt``).
+
+.. list-table:: Release 2.2's targets, against release 2.1 (run 025)
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2 (run 028)
+   * - SIGNOFF PASS and the project's checks
+     - one level
+     - SIGNOFF PASS at both levels from one ``make signoff
+       SIGNOFF_FLAGS=--record`` on a clean checkout, and every project check
+       (the ECO level's after a fix of its make rule, below)
+   * - STATUS counters
+     - wrap
+     - saturate at 255 (253 + 2 and 254 + 2 give 255)
+   * - bench
+     - 16 of 16 at 0.9375 ns, 12 of 12 at 1.041667 ns
+     - the same on both levels, the saturation test included, and it fails
+       on each counter wrapping again
+   * - cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0; 75 spares connected in 7 clusters, 447 left
+   * - masks changed
+     - -
+     - 13: M1 to M7 and V1 to V6; V0, V7 to V9, M8 and M9 unchanged
+   * - nets routed again
+     - -
+     - 155 (144 by the plan, 11 neighbours), ceiling 175
+   * - setup / hold, worst
+     - +31.9 ps at SS / +5.1 ps at FF
+     - +35.4 ps / +5.0 ps (TT +144.6, FF +199.9, shift SS +467.4)
+   * - worst path through the fix
+     - -
+     - +37.0 ps at SS into ``drop_duplicate[0]/D``; the counters' other
+       ``D`` pins as before, their selects +125.2 ps (+82.4 ps hold at FF)
+   * - abstract, pin order, SDC
+     - -
+     - release 2.1's abstract and pin order byte for byte; the SDC differs
+       only in the register named as the mean clock arrival
+   * - ``make -k check-views``
+     - fails at SS and TT on the ``op_ready`` hold
+     - the same on both levels (374.3 and 283.5 ps against 366.7 and 278.5);
+       the functional models are within 1.43 ps of release 2.1's
+   * - idle TT / SS; block power; drop
+     - 5.5 / 7.6%; 69.87 mW; 1.17 / 1.21 / 0.10%
+     - 5.5 / 7.6%; 69.88 mW; the same
+   * - spares' reach after the fix
+     - 6.4 to 29.7 um
+     - 48.6 to 87.0 um from the control groups (reported, not held)
+
+
+Closed in this release:
+
+- The saturating counters, specified first in the specification and the
+  interface document with the rows for a read in the saturating cycle and for
+  resets, and reviewed on the plan of the fix (``doc/design_review.rst``, rows
+  54 to 63).
+- The patched bench tests the rule with port traffic, including the double
+  step at 253 and 254, a read in the saturating cycle and a reset at 255, and
+  fails on RTL in which any one counter wraps (``make eco2-bench-selftest``).
+- The layout stage, its sign-off configuration with the held base layers,
+  clock tree and power layers and the ceilings from the plan, and the project's
+  checks on the ECO layout: scan chains unchanged in order, length and
+  inversions, floorplan and spares with ``SPARES_USED``.
+- Both levels in ``make signoff``, ``make views``, ``make check-views`` and
+  CI.
+- A second attempt at the models' ``op_ready`` hold, on the view step's
+  inputs, placed its cause in the model writer's table (below).
+
+Still open or weak:
+
+- ``make signoff`` of run 028 exited 2: the ECO level's floorplan check ran
+  with ``SPARES_USED=2`` from a make rule that read the number wrongly, so the
+  ECO level's other project checks did not start. The rule is fixed
+  (``0ee798f``), ``make eco2-checks`` then passed on the run's build, and
+  run 029 ran the whole target to the end with exit 0.
+- ``make -k check-views`` fails at SS and TT on the hold at ``op_ready``, which
+  the models give 7.6 and 5.0 ps above the block's own, on the safe side. The
+  second attempt found the excess inside the model writer's table for the skid
+  registers whose logic ends in an AO332, which no input of the view step moves.
+  It stands in ``signoff/pending``.
+- 13 masks change, because nets that the fix must route again whole already ran
+  on M6 and M7, and the router cannot keep part of a net.
+- The fix used 75 spares around the line queue, and the spares that are left
+  lie 49 to 87 um from the control groups, so a second fix there would have to
+  come from far clusters. The worst slew, 304 ps against 320 ps, is on a scan
+  input gate 66 um away.
+- A scan pattern set must be graded again: the chains shift as in release 2.1,
+  but a capture with a counter at 255 now holds the count.
+- The bench runs the saturation test inside ``test=dedup``, because sign-off
+  takes twelve runs at most, and ``test=ring_flush`` now resets the core at
+  each DISABLE round.
+- Unchanged from release 2.1: the F1 enable and fill-bus hold trade, the hold
+  margin at 1.7 times the measured difference, the lookup's reach, and the
+  older points in the release notes.
+
+``signoff/pending`` holds the ``op_ready`` item above, and ``tb/pending`` is
+not used.
+
+The fix
+-------
 
 Release 2.2 made the four STATUS counters saturate (``doc/spec.rst``, section
 Status counters) as a metal-only change on release 2.1's routed layout. Every

@@ -1026,7 +1026,9 @@ layout (``make hold-compare``). On the folded RTL's first layout, with release
 copies, and within 3.2 ps at 99% of the ends under 30 ps (run 015), and the
 margin keeps twice that. On release 1.3's layout the comparison gave 4.2 ps
 and 2.8 ps (run 016), and on release 2.0's 4.4 ps and 2.4 ps (run 021), so
-the margin stays. Release 1.2 had measured 7.9 ps on its own layout and used
+the margin stays. Release 2.1 measured 5.2 ps, and release 2.3 8.3 ps at
+the F1 to F2 copies (run 031), which the margin no longer covers twice
+(section Tree and hold from release 2.3). Release 1.2 had measured 7.9 ps on its own layout and used
 12 ps.
 
 Hold at FF
@@ -1162,10 +1164,13 @@ tree again on copies of both placements.
 From release 2.3 the tree's own settings carry the leaves that release 2.0
 had by chance. The leaves drive at most 32 sinks at up to 45 ps of slew at
 the registers, release 2.0's largest leaf and the largest slew at a register
-that the tree builder reported for it. The tree uses no
+that the tree builder reported for it. The levels above the leaves use no
 buffer under x8, because a BUFx4 on the way from the root to the west edge
 took 61 ps in one stage, and every picosecond of the F1 branch is paid again
-by the whole tree. The F1 and macro offsets, the hold margin and the
+by the whole tree. The leaves keep the sizes from x4, which the tree builder
+picks by load. A first release run with x8 and larger throughout met the
+insertion but took 0.65 mW more at TT in the standard cells and raised the
+idle ratio from 5.5 to 6.1% (run 030). The F1 and macro offsets, the hold margin and the
 uncertainty stay. The spares stay at 580 in 29 clusters, and the late control
 groups take the first of them (section Spare cells).
 
@@ -1177,6 +1182,17 @@ the largest difference between the flow's hold and sign-off's that ``make
 hold-compare`` measures on the same layout, with the worst hold at FF at 0
 or above. Setup must be met in every mode and corner, and the block's power
 at TT and its idle ratio must not rise above release 2.2's.
+
+Run 031 has 848 clock buffers, a mean insertion of 414.0 ps, no delay cell on
+the fill bus, 32.3 ps of setup at SS on the F1 enable and 69.48 mW at TT. The
+hold cells come to 1,339. About 600 of them carry the F1 lead on the F1 to F2
+copies, as in release 2.0, and the rest follow a few ps of skew between large
+gated branches. Sign-off reads those copies up to 8.3 ps worse than the flow,
+more than half the 9 ps margin, because the two timers read one long wire of
+the F2 branch's upper level 4.6 ps apart, and the worst hold at FF is
++3.1 ps. The idle power stays at release 2.2's 1.194 mW at TT, and the ratio
+rises to 5.7% because the workload takes 0.63 mW less. The trials that led
+here are in run 030's record.
 
 Scan
 ====
@@ -2135,7 +2151,8 @@ the new placement and the larger clock tree rather than from the spares.
 
 The layout around them did change. With the line queue region and the
 strips, the clock tree builder made smaller leaf clusters, 1,197 buffers
-against 848, and the tree is 25 ps longer at SS. The F1 gate copies came
+against 848, and the tree is 25 ps longer at SS. Section Tree and hold from release 2.3
+traces this and gives the tree settings that followed. The F1 gate copies came
 later against the reference register, which gave the F1 enable 31.9 ps of
 setup (37.4 ps in release 2.0) and took the fill bus's hold from 10.8 ps
 without delay cells to 7.4 ps with 121 of them. Section Port register gates
