@@ -76,7 +76,8 @@ of wrapping (Micro-op cache interface, section Registers), made as a change of
 the metal layers alone on release 2.1's routed layout. Every cell keeps its
 master and place, fill included, so the base layers are release 2.1's, and 75
 of its spare cells are connected. The hand-off views are those of the ECO level
-``uop_cache_eco2``, in ``build/handoff_eco2/`` after ``make views``. Run 028
+``uop_cache_eco2``, in ``build/handoff_eco2/`` after ``make views`` at commit
+``9ba882c``, the last that builds that level. Run 028
 built both levels from a clean checkout of ``8ed7fde`` and signed both off.
 
 .. list-table:: What changes for the chip

@@ -279,6 +279,25 @@ release's).
      - 197, 582
      - +8.2, -30.4
 
+Run 032
+-------
+
+Run 032 gave SIGNOFF PASS with 29 checks passed and the record compared
+(31 of 31 figures), and ``make signoff``, ``make views`` and ``make -k
+check-views`` exited 0. ``cmp`` finds its finished DEF equal to run 031's.
+The two GDS files have the same size and differ in 1,144 bytes, and
+KLayout's layout comparison finds their cells and shapes identical, so the
+bytes are the files' time stamps.
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF_TARGET_EXIT 0
+   VIEWS_TARGET_EXIT 0
+   CHECK_VIEWS_EXIT 0
+   DEF_CMP_031_EXIT 0
+
 Spares and keep-out
 -------------------
 

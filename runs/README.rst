@@ -11,7 +11,9 @@ reason from a report, a review or a failing test, named in its commit. The
 changes since are ``a9c54f3`` (release 1.3), which folds the DISABLE patch
 of release 1.1 into ``rtl/`` unchanged, so that a new tape-out takes it from
 the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
-``fill_valid`` alone for the path report's fill inputs class of run 018. The frozen outline is 176.472 x 281.880 um (die
+``fill_valid`` alone for the path report's fill inputs class of run 018, and
+``d5be430`` (release 2.3), which folds release 2.2's saturating counters into
+``rtl/`` unchanged from the metal fix's patch. The frozen outline is 176.472 x 281.880 um (die
 49,744 um2), core 175.392 x 280.800 um (49,250 um2).
 
 .. list-table::
@@ -311,3 +313,34 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,292
      - ``d972871``
+   * - `030 <030-release-2.3.rst>`_
+     - SIGNOFF PASS, whole run with ``--record``, views and selftests, tree of
+       x8 and larger throughout; standard-cell power and idle ratio above
+       release 2.2's, so not the release
+     - +9.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 9,340
+     - ``edd4ade``
+   * - `031 <030-release-2.3.rst>`_
+     - SIGNOFF PASS, whole run with ``--record``, views, read-back at every
+       corner and selftests, release 2.3
+     - +32.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,261
+     - ``6f59c4c``
+   * - `032 <030-release-2.3.rst>`_
+     - SIGNOFF PASS with the record compared (31 of 31), ``make signoff``
+       exit 0, views and read-back; the DEF is run 031's byte for byte
+     - +32.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,261
+     - ``39392d8``
