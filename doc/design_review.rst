@@ -645,23 +645,24 @@ are sign-off runs.
        280 of them, and the mean insertion was judged on a clock report of
        an earlier layout. The F1 enable kept only 10.3 ps in the flow.
      - high
-     - The mean insertion on the trial's own report is 417.1 ps at SS,
-       under release 2.0's 437.3 ps, so the settings stay. The buffer target
-       is missed, and ``signoff/pending`` gives the cause and the attempts.
-       The F1 enable is the worst setup class and keeps a positive slack in
-       sign-off.
+     - The trial's own report gave 417.1 ps of mean insertion, so the leaf
+       settings stay. The release keeps x8 and larger above the leaves and
+       lets the leaves use BUFx4 again, which gives 848 buffers, 414.0 ps
+       and 32.3 ps of setup on the F1 enable in sign-off.
      - ``make clock-report``, ``make path-report``, sign-off ``slack``
-       (run 030)
+       (runs 030 and 031)
    * - 65
      - The trial has 1,117 hold cells against 1,102, and the rule that the
        margin is twice the flow-to-sign-off difference was not measured; run
        025 had 5.2 ps, which would need 10.4 ps.
      - high
-     - ``make hold-compare`` on the trial gave at most 4.0 ps, so the 9 ps
-       margin keeps twice the difference, and the release run measures it on
-       its own layout. The hold cell target is missed, in
-       ``signoff/pending`` with its cause.
-     - ``make hold-compare``, ``make clock-report`` (run 030)
+     - ``make hold-compare`` gave at most 4.0 ps on the trial and 4.9 ps on
+       run 030, and 8.3 ps at the F1 to F2 copies on the release layout, so
+       the 9 ps margin does not keep twice the difference. Both the margin
+       rule and the hold cell target (1,339) are missed and stand in
+       ``signoff/pending`` with their causes, and no end fails hold in
+       sign-off (+3.1 ps).
+     - ``make hold-compare``, ``make clock-report`` (runs 030 and 031)
    * - 66
      - A late cluster is placed before the timing-driven placement, which
        pulled the packer's close registers apart and left their middle
@@ -675,7 +676,7 @@ are sign-off runs.
        from a spare on the trial. The ring and sensor group has the least
        room (6.8 um), and its paths run on the ring clock or keep hundreds
        of ps. No trial fix was timed on the packer's close registers.
-     - ``make check-floorplan``, ``make spare-report`` (run 030)
+     - ``make check-floorplan``, ``make spare-report`` (runs 030 and 031)
    * - 67
      - Nothing checked the 10 um distance that the plan gives for the late
        groups, and the spare report did not list them.
@@ -683,14 +684,14 @@ are sign-off runs.
      - The floorplan check fails where a late group's middle register is
        over 10 um from a free spare, where a late group matches no register
        and on malformed settings. Three selftest cases see it fail.
-     - ``make check-floorplan``, ``make check-selftest`` (run 030)
+     - ``make check-floorplan``, ``make check-selftest`` (runs 030 and 031)
    * - 68
      - The trial's clock report came from an earlier layout than the
        trial's database, so the report and the database disagreed.
      - medium
      - The reports were taken again on the trial, and the run record takes
        its figures from the release run's own reports.
-     - ``make clock-report`` (run 030)
+     - ``make clock-report`` (runs 030 and 031)
 
 Corrected figures
 =================
