@@ -37,15 +37,14 @@ lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_dro
 model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
-# The F1 group registers capture the fill bus and are clocked about 89 ps ahead of the
-# register mean at SS (about 49 ps at FF, make clock-report, run 025), so that the fill
-# bus meets hold with few delay cells (121 in run 025, worst 7.4 ps at FF). Their gate
-# is split into 14 copies of at most 48 registers, whose enables from fill_valid keep
-# 31.9 ps at SS, the block's worst setup (specification, sections Clock tree and Speed
-# grade 2.0).
+# The F1 group registers capture the fill bus and are clocked about 90 ps ahead of the
+# register mean at SS (324 against 414.0 ps, make clock-report, run 031), so that the
+# fill bus meets hold without delay cells. Their gate is split into 14 copies of at most
+# 48 registers, whose enables from fill_valid keep 32.3 ps at SS, the block's worst
+# setup (specification, sections Clock tree and Speed grade 2.0).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, about 89 ps ahead of the mean at SS, so that the fill bus meets hold with few delay cells (121, worst 7.4 ps at FF), while the enables of their 14 split gates keep 31.9 ps of setup at SS (run 025)"
+reason = "the fill bus registers are built early on purpose, about 90 ps ahead of the register mean at SS, so that the fill bus meets hold with no delay cell, while the enables of their 14 split gates keep 32.3 ps of setup at SS (run 031)"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
