@@ -1,7 +1,18 @@
 # Layout of uop_cache, from the synthesized netlist to GDS
 
+# Levels
+# The base level builds under build/, a derivative under build/LEVEL/, from the same
+# synthesized netlist, with its own settings over the base's and its own pin file.
+LEVELS := uop_cache uop_cache_short
+LEVEL ?= uop_cache
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is not one of $(LEVELS))
+endif
+LEVEL_BUILD := $(if $(filter uop_cache,$(LEVEL)),build,build/$(LEVEL))
+LEVEL_SETTINGS = $(if $(filter uop_cache,$(LEVEL)),,$(FLOW_DIR)/$(LEVEL).tcl)
+
 PNR_THREADS ?= 4
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(LEVEL_BUILD)/pnr
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 PNR_NETLIST ?= build/synth/uop_cache.v
 PNR_SDC ?= constraints/func.sdc
@@ -16,15 +27,15 @@ FLOW_DIR ?= flow
 PNR_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) \
   NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SENSOR_LEF=$(PNR_SENSOR_LEF) SENSOR_LIB=$(PNR_SENSOR_LIB) \
   SENSOR_FAST_LIB=$(PNR_SENSOR_FAST_LIB) SENSOR_TYPICAL_LIB=$(PNR_SENSOR_TYPICAL_LIB) KLAYOUT=$(KLAYOUT) \
-  PNR_HOOKS=$(PNR_HOOKS)
+  PNR_HOOKS=$(PNR_HOOKS) LEVEL=$(LEVEL) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_place 7_cts 8_route 9_finish
-LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_HOOKS) $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
+LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(LEVEL_SETTINGS) $(PNR_HOOKS) $(PNR_SDC) $(wildcard constraints/*.sdc) $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_FAST_LIB)
 
 # Inputs of each stage, besides its script
 1_floorplan_INPUTS = $(PNR_NETLIST)
 2_macros_INPUTS = $(PNR_DIR)/1_floorplan.odb
-3_pins_INPUTS = $(PNR_DIR)/2_macros.odb $(FLOW_DIR)/uop_cache.pins
+3_pins_INPUTS = $(PNR_DIR)/2_macros.odb $(FLOW_DIR)/$(LEVEL).pins
 4_pdn_INPUTS = $(PNR_DIR)/3_pins.odb
 5_scan_swap_INPUTS = $(PNR_DIR)/4_pdn.odb
 6_place_INPUTS = $(PNR_DIR)/5_scan_swap.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spares_follow.tcl
@@ -34,7 +45,7 @@ LAYOUT_COMMON = $(FLOW_DIR)/settings.tcl $(PNR_HOOKS) $(PNR_SDC) $(wildcard cons
 
 stage_script = $(FLOW_DIR)/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan check-floorplan-def spare-report clean-layout handoff-views write-views FORCE
+.PHONY: band-report derive-pins check-derived-pins floorplan place cts route finish layout-picture check-floorplan check-floorplan-def spare-report clean-layout handoff-views write-views FORCE
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/6_place.odb
@@ -58,6 +69,21 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
 	  || { tail -n 40 $(PNR_DIR)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
+# A derivative level's pin file comes from the base's and its own floorplan. The
+# committed file must equal what the generator writes now.
+DERIVED_PINS_CHECK ?= $(LEVEL_BUILD)/checks/pins/$(LEVEL).pins
+
+derive-pins: $(PNR_DIR)/1_floorplan.odb
+	@test -n "$(LEVEL_SETTINGS)" || { echo "derive-pins: $(LEVEL) is the base level, whose pins are frozen"; exit 1; }
+	env $(PNR_ENV) PIN_OUTPUT=$(or $(PIN_OUTPUT),$(FLOW_DIR)/$(LEVEL).pins) $(PNR) -no_init -exit $(FLOW_DIR)/derive_pins.tcl \
+	  > $(PNR_DIR)/derive_pins.log 2>&1 || { tail -n 5 $(PNR_DIR)/derive_pins.log; exit 1; }
+
+check-derived-pins: $(PNR_DIR)/1_floorplan.odb
+	@mkdir -p $(dir $(DERIVED_PINS_CHECK))
+	@$(MAKE) --no-print-directory derive-pins PIN_OUTPUT=$(DERIVED_PINS_CHECK)
+	@cmp $(DERIVED_PINS_CHECK) $(FLOW_DIR)/$(LEVEL).pins && echo "pins: $(FLOW_DIR)/$(LEVEL).pins is as generated" \
+	  || { echo "pins: $(FLOW_DIR)/$(LEVEL).pins differs from what flow/derive_pins.tcl writes now"; exit 1; }
+
 # Hand-off views
 # Each mode's constraints and each corner's timing view come from a session of their
 # own, so that no view is written from a session with the wrong mode or several
@@ -65,7 +91,7 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.hash
 # The sensor's own views go beside them as the project wrote them. The shift models
 # come after the functional ones, whose sessions write the parasitics that they read,
 # and shift_model writes the constraints that they are timed in.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
 HANDOFF_VIEWS = layout func shift shift_model SS TT FF SHIFT_SS SHIFT_TT SHIFT_FF
 HANDOFF_SENSOR_VIEWS = $(PNR_SENSOR_LEF) $(PNR_SENSOR_LIB) $(PNR_SENSOR_TYPICAL_LIB) $(PNR_SENSOR_FAST_LIB) \
   models/thermal_droop_sensor.v
@@ -87,7 +113,7 @@ write-views:
 
 # Pictures and checks by the open tools
 PNR_PICTURE_STAGE ?= 9_finish
-LAYOUT_PICTURE ?= $(PNR_DIR)/uop_cache_layout.png
+LAYOUT_PICTURE ?= $(PNR_DIR)/$(LEVEL)_layout.png
 
 layout-picture: $(LAYOUT_PICTURE)
 
@@ -122,3 +148,14 @@ spare-report:
 
 clean-layout:
 	rm -rf $(PNR_DIR)
+
+# West band density and M6 use over the macro columns at global route, for run records
+BAND_STAGE ?= 7_cts
+BAND_REPORT ?= $(LEVEL_BUILD)/checks/band/$(BAND_STAGE).txt
+
+band-report:
+	@mkdir -p $(dir $(BAND_REPORT))
+	@env $(PNR_ENV) LAYOUT_DB=$(PNR_DIR)/$(BAND_STAGE).odb REPORT=$(BAND_REPORT) GLOBAL_ROUTE=1 \
+	  $(PNR) -no_init -threads $(PNR_THREADS) -exit scripts/band_report.tcl > $(basename $(BAND_REPORT)).log 2>&1 \
+	  || { tail -n 5 $(basename $(BAND_REPORT)).log; exit 1; }
+	@cat $(BAND_REPORT)

@@ -61,6 +61,22 @@ foreach pair {0 1} stack [list $pair_a_stack $pair_b_stack] {
   }
 }
 
+# East stack
+# Its macros are all mirrored, so that their pins face the east band and the crossbar.
+if {[llength $east_stack] > 0} {
+  set east_stack_x [expr {[lindex $pair_x 1] + 2 * $stack_width + $bank_channel_width + $east_stack_gap}]
+  set east_stack_y [expr {$core_lly + round(($core_height - [llength $east_stack] / 2 * $stack_pitch) / 2 / $row_height) * $row_height}]
+  set position 0
+  foreach {kind index} $east_stack {
+    if {![dict exists $macros $kind.$index]} {
+      error "no macro $kind $index for the east stack"
+    }
+    place_macro -macro_name [[dict get $macros $kind.$index] getName] -orientation MY \
+      -location [list $east_stack_x [expr {$east_stack_y + $position * $stack_pitch}]]
+    incr position
+  }
+}
+
 # Tag banks
 set tag_master [[dict get $macros tag.0] getMaster]
 set tag_height [expr {double([$tag_master getHeight]) / $dbu}]

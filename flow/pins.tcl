@@ -4,10 +4,11 @@ load_stage 2_macros
 set block [ord::get_db_block]
 
 # Pins
-# The pins stand where releases 1.0 to 1.2 put them, so that the chip keeps its
-# routes whatever the netlist. Each line gives a pin's centre, and the pin is
-# as wide as its layer and reaches 84 nm into the die.
-set pin_file [file join $::env(FLOW_DIR) uop_cache.pins]
+# The base's pins stand where releases 1.0 to 1.2 put them, so that the chip keeps
+# its routes whatever the netlist, and a derivative's are spread from them along its
+# own edges. Each line gives a pin's centre, and the pin is as wide as its layer and
+# reaches 84 nm into the die.
+set pin_file [file join $::env(FLOW_DIR) $pin_file]
 set channel [open $pin_file]
 set placed 0
 while {[gets $channel line] >= 0} {

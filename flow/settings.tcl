@@ -1,7 +1,10 @@
 # Layout settings for uop_cache, by stage
 
 # Inputs
+# Every level lays out module uop_cache. A derivative level's own file, sourced at the
+# end, changes the outline and the places that follow from it.
 set design_name uop_cache
+set level_name [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : $design_name}]
 set platform_dir $::env(PLATFORM_DIR)
 set results_dir $::env(RESULTS_DIR)
 
@@ -37,6 +40,7 @@ set sensor_instance u_sensor
 set core_utilization 0.53
 set aspect_ratio 1.6
 set core_size {175.392 280.800}
+set core_rounding up
 set core_margin 0.54
 set site_name asap7sc7p5t
 
@@ -55,6 +59,9 @@ set bank_channel_width 12.0
 set bank_pair_gap 1.0
 set pair_a_stack {pool 0 slot 0 slot 1 pool 1 slot 2 slot 3}
 set pair_b_stack {pool 2 slot 4 slot 5 sensor {} slot 6 slot 7}
+# A stack east of pair B, with both halves of each pool word named, facing the east band
+set east_stack {}
+set east_stack_gap 0.0
 
 # Macro keep-outs
 set macro_row_halo 2.0
@@ -64,6 +71,7 @@ set sensor_blocked_layers {M1 M2 M3 M4 M5}
 set sensor_max_distance 30.0
 
 # Pins
+set pin_file uop_cache.pins
 set pin_hor_layer M4
 set pin_ver_layer M5
 set op_lane_bits 152
@@ -351,6 +359,10 @@ proc repair_hold {margin} {
 }
 
 proc prepare_model_timing {} {}
+
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
