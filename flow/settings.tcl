@@ -213,6 +213,8 @@ set cts_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # 2.1's tree with 1,197 buffers and 25 ps more insertion at SS.
 set cts_leaf_sinks 32
 set cts_leaf_slew 45
+# No limit on a leaf cluster's span unless a level sets one
+set cts_leaf_diameter {}
 set cts_clock_wire_layer M5
 set cts_max_skew 20
 set region_gates {u_packer_gate.u_icg u_lookup_gate.u_icg u_output_gate.u_icg}
@@ -348,8 +350,9 @@ proc save_stage {stage} {
 # and time the timing model sessions with the timer's own defaults.
 # The make include names a file that redefines them for the router in use.
 proc build_clock_tree {} {
+  set span [expr {$::cts_leaf_diameter eq "" ? {} : [list -sink_clustering_max_diameter $::cts_leaf_diameter]}]
   clock_tree_synthesis -root_buf $::cts_root_buffer -buf_list $::cts_buffers -sink_clustering_buffer $::cts_leaf_buffers \
-    -sink_clustering_size $::cts_leaf_sinks
+    -sink_clustering_size $::cts_leaf_sinks {*}$span
 }
 
 proc balance_clock_tree {} {}
