@@ -3,7 +3,8 @@
 # Pin latencies are built as skew, so the macro clocks and the early port registers
 # come ahead of the other registers by the amounts that the clock tree stage sets.
 proc build_clock_tree {} {
-  clock_tree_synthesis \
+  set span [expr {$::cts_leaf_diameter eq "" ? {} : [list -sink_clustering_max_diameter $::cts_leaf_diameter]}]
+  clock_tree_synthesis {*}$span \
     -root_buf $::cts_root_buffer \
     -buf_list $::cts_buffers \
     -tree_buf $::cts_tree_buffers \
