@@ -1,7 +1,7 @@
 # Project checks that sign-off does not make
 
 SIM_NETLIST_FLAGS ?=
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(LEVEL_BUILD)/pnr
 SYNTH_NETLIST ?= build/synth/uop_cache.v
 SIM_RTL_FILES ?= $(filter-out rtl/thermal_droop_sensor.v,$(sort $(wildcard rtl/*.v)))
 MODEL_FILES ?= models/fakeram_256x64.v models/fakeram7_64x256.v models/thermal_droop_sensor.v
@@ -9,11 +9,12 @@ BENCH_FILES ?= tb/uop_model.sv tb/ring_master.sv tb/uop_cache_tb.sv
 CORE_PERIOD_NS ?= 0.9375
 PYTHON ?= python3
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(LEVEL_BUILD)/checks
 FINAL_NETLIST ?= $(PNR_DIR)/uop_cache.v
 FINAL_SPEF ?= $(PNR_DIR)/8_route.spef
 
-.PHONY: idle-detail checks check-keepout check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-selftest
+.PHONY: idle-detail checks check-keepout check-xprop check-xprop-rtl check-xprop-netlist check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir \
+  check-selftest check-selftest-function check-selftest-floorplan check-selftest-keepout
 
 checks: check-xprop check-region-clocks check-plru-reset check-scan check-slvt check-idle check-idle-disabled check-ir check-keepout
 
@@ -199,10 +200,11 @@ idle-detail: $(IDLE_VCD)
 	@grep "^idle detail" $(POWER_DIR)/detail.log
 
 # Static drop per net
-IR_REPORT ?= build/signoff/uop_cache/report.json
+IR_REPORT ?= build/signoff/$(LEVEL)/report.json
+IR_LIMITS ?= signoff/$(LEVEL).limits.toml
 
 check-ir:
-	@$(PYTHON) scripts/ir_summary.py $(IR_REPORT)
+	@$(PYTHON) scripts/ir_summary.py $(IR_REPORT) --limits $(IR_LIMITS)
 
 # Sensor keep-out on the routed layout
 # The floorplan check finds the blockages over the halo on the placed layout. This
@@ -245,7 +247,8 @@ clock-report:
 	  $(CLOCK_REPORT_DIR)/$(CLOCK_STAGE)_leaves.txt
 
 # Checks on bad inputs
-# Each check must fail on its case in tests/cases, with the reason given.
+# Each check must fail on its case in tests/cases, with the reason given. The floorplan
+# and keep-out cases are made from the level's own layout and settings.
 expect_fail = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) NETLIST_CELL_MODELS=$(NETLIST_CELL_MODELS) $(1) > $(CHECKS_DIR)/selftest/$(2).log 2>&1; then \
   echo "selftest $(2): the check passed on a bad input"; exit 1; fi; \
   grep -q "$(3)" $(CHECKS_DIR)/selftest/$(2).log || { echo "selftest $(2): no \"$(3)\" in the output"; \
@@ -254,7 +257,10 @@ expect_fail = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) N
 
 CASES := tests/cases
 
-check-selftest:
+check-selftest: check-selftest-function check-selftest-floorplan check-selftest-keepout
+	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
+
+check-selftest-function:
 	@mkdir -p $(CHECKS_DIR)/selftest
 	@$(call expect_fail,check-xprop-rtl CHECKS_DIR=$(CHECKS_DIR)/selftest/xprop \
 	  XPROP_RTL_FILES="$(filter-out rtl/reset_sync.v,$(SIM_RTL_FILES)) $(CASES)/reset_sync_open.v",xprop,XPROP FAIL: rtl, [1-9])
@@ -275,9 +281,21 @@ check-selftest:
 	  POWER_SPEF= POWER_SDC=$(CASES)/idle_ungated.sdc IDLE_VCD=$(CASES)/idle_ungated_idle.vcd \
 	  WORKLOAD_VCD=$(CASES)/idle_ungated_workload.vcd,idle,IDLE FAIL: standard-cell power)
 	@$(call expect_fail,check-ir IR_REPORT=$(CASES)/ir_report_no_sensor.json,ir,IR FAIL: no drop is reported for VDD_SENSOR)
+
+# The core is emptied in the file that sets it last, the level's own for a derivative.
+check-selftest-floorplan:
+	@mkdir -p $(CHECKS_DIR)/selftest
 	@rm -rf $(CHECKS_DIR)/selftest/flow && mkdir -p $(CHECKS_DIR)/selftest/flow && cp flow/*.tcl $(CHECKS_DIR)/selftest/flow/
-	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/settings.tcl
+	@sed -i 's/^set core_size .*/set core_size {}/' $(CHECKS_DIR)/selftest/flow/$(if $(LEVEL_SETTINGS),$(LEVEL).tcl,settings.tcl)
 	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/flow,floorplan,FAIL the settings give a core of {})
+ifneq ($(LEVEL_SETTINGS),)
+# A derivative's outline one site (0.054 um) wider, still within the base's area and the
+# ratio's tolerance, so that only the fixed core stops it
+	@rm -rf $(CHECKS_DIR)/selftest/outline && mkdir -p $(CHECKS_DIR)/selftest/outline && cp flow/*.tcl $(CHECKS_DIR)/selftest/outline/
+	@awk '$$1 == "set" && $$2 == "core_size" {gsub(/[{}]/, ""); $$0 = sprintf("set core_size {%.3f %s}", $$3 + 0.054, $$4)} {print}' \
+	  flow/$(LEVEL).tcl > $(CHECKS_DIR)/selftest/outline/$(LEVEL).tcl
+	@$(call expect_fail,check-floorplan-def FLOW_DIR=$(CHECKS_DIR)/selftest/outline,outline,FAIL the settings give a core of .*: 1 site too wide)
+endif
 # Late groups: a reach that no cluster meets, a group that matches no register, and a
 # group without its list of excluded patterns
 	@rm -rf $(CHECKS_DIR)/selftest/late && for case in reach unmatched malformed; do \
@@ -301,6 +319,8 @@ check-selftest:
 	@sed 's/ ( spare_c03_inv_0 A )//' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/selftest/spares/used.def
 	@$(call expect_fail,check-floorplan-def FLOORPLAN_DEF=$(CHECKS_DIR)/selftest/spares/used.def,spares_used,FAIL 1 spares are not tied and open)
 	@$(call expect_fail,spare-report SPARE_DEF=$(PNR_DIR)/5_scan_swap.def SPARE_REPORT_DIR=$(CHECKS_DIR)/selftest/spares/report,spares_report,holds no spare cells)
+
+check-selftest-keepout:
 	@rm -rf $(CHECKS_DIR)/selftest/keepout && mkdir -p $(CHECKS_DIR)/selftest/keepout
 	@$(call need_file,$(ROUTED_DEF),selftest keepout)
 # One M3 wire is added to the first routed net, running up through the middle of the
@@ -312,27 +332,26 @@ check-selftest:
 	  KEEPOUT_DIR=$(CHECKS_DIR)/selftest/keepout/crossing,keepout_wire,KEEPOUT FAIL: .* nets in the sensor halo .*M3 [1-9])
 	@$(call expect_fail,check-keepout ROUTED_DEF=$(FLOORPLAN_DEF) KEEPOUT_DIR=$(CHECKS_DIR)/selftest/keepout/placed,keepout_placed,KEEPOUT FAIL: .* holds no routed signal wires)
 	@$(call expect_fail,check-keepout ROUTED_DEF=$(CHECKS_DIR)/selftest/keepout/missing.def,keepout_missing,KEEPOUT FAIL: cannot run)
-	@echo "CHECKS SELFTEST PASS: every check failed on its bad input"
 
 # Hand-off views
 # The views that make views wrote are read back as the chip would read them: the
 # abstract against the GDS, the pin order, the bump feed points and the netlist, and
 # each timing model against the block's own timing in its mode and at its corner.
 # Figures of the model that differ from the block's by more than VIEWS_TOLERANCE_PS fail.
-VIEWS_DIR ?= $(or $(HANDOFF_DIR),build/handoff)
+VIEWS_DIR ?= $(or $(HANDOFF_DIR),$(LEVEL_BUILD)/handoff)
 VIEWS_CHECKS_DIR ?= $(CHECKS_DIR)/views
 VIEWS_CORNERS ?= SS TT FF
 VIEWS_TOLERANCE_PS ?= 5
 VIEWS_FLAGS ?=
-VIEWS_SOURCES ?= signoff/power_sources.toml
+VIEWS_SOURCES ?= $(if $(LEVEL_SETTINGS),signoff/$(LEVEL)_power_sources.toml,signoff/power_sources.toml)
 VIEWS_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 views_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 views_cell_liberty = $(sort $(foreach flavour,RVT LVT SLVT,$(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_$(1)_nldm_2[12]*.lib*)))
 VIEWS_CELL_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 VIEWS_MACRO_LEF = $(VIEWS_PLATFORM)/lef/fakeram_256x64.lef $(VIEWS_PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS_DIR)/thermal_droop_sensor.lef
 VIEWS_MACRO_LIB = $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
-VIEWS_MODEL = $(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).lib
-VIEWS_SHIFT_MODEL = $(VIEWS_DIR)/uop_cache_shift_$(call views_corner,$(1)).lib
+VIEWS_MODEL = $(VIEWS_DIR)/$(LEVEL)_$(call views_corner,$(1)).lib
+VIEWS_SHIFT_MODEL = $(VIEWS_DIR)/$(LEVEL)_shift_$(call views_corner,$(1)).lib
 
 .PHONY: check-views check-views-layout check-views-frozen-pins check-views-selftest
 
@@ -343,11 +362,11 @@ check-views: check-views-layout check-views-frozen-pins $(addprefix check-views-
 # that a pin that moved from release 1.2's place fails.
 check-views-frozen-pins:
 	@mkdir -p $(VIEWS_CHECKS_DIR)
-	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --sources $(VIEWS_SOURCES) --pins flow/uop_cache.pins,$(VIEWS_CHECKS_DIR)/frozen_pins.log,VIEWS)
+	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --level $(LEVEL) --sources $(VIEWS_SOURCES) --pins flow/$(LEVEL).pins,$(VIEWS_CHECKS_DIR)/frozen_pins.log,VIEWS)
 
 check-views-layout:
 	@mkdir -p $(VIEWS_CHECKS_DIR)
-	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --sources $(VIEWS_SOURCES) $(VIEWS_FLAGS),$(VIEWS_CHECKS_DIR)/layout.log,VIEWS)
+	@$(call verdict,$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --level $(LEVEL) --sources $(VIEWS_SOURCES) $(VIEWS_FLAGS),$(VIEWS_CHECKS_DIR)/layout.log,VIEWS)
 
 # The block's own timing comes from the hand-off netlist, parasitics and the model's
 # constraints, and the model's from the model alone in a wrapper with the same clocks,
@@ -359,41 +378,41 @@ define views_read_back
 	@mkdir -p $(VIEWS_CHECKS_DIR) && rm -f $(VIEWS_CHECKS_DIR)/$(4).block $(VIEWS_CHECKS_DIR)/$(4).model
 	@env ROLE=block MODE=$(2) CORNER=$(1) LEF="$(strip $(VIEWS_CELL_LEF) $(VIEWS_MACRO_LEF))" \
 	  LIBERTY="$(strip $(call views_cell_liberty,$(1)) $(VIEWS_MACRO_LIB) $(VIEWS_DIR)/thermal_droop_sensor_$(call views_corner,$(1)).lib)" \
-	  NETLIST=$(VIEWS_DIR)/uop_cache.v SPEF=$(VIEWS_DIR)/uop_cache_$(call views_corner,$(1)).spef SDC=$(5) \
+	  NETLIST=$(VIEWS_DIR)/$(LEVEL).v SPEF=$(VIEWS_DIR)/$(LEVEL)_$(call views_corner,$(1)).spef SDC=$(5) \
 	  TABLE=$(VIEWS_CHECKS_DIR)/$(4) $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl \
 	  > $(VIEWS_CHECKS_DIR)/block_$(4).log 2>&1 || { grep -h "MODEL FAIL" $(VIEWS_CHECKS_DIR)/block_$(4).log || \
 	  echo "MODEL FAIL: the block's $(2) timing at $(1) stopped, see $(VIEWS_CHECKS_DIR)/block_$(4).log"; exit 1; }
 	@grep -h "^model: .*\(insertion\|sensor clock\|bound\|setup of\)" $(VIEWS_CHECKS_DIR)/block_$(4).log
 	@$(call verdict,env ROLE=model MODE=$(2) CORNER=$(1) TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
-	  LEF="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/uop_cache.lef" \
+	  LEF="$(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(VIEWS_DIR)/$(LEVEL).lef" \
 	  LIBERTY="$(strip $(wildcard $(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_2[12]*.lib*) $(3))" \
-	  NETLIST=$(VIEWS_DIR)/uop_cache.v WRAPPER=$(VIEWS_CHECKS_DIR)/wrapper_$(4).v TABLE=$(VIEWS_CHECKS_DIR)/$(4) \
+	  NETLIST=$(VIEWS_DIR)/$(LEVEL).v WRAPPER=$(VIEWS_CHECKS_DIR)/wrapper_$(4).v TABLE=$(VIEWS_CHECKS_DIR)/$(4) \
 	  $(PNR) -no_init -threads $(or $(PNR_THREADS),4) -exit scripts/check_model.tcl,$(VIEWS_CHECKS_DIR)/model_$(4).log,MODEL)
 endef
 
 check-views-model-%:
-	$(call views_read_back,$*,func,$(call VIEWS_MODEL,$*),$*,$(VIEWS_DIR)/uop_cache_func.sdc)
+	$(call views_read_back,$*,func,$(call VIEWS_MODEL,$*),$*,$(VIEWS_DIR)/$(LEVEL)_func.sdc)
 
 # The shift models are read against the constraints that they were made in, where
 # scan_en has a setup and a hold on each clock. A side without them fails.
 check-views-shift-model-%:
-	$(call views_read_back,$*,shift,$(call VIEWS_SHIFT_MODEL,$*),shift_$*,$(VIEWS_DIR)/uop_cache_shift_model.sdc)
+	$(call views_read_back,$*,shift,$(call VIEWS_SHIFT_MODEL,$*),shift_$*,$(VIEWS_DIR)/$(LEVEL)_shift_model.sdc)
 
 # Each read-back must fail on a view doctored here from the good one: an op lane pin
 # listed away from its place, the abstract without its M3 blockage, and the fast model
 # of each mode read at the slow corner.
 check-views-selftest:
 	@rm -rf $(CHECKS_DIR)/selftest/views && mkdir -p $(CHECKS_DIR)/selftest/views
-	@test -s $(VIEWS_DIR)/uop_cache.pins && test -s $(VIEWS_DIR)/uop_cache.lef || { echo "selftest views: no views in $(VIEWS_DIR)"; exit 1; }
-	@sed 's/^\(op_data\[5\] east [0-9]* M4 [0-9.]*\) [0-9.]*$$/\1 40.000/' $(VIEWS_DIR)/uop_cache.pins > $(CHECKS_DIR)/selftest/views/moved.pins
-	@awk '/^  OBS/ {obstructions = 1} obstructions && /^ *LAYER M3 ;/ {getline; next} {print}' $(VIEWS_DIR)/uop_cache.lef \
+	@test -s $(VIEWS_DIR)/$(LEVEL).pins && test -s $(VIEWS_DIR)/$(LEVEL).lef || { echo "selftest views: no views in $(VIEWS_DIR)"; exit 1; }
+	@sed 's/^\(op_data\[5\] east [0-9]* M4 [0-9.]*\) [0-9.]*$$/\1 40.000/' $(VIEWS_DIR)/$(LEVEL).pins > $(CHECKS_DIR)/selftest/views/moved.pins
+	@awk '/^  OBS/ {obstructions = 1} obstructions && /^ *LAYER M3 ;/ {getline; next} {print}' $(VIEWS_DIR)/$(LEVEL).lef \
 	  > $(CHECKS_DIR)/selftest/views/open_m3.lef
 	@$(call expect_fail,check-views-layout VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/pins \
 	  VIEWS_FLAGS="--pins $(CHECKS_DIR)/selftest/views/moved.pins",views_pins,op_data\[5\] is listed at east M4)
 	@$(call expect_fail,check-views-layout VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/lef \
 	  VIEWS_FLAGS="--lef $(CHECKS_DIR)/selftest/views/open_m3.lef",views_lef,open on M3)
 	@$(call expect_fail,check-views-model-SS VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/model \
-	  VIEWS_MODEL=$(VIEWS_DIR)/uop_cache_ff.lib,views_model,MODEL FAIL: SS)
+	  VIEWS_MODEL=$(VIEWS_DIR)/$(LEVEL)_ff.lib,views_model,MODEL FAIL: SS)
 	@$(call expect_fail,check-views-shift-model-SS VIEWS_CHECKS_DIR=$(CHECKS_DIR)/selftest/views/shift_model \
-	  VIEWS_SHIFT_MODEL=$(VIEWS_DIR)/uop_cache_shift_ff.lib,views_shift_model,MODEL FAIL: shift SS)
+	  VIEWS_SHIFT_MODEL=$(VIEWS_DIR)/$(LEVEL)_shift_ff.lib,views_shift_model,MODEL FAIL: shift SS)
 	@echo "VIEWS SELFTEST PASS: each read-back failed on its doctored view"

@@ -4,8 +4,8 @@
 # inputs for each mode and corner, so it runs after make signoff and fails
 # when an input is missing or a class matches no path.
 OPENROAD ?= openroad
-PATHS_SIGNOFF_DIR ?= build/signoff/uop_cache
-PATHS_DIR ?= build/paths
+PATHS_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+PATHS_DIR ?= $(LEVEL_BUILD)/paths
 PATHS_RUNS ?= func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold
 PATHS_THREADS ?= 4
 

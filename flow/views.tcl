@@ -5,10 +5,13 @@ set view $::env(VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 
+# Files are named after the level, but the cell and module inside stay uop_cache at
+# every level, so that the chip instantiates the same module from either set.
+
 # Shift model constraints
 # The shift mode holds scan_en at 1, so a model timed in it has no arc at scan_en,
 # which the chip must time on both clocks because scan_en falls before each capture
-# and rises after it. The shift models and uop_cache_shift_model.sdc take the shift
+# and rises after it. The shift models and the level's shift_model.sdc take the shift
 # constraints without that case analysis, and scan_en gets the ring_clk budget as well.
 set scan_en_timing {
 # scan_en on the ring clock
@@ -54,10 +57,10 @@ if {[regexp {^(SHIFT_)?(SS|TT|FF)$} $view -> shift corner]} {
   set corner [string tolower $corner]
   if {$shift eq ""} {
     set mode_sdc [file tail $::env(SDC_FILE)]
-    set model ${design_name}_$corner
+    set model ${level_name}_$corner
   } else {
     set mode_sdc shift_model.sdc
-    set model ${design_name}_shift_$corner
+    set model ${level_name}_shift_$corner
   }
   prepare_model_timing
   read_lef $tech_lef
@@ -82,7 +85,7 @@ if {[regexp {^(SHIFT_)?(SS|TT|FF)$} $view -> shift corner]} {
   # ASAP7 has one set of extraction rules, so the three SPEF files differ only in name.
   # A shift model is timed on the SPEF that the functional session of its corner wrote,
   # so that both models rest on the parasitics handed off.
-  set spef $handoff_dir/${design_name}_$corner.spef
+  set spef $handoff_dir/${level_name}_$corner.spef
   if {$shift eq ""} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
@@ -121,7 +124,7 @@ if {$view in {func shift shift_model}} {
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  set mode_sdc $handoff_dir/${design_name}_$view.sdc
+  set mode_sdc $handoff_dir/${level_name}_$view.sdc
   write_sdc $mode_sdc
 
   # The writer names the slow corner's library in every driving cell, which the other
@@ -168,9 +171,9 @@ foreach clock_port {core_clk ring_clk} {
   [$block findBTerm $clock_port] setSigType CLOCK
 }
 
-file copy -force $results_dir/9_finish.gds $handoff_dir/$design_name.gds
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
-write_verilog $handoff_dir/$design_name.v
+file copy -force $results_dir/9_finish.gds $handoff_dir/$level_name.gds
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$level_name.lef
+write_verilog $handoff_dir/$level_name.v
 
 # Pin order
 # Pins are numbered along each edge, from the south-west corner upwards on the west and
@@ -205,8 +208,8 @@ foreach bterm [$block getBTerms] {
     lappend pins [list [$bterm getName] $edge $along [$layer getName] $x $y]
   }
 }
-set output [open $handoff_dir/$design_name.pins w]
-puts $output "# $design_name signal pins: pin edge order layer x_um y_um, order counting from 0 along each edge"
+set output [open $handoff_dir/$level_name.pins w]
+puts $output "# $level_name signal pins: pin edge order layer x_um y_um, order counting from 0 along each edge"
 foreach edge {west north east south} {
   set order 0
   foreach pin [lsort -real -index 2 [lsearch -all -inline -index 1 $pins $edge]] {
@@ -216,4 +219,4 @@ foreach edge {west north east south} {
   }
 }
 close $output
-puts "views: wrote the GDS, abstract, netlist and pin order of $design_name"
+puts "views: wrote the GDS, abstract, netlist and pin order of $level_name"

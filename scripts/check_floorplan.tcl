@@ -17,11 +17,36 @@ proc fail {message} {
   incr ::failures
 }
 
+# Targets of the outline, by level
+# The base's outline was frozen at RTL freeze. The derivative's core is fixed on the
+# grid below the base's area, and its die must not be larger than the base's.
+set base_die {176.472 281.880}
+set target_max_area [expr {[lindex $base_die 0] * [lindex $base_die 1]}]
+switch -- $level_name {
+  uop_cache {
+    set target_utilization 0.53
+    set target_ratio 1.6
+    set target_ratio_tolerance 0.01
+    set frozen_core {175.392 280.800}
+    set frozen_die $base_die
+    set target_east_stack {}
+  }
+  uop_cache_short {
+    set target_utilization {}
+    set target_ratio 1.25
+    set target_ratio_tolerance 0.005
+    set frozen_core {198.450 247.860}
+    set frozen_die {199.530 248.940}
+    set target_east_stack {pool.1.0 pool.1.1 pool.2.0 pool.2.1}
+  }
+  default {
+    puts "FAIL there are no floorplan targets for the level $level_name"
+    puts "check_floorplan: 1 failures"
+    exit 1
+  }
+}
+
 # Targets of the floorplan and scan plan
-set target_utilization 0.53
-set target_ratio 1.6
-set frozen_core {175.392 280.800}
-set frozen_die {176.472 281.880}
 set target_halo 4.0
 set target_blocked_layers {M1 M2 M3 M4 M5}
 set target_distance 30.0
@@ -59,11 +84,61 @@ set target_area_pitch 2.0
 set target_late_reach 10.0
 
 # Settings
-if {$core_utilization != $target_utilization || $aspect_ratio != $target_ratio} {
-  fail "the outline is set from $core_utilization utilization at $aspect_ratio:1, not $target_utilization at $target_ratio:1"
+if {$target_utilization ne ""} {
+  if {$core_utilization != $target_utilization || $aspect_ratio != $target_ratio} {
+    fail "the outline is set from $core_utilization utilization at $aspect_ratio:1, not $target_utilization at $target_ratio:1"
+  }
+} elseif {$aspect_ratio != $target_ratio} {
+  fail "the outline is set at $aspect_ratio:1, not $target_ratio:1"
 }
 if {[llength $core_size] != 2 || [lindex $core_size 0] != [lindex $frozen_core 0] || [lindex $core_size 1] != [lindex $frozen_core 1]} {
-  fail "the settings give a core of {$core_size}, not the frozen $frozen_core um"
+  set message "the settings give a core of {$core_size}, not the frozen $frozen_core um"
+
+  # Off the frozen core by whole sites and rows
+  if {[llength $core_size] == 2 && [string is double -strict [lindex $core_size 0]] && [string is double -strict [lindex $core_size 1]]} {
+    set site [[lindex [$block getRows] 0] getSite]
+    set sites [expr {round(([lindex $core_size 0] - [lindex $frozen_core 0]) * $dbu / [$site getWidth])}]
+    set rows [expr {round(([lindex $core_size 1] - [lindex $frozen_core 1]) * $dbu / [$site getHeight])}]
+    set errors {}
+    if {$sites != 0} {
+      lappend errors [format "%d site%s too %s" [expr {abs($sites)}] [expr {abs($sites) == 1 ? "" : "s"}] \
+        [expr {$sites > 0 ? "wide" : "narrow"}]]
+    }
+    if {$rows != 0} {
+      lappend errors [format "%d row%s too %s" [expr {abs($rows)}] [expr {abs($rows) == 1 ? "" : "s"}] \
+        [expr {$rows > 0 ? "tall" : "short"}]]
+    }
+    if {[llength $errors] > 0} {
+      append message ": [join $errors { and }]"
+    }
+  }
+  fail $message
+}
+
+# Outline limits that the floorplan stage holds a derivative to
+if {$level_name ne $design_name} {
+  foreach name {outline_max_area outline_ratio outline_ratio_tolerance} {
+    if {![info exists $name]} {
+      fail "the settings have no $name"
+      set $name {}
+    }
+  }
+  if {![string is double -strict $outline_max_area] || $outline_max_area > $target_max_area * (1 + 1e-9)} {
+    fail [format "the settings let the die grow to {%s} um2, over the base's %.1f um2" $outline_max_area $target_max_area]
+  }
+  if {$outline_ratio != $target_ratio || ![string is double -strict $outline_ratio_tolerance] \
+      || $outline_ratio_tolerance > $target_ratio_tolerance} {
+    fail "the settings hold the die to $outline_ratio:1 within {$outline_ratio_tolerance}, not $target_ratio:1 within $target_ratio_tolerance"
+  }
+}
+
+# East stack, pool words with both halves
+set east_stack_given {}
+foreach {kind index} $east_stack {
+  lappend east_stack_given $kind.$index
+}
+if {[lsort $east_stack_given] ne [lsort $target_east_stack]} {
+  fail "the settings put {$east_stack_given} in the east stack, not {$target_east_stack}"
 }
 if {$sensor_halo < $target_halo} {
   fail "sensor halo of $sensor_halo um is under $target_halo um"
@@ -184,8 +259,17 @@ proc um {value} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set ratio [expr {double([$die dy]) / [$die dx]}]
-if {abs($ratio - $target_ratio) > 0.01 * $target_ratio} {
+if {abs($ratio - $target_ratio) > $target_ratio_tolerance * $target_ratio} {
   fail [format "die is %.1f x %.1f um, a ratio of %.3f, not %.2f" [um [$die dx]] [um [$die dy]] $ratio $target_ratio]
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$level_name ne $design_name} {
+  puts [format "die %.3f x %.3f um, %.1f um2 at %.4f:1, against the base's %.1f um2" \
+    [um [$die dx]] [um [$die dy]] $die_area $ratio $target_max_area]
+}
+if {$die_area > $target_max_area * (1 + 1e-9)} {
+  fail [format "die of %.3f x %.3f um is %.1f um2, larger than the base's %.1f um2" \
+    [um [$die dx]] [um [$die dy]] $die_area $target_max_area]
 }
 lassign $frozen_die frozen_width frozen_height
 if {abs([um [$die dx]] - $frozen_width) > 0.0005 || abs([um [$die dy]] - $frozen_height) > 0.0005} {
@@ -219,6 +303,7 @@ if {$utilization > $place_max_utilization} {
 set slot_x 0.0
 set slot_y 0.0
 set slot_count 0
+set east_stack_found 0
 set sensor "NULL"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -229,9 +314,13 @@ foreach inst [$block getInsts] {
   if {$orient ni {R0 MX MY}} {
     fail "macro $name is rotated ($orient)"
   }
-  if {[regexp {g_(slot|pool)\[\d+\].*g_half\[(\d)\]} $name -> kind half]} {
-    set facing [expr {$half == 0 ? "MY" : "R0"}]
-    if {$orient ne $facing} {
+  if {[regexp {g_(slot|pool)\[(\d+)\].*g_half\[(\d)\]} $name -> kind word half]} {
+    if {"$kind.$word.$half" in $target_east_stack} {
+      incr east_stack_found
+      if {$orient ne "MY"} {
+        fail "macro $name is $orient, so its pins do not face the east band"
+      }
+    } elseif {$orient ne [expr {$half == 0 ? "MY" : "R0"}]} {
       fail "macro $name is $orient, so its pins do not face the channel"
     }
   }
@@ -250,6 +339,9 @@ foreach inst [$block getInsts] {
 }
 if {$slot_count != 16} {
   fail "$slot_count op-slot banks found, not 16"
+}
+if {$east_stack_found != [llength $target_east_stack]} {
+  fail "$east_stack_found macros of the east stack found, not [llength $target_east_stack]"
 }
 if {$sensor eq "NULL"} {
   fail "no sensor instance $sensor_instance"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off views of uop_cache back and check that they agree."""
+"""Read the hand-off views of a level of uop_cache back and check that they agree."""
 
 import argparse
 import re
@@ -10,6 +10,7 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+# Every level's views are named after the level and hold the module uop_cache.
 DESIGN = "uop_cache"
 SENSOR = "thermal_droop_sensor"
 MACROS = {"fakeram_256x64", "fakeram7_64x256", SENSOR}
@@ -203,11 +204,11 @@ def edge_of(rect, width, height):
 
 # Checks
 
-def check_files(handoff):
-    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins",
-             f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc", f"{SENSOR}.lef", f"{SENSOR}.v"]
-    names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
-    names += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
+def check_files(handoff, level):
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pins",
+             f"{level}_func.sdc", f"{level}_shift.sdc", f"{SENSOR}.lef", f"{SENSOR}.v"]
+    names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{SENSOR}_{corner}.lib" for corner in CORNERS]
     missing = [name for name in names if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
     if missing:
@@ -215,20 +216,34 @@ def check_files(handoff):
     passes.append(f"{len(names)} files")
 
 
-def check_names(lef_pins, netlist_ports, handoff):
+def check_names(lef_pins, netlist_ports, handoff, level):
     signal = {name for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     check(signal == set(netlist_ports),
           "abstract and netlist name the same ports",
           f"abstract and netlist ports differ: {sorted(signal ^ set(netlist_ports))[:6]}")
     for corner in CORNERS:
-        model = liberty_pins(handoff / f"{DESIGN}_{corner}.lib")
+        model = liberty_pins(handoff / f"{level}_{corner}.lib")
         check(model == set(netlist_ports),
               f"{corner} model names the netlist's ports",
-              f"{DESIGN}_{corner}.lib and the netlist differ in {sorted(model ^ set(netlist_ports))[:6]}")
+              f"{level}_{corner}.lib and the netlist differ in {sorted(model ^ set(netlist_ports))[:6]}")
     for clock in ("core_clk", "ring_clk"):
         check(lef_pins.get(clock, {}).get("use") == "CLOCK",
               f"{clock} is a clock pin",
               f"{clock} is not USE CLOCK in the abstract")
+
+
+def check_module(handoff, level):
+    found = {f"{level}.v": re.findall(r"^\s*module\s+(\w+)", read_text(handoff / f"{level}.v"), re.M)}
+    for corner in CORNERS:
+        model = f"{level}_{corner}.lib"
+        found[model] = re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', read_text(handoff / model), re.M)
+        spef = f"{level}_{corner}.spef"
+        with open(handoff / spef) as handle:
+            header = "".join(handle.readline() for _ in range(20))
+        found[spef] = re.findall(r'^\*DESIGN\s+"?(\w+)"?\s*$', header, re.M)
+    wrong = [f"{name} names {names}" for name, names in found.items() if names != [DESIGN]]
+    check(not wrong, f"netlist, models and parasitics name the module {DESIGN} alone",
+          f"the views must name the module {DESIGN} alone, but " + "; ".join(wrong[:3]))
 
 
 def check_pins(size, lef_pins, pin_order):
@@ -418,24 +433,25 @@ def check_sensor(layout, top, placement, sensor_lef, lef_pins, obstructions, sou
               f"{len(off)} of {len(points)} bump feed points of {net} miss its M9 pins, such as {off[:1]}")
 
 
-def check_constraints(handoff):
+def check_constraints(handoff, level):
     for mode, scan_enable in MODES.items():
-        text = read_text(handoff / f"{DESIGN}_{mode}.sdc")
+        sdc = f"{level}_{mode}.sdc"
+        text = read_text(handoff / sdc)
         derates = set(re.findall(r"^set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay(\s+\$sram_cells)?\s*$", text, re.M))
         expected = {("early", "0.95", "cell", ""), ("late", "1.05", "cell", ""), ("early", "0.95", "net", ""),
                     ("late", "1.05", "net", ""), ("early", "0.90", "cell", " $sram_cells"), ("late", "1.10", "cell", " $sram_cells")}
         check(derates == expected, f"{mode} constraints carry the 5% and the SRAMs' 10% derates",
-              f"{DESIGN}_{mode}.sdc has the derates {sorted(derates)}")
+              f"{sdc} has the derates {sorted(derates)}")
         named = len(re.findall(r"^set_driving_cell\s.*-library\s", text, re.M))
         check(named == 0, f"{mode} driving cells name no corner's library",
-              f"{DESIGN}_{mode}.sdc names a library in {named} driving cells, which binds it to one corner")
+              f"{sdc} names a library in {named} driving cells, which binds it to one corner")
         case = re.search(r"^set_case_analysis\s+(\d)\s+\[get_ports \{?scan_en\}?\]", text, re.M)
         check(case and case.group(1) == scan_enable, f"{mode} constraints hold scan_en at {scan_enable}",
-              f"{DESIGN}_{mode}.sdc does not hold scan_en at {scan_enable}")
+              f"{sdc} does not hold scan_en at {scan_enable}")
         clocks = dict(re.findall(r"^create_clock -name (\w+) -period ([\d.]+)", text, re.M))
         periods = {name: float(period) for name, period in clocks.items()}
         check(periods == MODE_PERIODS[mode], f"{mode} clocks {periods}",
-              f"{DESIGN}_{mode}.sdc has the clocks {periods}, expected {MODE_PERIODS[mode]}")
+              f"{sdc} has the clocks {periods}, expected {MODE_PERIODS[mode]}")
 
 
 def check_sensor_views(handoff):
@@ -462,6 +478,7 @@ def check_sensor_views(handoff):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff", type=Path, help="folder that make views wrote")
+    parser.add_argument("--level", default=DESIGN, help="level whose views these are, which names their files")
     parser.add_argument("--lef", type=Path, help="abstract to read in place of the folder's")
     parser.add_argument("--pins", type=Path, help="pin order to read in place of the folder's")
     parser.add_argument("--sources", type=Path, default=Path("signoff/power_sources.toml"),
@@ -469,14 +486,16 @@ def main():
     args = parser.parse_args()
 
     handoff = args.handoff
-    check_files(handoff)
-    size, lef_pins, obstructions = read_lef(args.lef or handoff / f"{DESIGN}.lef", DESIGN)
-    netlist = handoff / f"{DESIGN}.v"
-    check_names(lef_pins, read_netlist_ports(netlist), handoff)
-    check_pins(size, lef_pins, read_pins_file(args.pins or handoff / f"{DESIGN}.pins"))
-    layout, top, placement = check_gds(handoff / f"{DESIGN}.gds", size, lef_pins, netlist)
+    level = args.level
+    check_files(handoff, level)
+    size, lef_pins, obstructions = read_lef(args.lef or handoff / f"{level}.lef", DESIGN)
+    netlist = handoff / f"{level}.v"
+    check_names(lef_pins, read_netlist_ports(netlist), handoff, level)
+    check_module(handoff, level)
+    check_pins(size, lef_pins, read_pins_file(args.pins or handoff / f"{level}.pins"))
+    layout, top, placement = check_gds(handoff / f"{level}.gds", size, lef_pins, netlist)
     check_sensor(layout, top, placement, handoff / f"{SENSOR}.lef", lef_pins, obstructions, read_sources(args.sources))
-    check_constraints(handoff)
+    check_constraints(handoff, level)
     check_sensor_views(handoff)
 
     for line in passes:
