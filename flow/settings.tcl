@@ -168,6 +168,8 @@ set spare_late_groups {
 # Largest distance, along x plus y, from the middle register of a late group to the
 # nearest cell of a cluster, as the floorplan check measures it on the placed layout
 set spare_late_reach 10.0
+# Late groups whose registers all go into a region of this size, with their cluster
+set spare_late_regions {}
 
 # The first placement puts most of the line queue's control registers in pair A's bank
 # channel, 36 to 52 um from the nearest possible cluster, where a fix on its counters

@@ -116,6 +116,26 @@ proc in_channel {point} {
   return 0
 }
 
+# The free point nearest to a point at which a region of the given half sizes overlaps
+# no keep-out and no region placed before it
+proc clear_region_centre {point half_width half_height} {
+  foreach candidate [lsort -integer -index 0 [lmap other $::candidates {list [distance $point $other] $other}]] {
+    lassign [lindex $candidate 1] x y
+    set clear 1
+    foreach box $::keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x + $half_width > $x0 && $x - $half_width < $x1 && $y + $half_height > $y0 && $y - $half_height < $y1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [list $x $y]
+    }
+  }
+  error "spares: no free place for a region of [expr {2.0 * $half_width / $::dbu}] x [expr {2.0 * $half_height / $::dbu}] um"
+}
+
 # Registers of each control group
 set group_registers [dict create]
 set group_instances [dict create]
@@ -218,8 +238,8 @@ set grid_points $candidates
 set late_patterns [dict create]
 
 # The placed registers that a late group's patterns match
-proc late_group_points {patterns excluded} {
-  set points {}
+proc late_group_registers {patterns excluded} {
+  set registers {}
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -238,10 +258,14 @@ proc late_group_points {patterns excluded} {
       }
     }
     if {$match} {
-      lappend points [$inst getLocation]
+      lappend registers $inst
     }
   }
-  return $points
+  return $registers
+}
+
+proc late_group_points {patterns excluded} {
+  return [lmap inst [late_group_registers $patterns $excluded] {$inst getLocation}]
 }
 
 # The point with the least distance to all the others
@@ -266,6 +290,36 @@ proc middle_point {points} {
 # distance to all the others, so that the cluster stands beside most of the group even
 # where the registers lie in two or three places.
 foreach {group patterns excluded} $spare_late_groups {
+  if {[dict exists $spare_late_regions $group]} {
+    set registers [late_group_registers $patterns $excluded]
+    if {[llength $registers] == 0} {
+      error "spares: no register matches the $group late group"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [dict get $spare_late_regions $group] width height
+    set half_width [expr {[um_to_dbu $width] / 2}]
+    set half_height [expr {[um_to_dbu $height] / 2}]
+    lassign [clear_region_centre [list [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]] \
+      $half_width $half_height] x y
+    set box [list [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]]
+    lappend keepouts $box
+    set region [odb::dbRegion_create $block ${group}_late_region]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType $spare_region_type
+    set members [odb::dbGroup_create $region ${group}_late_registers]
+    foreach inst $registers {
+      $members addInst $inst
+      $inst setLocation $x $y
+    }
+    puts [format "spares: %d %s registers in a region of %.1f x %.1f um at %.1f %.1f um" [llength $registers] $group \
+      $width $height [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   set points [late_group_points $patterns $excluded]
   if {[llength $points] == 0} {
     error "spares: no register matches the $group late group"

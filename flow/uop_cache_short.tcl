@@ -25,9 +25,30 @@ set east_stack_gap 2.4
 # The base's order, sides and layers, spread along this outline's edges
 set pin_file uop_cache_short.pins
 
+# Spare cells
+# Pair A's channel runs unbroken over five positions and pair B's from the south edge up
+# to the sensor, so a late group whose middle register lands in a channel can be 25 to
+# 30 um from any place that a cluster may take. Trial placements put the ring and sensor
+# group, then the lookup control, then the packer's close registers there as other
+# groups moved. Each late group therefore keeps all its registers in a region of its
+# own, clear of every keep-out and nearest to their centroid, with its cluster inside.
+set spare_region_groups {}
+set spare_late_regions {
+  line_queue {6.0 24.0}
+  packer_close {6.0 12.0}
+  lookup_control {8.0 24.0}
+  ring_sensor {10.0 24.0}
+}
+# With the lookup control in the lookup band, the lookup group's farthest register in
+# the cell area was 30.5 um from a spare, so the groups take one cluster more.
+set spare_group_clusters 16
+
 # Clock tree
-# With the base's settings the tree builder met its 45 ps aim here with smaller leaves
-# than the base's, a median of 13 sinks against 20, and took 1,105 buffers. Leaves that
-# may span 50 um, about the largest that the base's reached, bring the count back under
-# the base's.
+# With the base's tree settings the tree builder met its 45 ps aim here with leaves of
+# a median 12 or 13 sinks on half the trial placements, against the base's 20, and
+# built 1,089 to 1,260 buffers. Leaves that aim at 50 ps and may span 50 um came out
+# near the base's on four of the five placements tried. The F1 registers come 95 ps early, which
+# took 107 hold cells off the first layout with these leaves.
+set cts_leaf_slew 50
 set cts_leaf_diameter 50
+set early_register_offset -95
