@@ -2,7 +2,7 @@
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: rtl-lint sim bench synth equiv views ci signoff
+.PHONY: rtl-lint sim bench synth equiv views views-level ci ci-layout signoff signoff-level
 
 # The ASAP7 platform of OpenROAD-flow-scripts, which the synthesis and layout
 # scripts also read from the environment
@@ -51,39 +51,56 @@ bench:
 	signoff run signoff/uop_cache.toml --only design,bench
 
 # Continuous integration
-# The function checks, the flow through placement with its own stops, the
-# placed netlist against the RTL, the early sign-off of the placed DEF, the
-# floorplan check, the whole bench at the 0.96 GHz grade's period and the proof
-# of the one mutant that sign-off leaves undecided, each with its selftest, and
-# the saturation test on counters that wrap. Each step fails the target on its
-# own.
+# The function checks once, since both levels lay out the same RTL. Then for each level
+# the flow through placement with its own stops, the placed netlist against the RTL,
+# the early sign-off of the placed DEF and the floorplan check, and the derivative's
+# pin file against its generator. Last the whole bench at the 0.96 GHz grade's period
+# and the proof of the one mutant that sign-off leaves undecided, each with its
+# selftest, and the saturation test on counters that wrap. Each step fails the target
+# on its own.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 
 ci:
 	signoff run signoff/uop_cache.toml --only $(CI_FUNCTION) --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	$(MAKE) place
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v
-	signoff run signoff/uop_cache.toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan
+	$(MAKE) synth
+	$(MAKE) ci-layout LEVEL=uop_cache
+	$(MAKE) ci-layout LEVEL=uop_cache_short
 	$(MAKE) bench-960
 	$(MAKE) bench-960-selftest
 	$(MAKE) prove-fault-17
 	$(MAKE) prove-fault-17-selftest
 	$(MAKE) bench-saturate-selftest
 
+ci-layout:
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_place.v EQUIV_PASS=$(LEVEL_BUILD)/equiv/placed/pass
+	signoff run signoff/$(LEVEL).toml --early $(PNR_DIR)/6_place.def --out build/signoff/ci-early-$(LEVEL) -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan
+	$(if $(LEVEL_SETTINGS),$(MAKE) check-derived-pins)
+
 # Sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
-# The block is rebuilt from the RTL to GDS first. The verdict, the project's own
-# checks and the bench at the 0.96 GHz grade's period are all needed, so a
-# failure of one still lets the others run, and the target fails if any does.
-signoff: finish
+# Each level is rebuilt from the RTL to GDS first. The verdict, the project's own checks
+# and the bench at the 0.96 GHz grade's period are all needed, so a failure of one still
+# lets the others run, and the target fails if any does.
+signoff:
 	@status=0; \
-	signoff run signoff/uop_cache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uop_cache || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) synth || status=1; \
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
 	$(MAKE) bench-960 || status=1; \
 	exit $$status
 
-# Hand-off views, in build/handoff/
-views: finish
+signoff-level: finish
+	@status=0; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Hand-off views of each level, in build/handoff/ and build/LEVEL/handoff/
+views:
+	$(MAKE) views-level LEVEL=uop_cache
+	$(MAKE) views-level LEVEL=uop_cache_short
+
+views-level: finish
 	$(MAKE) handoff-views
