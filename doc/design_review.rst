@@ -32,7 +32,11 @@ release run. The review worked every count and event near the top through the
 plan's gates, with a small model of them. Rows 64 to 68 come from the review of
 release 2.3's tree, hold and spare plan, held on the specification's sections
 Tree and hold from release 2.3 and Places with the first trial layout of the
-plan, before the release run. A ``test=`` entry is a run of the
+plan, before the release run. Rows 69 to 73 come from release 2.4's
+short-outline derivative: rows 69 and 70 from a review of the derivative's
+settings and scripts with its first trial layout (run 033), and rows 71 to 73
+from the review of the plan's section on the derivative, whose corrections the
+specification's section Short outline takes. A ``test=`` entry is a run of the
 testbench. A ``make`` entry is one of the project's own checks, and the others
 are sign-off runs.
 
@@ -692,6 +696,66 @@ are sign-off runs.
      - The reports were taken again on the trial, and the run record takes
        its figures from the release run's own reports.
      - ``make clock-report`` (runs 030 and 031)
+   * - 69
+     - On the derivative's first trial two late groups missed their 10 um
+       reach. The line queue's region of 6 x 24 um lay half in pair B's
+       channel and half in the sensor's halo, so its 47 registers went into
+       the channel (10.5 um from a spare). 145 of the 154 ring and sensor
+       registers lay in pair B's channel below the sensor, 28.1 um from any
+       place a cluster may take. The place stage logged the distances and went
+       on.
+     - high
+     - Each late group keeps all its registers in a region of its own, at the
+       free point nearest their centroid where the region overlaps no keep-out
+       and no other region, with its cluster inside. The place stage stops
+       where a late cluster ends beyond the reach. On the release layout the
+       middle registers lie 0.7 to 6.1 um from a spare.
+     - ``make check-floorplan`` (CI), ``make spare-report`` (runs 033, 034
+       and 035)
+   * - 70
+     - The first trial's tree had 1,104 buffers (848 in the base), with leaves
+       of a median 13 sinks, the fill bus took 125 delay cells and the F1
+       enables kept 25.0 ps at SS. The derivative's sign-off configuration
+       gave the base's reason for the F1 offset, with figures that do not
+       hold for this layout. The plan's evidence, timing at placement with
+       ideal clocks, could not show it.
+     - medium
+     - Tree trials on eight placements (run record) found leaves that aim at
+       50 ps and may span 50 um, with the F1 registers 95 ps early. The
+       derivative's reason gives its own figures, and the run record holds the
+       tree against the base's with ``make clock-report`` and ``make
+       path-report`` after routing.
+     - ``make clock-report``, ``make path-report``, ``make hold-compare``
+       (runs 034 and 035)
+   * - 71
+     - Rounding the sides of a 1.25:1 outline of the base's area up to the
+       grid gives 49,755 um2, more than the base's 49,744 um2.
+     - low
+     - The core is 3,675 sites by 918 rows, rounded down, and the floorplan
+       stage stops on a die larger than the base's or a ratio more than 0.5%
+       from 1.25. It was seen to stop on a die of 50,007 um2 and on a ratio of
+       1.2735.
+     - ``make check-floorplan`` on both levels (CI), its selftest with a core
+       one site too wide (``make check-selftest LEVEL=uop_cache_short``)
+   * - 72
+     - The plan's count of M6 tracks over pair B took the edge instead of the
+       stack's height.
+     - low
+     - Five positions (212.4 um) give about 3,320 tracks, and about 776 bits
+       cross pair B's west stack. At global route on the first trial, 798
+       nets cross it on M6 (24.1% of 3,311 tracks, 23.8% in the base), and
+       the busiest column, pair A's west stack, takes 33.6%.
+     - ``make band-report`` (run 033)
+   * - 73
+     - The plan's timing argument named a T7 growth that does not occur and
+       missed that the west band loses 33 um of height while the packer's two
+       binding paths stay there.
+     - low
+     - The first trial's west band beside the tag banks is 5,837 um2 at 42.7%
+       density (7,089 um2 at 38.4% in the base), and every class at SS keeps
+       its slack: the packer loop 69.5 ps (67.9 in run 031), F2 to the line
+       queue 62.7 ps (56.2), T7 157.0 ps (123.1).
+     - ``make band-report``, ``make path-report`` (run 033)
 
 Corrected figures
 =================

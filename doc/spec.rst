@@ -1492,6 +1492,147 @@ carry a placeholder clock energy (1.345 pJ per edge, 2.7 mW for a macro clocked
 every cycle), which would be counted on top of the 2 mW. Sign-off therefore
 reads a copy of each SRAM view made at build time without its power groups.
 
+
+Short outline
+=============
+
+``uop_cache_short`` lays the block out a second time for a shorter slot. It is
+module ``uop_cache`` from the same RTL and netlist, with the base's bench,
+modes, clocks, constraints, port budgets, pin order, sides and layers, macros,
+spare plan and limits. Only the outline and what follows from it change. The
+layout scripts build both levels: ``make LEVEL=uop_cache_short`` builds the
+derivative under ``build/uop_cache_short/``, and ``flow/uop_cache_short.tcl``
+sets what differs on top of the base's settings. The base must not move, so a
+script change that serves the derivative must leave the base's DEF as it was.
+
+Outline of the derivative
+-------------------------
+
+The die is 1.25:1, taller than wide, and no larger than the base's 176.472 x
+281.880 um (49,743.9 um2). At that area 1.25:1 is 199.49 x 249.36 um, and
+rounding each side up to the grid would give 49,755 um2, so the sides are
+rounded down instead. The core is 3,675 sites by 918 rows (198.45 x 247.86 um),
+and with the base's 0.54 um margin the die is 199.53 x 248.94 um, 49,671.0 um2
+at 1.2476:1. The floorplan stage reads the base's area from the base's settings
+and stops on a die larger than that or a ratio more than 0.5% from 1.25.
+
+.. list-table:: Bands of the derivative, west to east
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Band
+     - Width
+     - Contents
+   * - west
+     - 38 um
+     - as in the base, with the tag banks at mid-height
+   * - lookup
+     - 12 um
+     - as in the base
+   * - bank field
+     - 111.0 um
+     - pairs A and B of five positions (91.88 um), a 2.4 um gap, and an east
+       stack of four pool macros (16.72 um)
+   * - east
+     - 37.45 um
+     - crossbar, T6 and output registers, and the east stack's read data
+
+The base's six positions (254.88 um) do not fit a core 247.86 um tall. Pair A
+holds, from position 0 at the bottom, slots 0 and 1, pool word 0, slots 2 and
+3. Pair B holds slots 4 and 5, an empty position 2, and slots 6 and 7. The
+slot banks stand at positions 0, 1, 3 and 4 of both pairs, so their centroid is
+at the middle of position 2 between the channels, (96.48, 124.34) um, and the
+sensor is centred on channel B at position 2, (119.70, 124.35) um, 23.22 um from
+it. The east stack holds both depth halves of pool words 1 and 2, from the
+bottom pool 1 half 0, pool 1 half 1, pool 2 half 0 and pool 2 half 1 (169.92
+um), centred in the core height. All four are mirrored, so their pins face the
+east band, where their read data meet the crossbar without crossing the field.
+Their address and write data, about 2 x 72 bits, cross the field instead. The
+M5 to M9 straps, the bumps and the ``VDD_SENSOR`` strap and bump follow the
+macros by query. The sensor's bump displaces one ``VDD`` and one ``VSS`` bump,
+which leaves 39 of each.
+
+Read buses from both pairs cross pair B and the east stack eastward on M6. The
+tracks over a stack follow its height, so five positions (212.4 um) give 3,311
+M6 tracks against the base's 3,975. At global route on the first trial layout
+(run 033, ``make band-report``), 798 nets crossed pair B's west stack on M6
+(24.1% of its tracks, 23.8% in the base) and 691 the east stack (26.1%). The
+busiest column is pair A's west stack at 33.6% (26.8% in the base).
+
+The west band keeps its width but loses 33 um of height, and the packer with
+both of the base's binding paths lives there. Beside the tag banks, outside
+their halos, it has 5,837 um2 (7,089 um2 in the base). The first trial placed
+2,492 um2 of cells there, 42.7% (38.4% in the base), and at SS every class kept
+its slack: the packer loop 69.5 ps (67.9 ps in the base's release run 031), F2
+to the line queue 62.7 ps (56.2 ps) and T7 157.0 ps (123.1 ps).
+
+Pins of the derivative
+----------------------
+
+The derivative's pin file, ``flow/uop_cache_short.pins``, is written by
+``flow/derive_pins.tcl`` from the base's file and the derivative's floorplan, and
+CI checks that it is what the generator writes. Pins keep the base's order,
+edge and layer. Along each edge, pins one pitch apart on the same bus move as a
+group, and each group's centre is scaled with the edge's length, so op lane i
+stays in the i-th eighth of the east edge and the fill and fetch buses keep
+their shares of the west edge. The east edge holds 1,223 pins on 248.94 um.
+
+Spare cells of the derivative
+-----------------------------
+
+Pair A's channel runs unbroken over five positions, and pair B's runs from the
+south edge up to the sensor. On the first trial 145 of the 154 ring and sensor
+registers and the line queue's control registers lay in pair B's channel, 28.1
+and 10.5 um from the nearest place that a cluster may take, and in later trials
+the lookup control and the packer's close registers went into pair A's channel
+in the same way. In the derivative every late group therefore keeps all its
+registers in a region of its own, placed at the free point nearest their
+centroid where it overlaps no keep-out and no other region, with its late
+cluster inside.
+
+.. list-table:: Regions of the late groups
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Group
+     - Region
+     - Place
+   * - line queue
+     - 6 x 24 um
+     - west of the sensor in pair B's empty position
+   * - packer close
+     - 6 x 12 um
+     - the west band, beside pair A
+   * - lookup control
+     - 8 x 24 um
+     - the lookup band, beside the tag banks
+   * - ring and sensor
+     - 10 x 24 um
+     - east of the sensor in pair B's empty position
+
+With the lookup control in its band, the lookup group's farthest register lay
+30.5 um from a spare, so the control groups take 16 of the 29 clusters instead
+of 15. The place stage stops where a late cluster ends more than 10 um from its
+group's middle register.
+
+Clock tree of the derivative
+----------------------------
+
+With the base's tree settings, the tree builder met its 45 ps aim in this
+outline with small leaves on two of five trial placements (a median of 13 sinks
+on the first trial, against 20 in the base), and built 1,089 and 1,102 buffers
+there at the tree stage. Which placements gave small leaves followed no setting
+that we could find. A 50 um limit on a leaf's span alone gave 866 to 1,208
+buffers at the tree stage over the five placements, a 50 ps aim alone 784 to 920
+on three, and both together 781 to 1,055 on four. On the release placement both
+together gave the fewest buffers and the least insertion after routing (795
+buffers and 432.7 ps of mean insertion at SS, against 941 and 444.2 ps for the
+aim alone and 816 and 437.2 ps for the base's settings), so the derivative's
+leaves aim at 50 ps and may span 50 um. The F1 registers then come 95 ps early
+instead of 90, which took the release placement's hold cells from 1,485 to
+1,378. The 50 ps aim slows the register clock edges by up to 5 ps, which the
+flow and sign-off time.
+
 Speed grade 2.0
 ===============
 

@@ -37,14 +37,14 @@ lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_dro
 model = ["models/thermal_droop_sensor.v"]
 
 # Early port registers
-# The F1 group registers capture the fill bus and are clocked about 90 ps ahead of the
-# register mean at SS (324 against 414.0 ps, make clock-report, run 031), so that the
-# fill bus meets hold without delay cells. Their gate is split into 14 copies of at most
-# 48 registers, whose enables from fill_valid keep 32.3 ps at SS, the block's worst
-# setup (specification, sections Clock tree and Speed grade 2.0).
+# The F1 group registers capture the fill bus and are clocked about 95 ps ahead of the
+# register mean at SS (329 to 342 against 427.9 ps, make clock-report, run 034), so
+# that the fill bus meets hold with 248 delay cells. Their gate is split into 14
+# copies of at most 48 registers, whose enables from fill_valid keep 21.9 ps at SS,
+# the level's worst setup (specification, sections Clock tree and Short outline).
 [[timing.offset]]
 name = ["u_fill_packer.f1_ops*", "u_fill_packer.f1_addr*", "u_fill_packer.f1_start*", "u_fill_packer.f1_end*", "u_fill_packer.f1_count*"]
-reason = "the fill bus registers are built early on purpose, about 90 ps ahead of the register mean at SS, so that the fill bus meets hold with no delay cell, while the enables of their 14 split gates keep 32.3 ps of setup at SS (run 031)"
+reason = "the fill bus registers are built early on purpose, about 95 ps ahead of the register mean at SS, so that the fill bus meets hold with 248 delay cells, while the enables of their 14 split gates keep 21.9 ps of setup at SS (run 034)"
 
 # Crossings between core_clk and ring_clk
 [[crossing]]
