@@ -720,7 +720,7 @@ are sign-off runs.
        hold for this layout. The plan's evidence, timing at placement with
        ideal clocks, could not show it.
      - medium
-     - Tree trials on eight placements (run record) found leaves that aim at
+     - Tree trials on five placements (run record) found leaves that aim at
        50 ps and may span 50 um, with the F1 registers 95 ps early. The
        derivative's reason gives its own figures, and the run record holds the
        tree against the base's with ``make clock-report`` and ``make
