@@ -14,9 +14,78 @@ The figures below that come from the layout were measured on release 2.1 in
 run 025, which builds one level, ``uop_cache``, with ``core_clk`` at 937.5 ps.
 Release 2.2 is release 2.1 with a metal-only fix, and its own section gives the
 figures of run 028, which builds both levels. Release 2.3, the next base layout,
-has its own section with the figures of run 031. The sections on earlier releases
+has its own section with the figures of run 031. Release 2.4 keeps release 2.3's
+``uop_cache`` and adds ``uop_cache_short``, the same block in a shorter outline
+for a second die, with the figures of run 034 in its own section. The sections on earlier releases
 give the figures of those releases, and a table or sentence that names another
 run gives that run's. Each table names the command that gives its figures.
+
+Release 2.4: the short outline
+==============================
+
+``uop_cache_short`` is module ``uop_cache`` laid out a second time, in an
+outline of 199.530 x 248.940 um (1.2476:1) instead of 176.472 x 281.880 um, for
+a slot that is shorter than the base's. The chip instantiates module
+``uop_cache`` from either set of views. Function, registers, resets, clocks,
+modes, port budgets, constraints, the pin list with its order, edges and
+layers, the sensor, the supplies and the scan ports are the base's. Release
+2.3's ``uop_cache`` is unchanged, and its views are those of run 031. Run 034
+built both levels from a clean checkout of ``2be3d6e`` and signed both off.
+
+.. list-table:: What differs for the chip between the two levels
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``uop_cache``
+     - ``uop_cache_short``
+   * - views
+     - ``build/handoff/uop_cache.*``
+     - ``build/uop_cache_short/handoff/uop_cache_short.*``, with the cell
+       ``uop_cache`` inside every one
+   * - outline
+     - 176.472 x 281.880 um
+     - 199.530 x 248.940 um
+   * - pin positions
+     - release 1.2's, unchanged
+     - spread along the short outline's edges from the base's (the pin
+       order file gives each centre); op lane i stays in the i-th eighth of
+       the east edge, and the fill and fetch buses keep their shares of the
+       west edge
+   * - macros
+     - six-position stacks in two pairs
+     - five-position pairs and an east stack of pool words 1 and 2; the
+       sensor at (119.70, 124.35) um
+   * - ``VDD`` and ``VSS`` on M9
+     - 16 and 15 straps, y 0.531 to 281.349 um
+     - 18 and 18 straps at x = 9.0 + 10.8k and 14.4 + 10.8k um, y 0.531 to
+       248.409 um
+   * - bumps
+     - 38 ``VDD``, 38 ``VSS``, the sensor's at (119.70, 161.98) um
+     - 39 ``VDD``, 39 ``VSS``, the sensor's at (119.70, 124.35) um, on a
+       ``VDD_SENSOR`` strap from y 116.352 to 132.352 um; feed points in
+       ``signoff/uop_cache_short_power_sources.toml``
+   * - clock
+     - mean ``core_clk`` insertion at SS 414.0 ps, 848 clock buffers
+     - 427.9 ps, 796 clock buffers
+   * - worst setup and hold
+     - +32.3 ps at SS, +3.1 ps at FF
+     - +21.9 ps at SS, +5.6 ps at FF
+   * - power at TT
+     - 69.48 mW on the hit workload, standard cells idle at 1.194 mW
+     - 69.77 mW, standard cells idle at 1.344 mW (6.4%)
+   * - static drop
+     - 1.23, 1.38 and 0.10% on ``VDD``, ``VSS``, ``VDD_SENSOR``
+     - 1.54, 1.45 and 0.10%
+   * - scan chains
+     - 16 chains stitched by location
+     - 16 chains stitched on the short placement, so the order within a
+       chain differs; test patterns come from each level's own netlist
+
+The timing models of both levels are read back against their own block timing
+(``make -k check-views LEVEL=...``), and every figure agrees within 1.6 ps for
+the derivative. The sections below describe the base. They hold for the
+derivative with its own file names and the figures of this table.
 
 Release 2.3
 ===========

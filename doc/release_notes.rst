@@ -5,9 +5,122 @@ Release notes
 The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
 1.041667 ns), all with the ports, pin order and outline of release 1.0, and
 release 2.0, a drop-in for release 1.3 at 1.0667 GHz, release 2.1, release 2.0
-with spare cells, and release 2.2, release 2.1 with a metal-only fix. Release
-2.3, the next base layout with release 2.2's fix in its RTL, is described in
-the README.
+with spare cells, release 2.2, release 2.1 with a metal-only fix, and release 2.3, the next
+base layout with release 2.2's fix in its RTL. Release 2.4, which adds the
+short-outline derivative beside release 2.3's layout, is described in the
+README.
+
+Release 2.3
+===========
+
+Release 2.3 is the block's next base layout and a drop-in for release 2.2.
+Release 2.2's saturating counters are now in the RTL and the bench, so
+synthesis builds them and the metal-fix level is gone. The clock tree is
+built with release 2.0's leaves set on purpose and strong buffers above
+them, and the spare clusters stand beside the late control groups
+(``doc/spec.rst``, sections Clock tree and Spare cells). Function, limits,
+pins, pin order, abstract, outline and macro places are release 2.2's.
+
+The figures come from run 031 (``runs/030-release-2.3.rst``), a whole ``make
+signoff SIGNOFF_FLAGS=--record``, ``make views``, ``make -k check-views`` and
+every other project check and selftest on a clean checkout of ``6f59c4c``.
+Run 032 repeated ``make signoff``, ``make views`` and ``make -k
+check-views`` on a clean checkout of ``39392d8``: SIGNOFF PASS with the
+record compared, every step exited 0, and the DEF is run 031's byte for
+byte. The later commits change documents only. Figures that rest on the SRAMs'
+typical-only views are estimates.
+
+=======================================  ===================  ===============================
+Target                                   Limit                Result (run 031)
+=======================================  ===================  ===============================
+Setup, func and shift, SS/TT/FF          slack >= 0           +32.3 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +3.1 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +533.3 ps setup (SS),
+                                         hold                 +7.4 ps hold (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +510.0 ps (SS), +15.5 ps (FF)
+Sensor supply separate in LVS            separate net         ``VDD_SENSOR`` passes LVS
+SLVT share of cells                      at most 35%          4.7%
+Standard-cell idle power / full load     at most 15%          5.7% (TT), 7.9% (SS)
+Static drop, ``VDD``                     at most 2%           1.23%
+Static drop, ``VSS``                     at most 2%           1.38%
+Static drop, ``VDD_SENSOR``              at most 2%           0.10%
+Hit latency                              at most 7 cycles     7 cycles
+Lines per 1,000 cycles on hits           1000                 1000
+Hit throughput                           8.533 G ops/s        8.533 G ops/s
+Die area (frozen outline)                at most 49,744 um2   49,744 um2 (176.472 x 281.880)
+Cells (synthesis, planned 50,000)        at most 150,000      47,773 (58,952 placed, 580 spares)
+Router violations, DRC, LVS              none                 0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS
+=======================================  ===================  ===============================
+
+The sensor rows are the worst paths of those classes from ``make
+path-report`` (``runs/031/worst_paths.txt``).
+
+.. list-table:: Release 2.3's own targets, against release 2.2 (run 028)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3 (run 031)
+     - Target
+   * - clock buffers
+     - 1,197
+     - 848
+     - at most 848
+   * - mean ``core_clk`` insertion at SS
+     - 462.3 ps
+     - 414.0 ps
+     - at most 437.3 ps
+   * - hold cells, on the fill bus
+     - 1,459, 121
+     - 1,339, 0
+     - at most 1,102, 121
+   * - hold margin against the flow-to-sign-off difference
+     - 9 against 5.2 ps
+     - 9 against 8.3 ps
+     - at least twice
+   * - setup at SS, worst class
+     - +35.4 ps
+     - +32.3 ps, the F1 enable
+     - at least 0
+   * - block power at TT
+     - 69.88 mW
+     - 69.48 mW
+     - not above
+   * - idle ratio TT / SS
+     - 5.5 / 7.6%
+     - 5.7 / 7.9%
+     - not above
+   * - placed cells, standard-cell area
+     - 59,360, 9,292 um2
+     - 58,952, 9,261 um2
+     - -
+   * - late groups' middle register to a spare
+     - 0.4 to 7.4 um
+     - 0.4 to 6.7 um
+     - at most 10 um
+
+Closed in this release: the fold of release 2.2's fix, with the saturation
+test's selftest kept (``make bench-saturate-selftest``); the tree's growth
+traced to the builder's leaf slew aim and the F1 lead, and the tree back to
+848 buffers with less insertion than release 2.0; the fill bus without delay
+cells; the late spare clusters with the floorplan check holding them; the
+sensor keep-out checked on the routed wires (``make check-keepout``); and
+the models' ``op_ready`` hold, closed at the third attempt, so ``make -k
+check-views`` passes at every corner.
+
+Still open at release 2.3, each in ``signoff/pending`` with its figure and cause:
+
+- 1,339 hold cells against 1,102. The F1 to F2 copies carry the fill bus's
+  lead, and the rest follow a few ps of skew that the tree builder does not
+  place that closely.
+- Sign-off reads hold up to 8.3 ps worse than the flow on the F1 to F2
+  copies, more than half the 9 ps margin. No end fails, with +3.1 ps at FF.
+- The idle ratio is 0.2 points higher at TT, with release 2.2's idle power
+  and a lower workload power.
+- No trial fix was timed on the new spare clusters, and scan patterns must be
+  generated from the new netlist.
 
 Release 2.2
 ===========

@@ -14,7 +14,9 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
 ``fill_valid`` alone for the path report's fill inputs class of run 018, and
 ``d5be430`` (release 2.3), which folds release 2.2's saturating counters into
 ``rtl/`` unchanged from the metal fix's patch. The frozen outline is 176.472 x 281.880 um (die
-49,744 um2), core 175.392 x 280.800 um (49,250 um2).
+49,744 um2), core 175.392 x 280.800 um (49,250 um2). From release 2.4 the
+derivative ``uop_cache_short`` is built beside it in 199.530 x 248.940 um (die
+49,671 um2), core 198.450 x 247.860 um, and rows 033 to 035 give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +346,24 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
      - 0
      - 9,261
      - ``39392d8``
+   * - `033 <033-release-2.4.rst>`_
+     - ``uop_cache_short`` first trial: sign-off passed but for the record
+       (no row yet); two late spare groups over 10 um, 1,105 clock buffers
+     - +25.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,338
+     - ``57018a8``
+   * - `034 <033-release-2.4.rst>`_
+     - ``uop_cache_short``: SIGNOFF PASS with the record renewed, ``make
+       signoff`` of both levels, views and read-back of both; the base's DEF
+       is run 031's byte for byte
+     - +21.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,366
+     - ``2be3d6e``
