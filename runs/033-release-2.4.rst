@@ -20,9 +20,9 @@ and the base ``uop_cache`` must keep release 2.3's layout.
   ``make -k check-views``, every selftest, the floorplan check and the spare,
   path, hold, clock and band reports, the picture and the idle detail. It is
   the release run.
-* Run 035, on a clean checkout of the commit that renewed the record, ran
-  ``make signoff`` with the record compared, ``make views`` and ``make -k
-  check-views``, and compared its DEFs with run 034's.
+* Run 035, on a clean checkout of ``4b371eb``, the commit that renewed the
+  record, ran ``make signoff`` with the record compared, ``make views`` and
+  ``make -k check-views``, and compared its DEFs with run 034's.
 
 Cause and fix
 -------------
@@ -249,6 +249,24 @@ in the base, because the derivative's tree and F1 lead differ. Neither has a
 target of its own. The flow-to-sign-off hold difference is 7.2 ps, less than
 the base's 8.3 ps, so the 9 ps margin is 1.25 times it rather than twice, and
 the base's open hold-margin row stands for both levels.
+
+Run 035
+-------
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS uop_cache_short: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   === 23:03:25 exit 0 after 4382 s: make signoff
+   === 23:05:29 base 9_finish.def equals run 034's
+   === 23:05:29 derivative 9_finish.def equals run 034's
+   === 23:05:30 base 9_finish.def equals run 031's
+
+``make views`` and ``make -k check-views`` of both levels exited 0 with every
+read-back passing (``runs/035/``). Both levels' DEFs are run 034's byte for
+byte, and the base's is still run 031's.
 
 Trials
 ------

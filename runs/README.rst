@@ -367,3 +367,14 @@ derivative ``uop_cache_short`` is built beside it in 199.530 x 248.940 um (die
      - 0
      - 9,366
      - ``2be3d6e``
+   * - `035 <033-release-2.4.rst>`_
+     - both levels SIGNOFF PASS with the record compared (31 of 31 each),
+       ``make signoff`` exit 0, views and read-back; both DEFs are run 034's
+       byte for byte
+     - +21.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,366
+     - ``4b371eb``
