@@ -35,9 +35,9 @@ The tree is now built in four steps.
   path that two registers do not share, so a shorter tree costs fewer hold
   cells between branches and at the ports.
 
-After global routing the tree is evened out again (``repair_clock_tree``,
-with a 20 ps bound), because in a trial the branches that the builder had
-left within 17 ps lay 39 ps apart at SS once routed. Setup is repaired to a 20 ps margin, since the later hold
+After global routing the tree is evened out again (the step
+``balance_clock_tree``, with a 20 ps bound), because in a trial the branches
+that the builder had left within 17 ps lay 39 ps apart at SS once routed. Setup is repaired to a 20 ps margin, since the later hold
 cells and routing take some of it. Several tries were judged at routing
 before this one. A 20 ps bound on the tree builder's own skew, or the macro
 offset without LVT buffers, made the tree 80 to 200 ps longer and left more

@@ -27,7 +27,8 @@ Two things inflated the count:
   repair saw a shortfall of 39.3 ps and inserted 86 ps of delay cells. On the
   extracted routes the path was short by 14.8 ps.
 * The routed repairs padded ends that met the margin, for coupling that
-  sign-off does not time (RSZ-9495: 704 and 190 ends, 810 cells).
+  sign-off does not time (704 and 190 ends by the repair's own report, 810
+  cells; ``tools/log_excerpts.rst``).
 
 The fill bus itself is short because its budget counts from the mean clock
 arrival and its clock paths share nothing with the reference register's. At

@@ -145,9 +145,10 @@ Before and after
      - +2.3%
 
 Two figures rose by more than 10%. The clock tree builder built 1,175
-``core_clk`` buffers where it built 825 for release 2.0 (CTS-0018), with
+``core_clk`` buffers where it built 825 for release 2.0, with
 leaf nets of mostly 5 to 27 sinks where release 2.0's tree had 114 of 32 or
-more (CTS-0016), and an insertion 25 ps longer at SS. Its inputs differ only
+more (both from the tree stage's log; ``tools/log_excerpts.rst``), and an
+insertion 25 ps longer at SS. Its inputs differ only
 in the placement, since the spares are no clock sinks and the region gates'
 centroid leaves them out. Trial C, with the spares but without the line
 queue region, had 819, so the region and the wider strips moved the sinks

@@ -66,9 +66,10 @@ cells from 1,485 to 1,378.
    spares: 18 packer_close registers in a region of 6.0 x 12.0 um at 45.5 71.5 um
    spares: 62 lookup_control registers in a region of 8.0 x 24.0 um at 43.5 139.5 um
    spares: 154 ring_sensor registers in a region of 10.0 x 24.0 um at 135.5 117.5 um
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 50.0 ps
-   at the registers (-max_slew and -load_ratio) and drive 32 pin(s) at most
-   [INFO CTS-0018]     Created 782 clock buffers.
+
+The tree stage's log gave the leaves' slew aim of 50 ps at the registers, at
+most 32 sinks a leaf, and 782 ``core_clk`` buffers made by the tree builder;
+its own lines are kept in ``tools/log_excerpts.rst``.
 
 Sign-off
 --------
@@ -391,8 +392,9 @@ worst setup is the flow's own after routing.
 
 The fill-bus column counts the delay cells on ``fill_ops`` alone. The tree
 stage alone was also built on P2 to P5 with the settings of other rows, which
-gave the buffer counts quoted above, and on P4 and P5 without timing
-(``-no_timing``), which gave 1,420 and 1,433 buffers.
+gave the buffer counts quoted above, and on P4 and P5 with the tree builder's
+timing turned off, which gave 1,420 and 1,433 buffers (the option and the log
+lines are in ``tools/log_excerpts.rst``).
 
 The floorplan stage was seen to stop on a copy of the settings with a core of
 199.80 x 247.86 um (a die of 50,007.1 um2, larger than the base's 49,743.9
