@@ -4,11 +4,135 @@ Release notes
 
 The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
 1.041667 ns), all with the ports, pin order and outline of release 1.0, and
-release 2.0, a drop-in for release 1.3 at 1.0667 GHz, release 2.1, release 2.0
-with spare cells, release 2.2, release 2.1 with a metal-only fix, and release 2.3, the next
-base layout with release 2.2's fix in its RTL. Release 2.4, which adds the
-short-outline derivative beside release 2.3's layout, is described in the
-README.
+release 2.0, a drop-in for release 1.3 at 1.0667 GHz, release 2.1, release
+2.0 with spare cells, release 2.2, release 2.1 with a metal-only fix, release
+2.3, the next base layout with release 2.2's fix in its RTL, and release 2.4,
+which adds the short-outline derivative ``uop_cache_short`` beside release
+2.3's layout.
+
+Release 2.4
+===========
+
+Release 2.4 keeps release 2.3's block, ``uop_cache``, and adds
+``uop_cache_short``: the same module, RTL, bench, constraints, pin order and
+limits, laid out again for a second die's shorter slot in a 1.25:1 outline of
+199.530 x 248.940 um, no larger than the base's 176.472 x 281.880 um. The same
+scripts build both levels, and ``make LEVEL=uop_cache_short`` picks the
+derivative, whose own settings are in ``flow/uop_cache_short.tcl``
+(``doc/spec.rst``, section Short outline). The chip instantiates module
+``uop_cache`` from either set of views (``doc/integration.rst``, section
+Release 2.4: the short outline).
+
+The figures come from run 034 (``runs/033-release-2.4.rst``), a whole ``make
+signoff SIGNOFF_FLAGS=--record`` of both levels, ``make views``, ``make -k
+check-views`` and every other project check and selftest of both levels on a
+clean checkout of ``2be3d6e``. The base's DEF in run 034 is run 031's byte for
+byte, so its figures are release 2.3's. Run 035 repeated ``make signoff``,
+``make views`` and ``make -k check-views`` on a clean checkout of
+``4b371eb``, the commit with the record that run 034 wrote: SIGNOFF PASS at both levels with the
+record compared, every step exited 0, and both DEFs are run 034's byte for
+byte. Figures that rest on the SRAMs' typical-only views are estimates.
+
+=======================================  ===================  ==========================  ==========================
+Target                                   Limit                ``uop_cache`` (run 034)     ``uop_cache_short`` (run 034)
+=======================================  ===================  ==========================  ==========================
+Setup, func and shift, SS/TT/FF          slack >= 0           +32.3 ps (func, SS)         +21.9 ps (func, SS)
+Hold, func and shift, SS/TT/FF           slack >= 0           +3.1 ps (FF)                +5.6 ps (FF)
+Sensor ``CTRL`` pins, SS and FF          150 ps setup, 30 ps  +533.3 ps (SS),             +555.3 ps (SS),
+                                         hold                 +7.4 ps (FF)                +18.9 ps (FF)
+Sensor ``READING`` capture, SS and FF    slack >= 0           +510.0 ps (SS), +15.5 (FF)  +500.1 ps (SS), +10.9 (FF)
+Sensor supply separate in LVS            separate net         passes                      passes
+SLVT share of cells                      at most 35%          4.7%                        5.8%
+Standard-cell idle power / full load     at most 15%          5.7% (TT), 7.9% (SS)        6.4% (TT), 9.2% (SS)
+Static drop ``VDD``, ``VSS``,            at most 2% each      1.23, 1.38, 0.10%           1.54, 1.45, 0.10%
+``VDD_SENSOR``
+Hit latency                              at most 7 cycles     7 cycles                    7 cycles
+Lines per 1,000 cycles on hits           1000                 1000                        1000
+Hit throughput                           8.533 G ops/s        8.533 G ops/s               8.533 G ops/s
+Die area                                 at most 49,744 um2   49,744 um2 (1.60:1)         49,671 um2 (1.2476:1)
+Cells (synthesis, planned 50,000)        at most 150,000      47,773 (58,952 placed)      47,773 (60,033 placed)
+Router violations, DRC, LVS              none                 0, 0, 0                     0, 0, 0
+Sign-off verdict                         SIGNOFF PASS         SIGNOFF PASS                SIGNOFF PASS
+=======================================  ===================  ==========================  ==========================
+
+The sensor rows are the worst paths of those classes from ``make
+path-report`` in run 034. The project's own checks (scan shift through every
+chain, the four-state reset simulation, the idle ratio, port register skew
+through the sign-off command, utilization, keep-out, spares) passed on both
+levels in run 034. The constraints set no limit on clock-path slew, so no
+check of the project's own measures it, and the sign-off command's slew check
+covers every pin against the Liberty limits.
+
+.. list-table:: The derivative's own targets, against the base (run 034)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``uop_cache``
+     - ``uop_cache_short``
+     - Target
+   * - clock buffers
+     - 848
+     - 796
+     - at most 932 (10% over)
+   * - mean ``core_clk`` insertion at SS
+     - 414.0 ps
+     - 427.9 ps
+     - at most 434.0 ps (20 ps later)
+   * - hold cells
+     - 1,339
+     - 1,378
+     - at most 1,472 (10% over)
+   * - block power at TT
+     - 69.48 mW
+     - 69.77 mW
+     - at most 71.57 mW (3% over)
+   * - flow-to-sign-off hold difference at FF (``make hold-compare``)
+     - 8.3 ps
+     - 7.2 ps
+     - half the 9 ps margin (open, below)
+   * - sensor to the op-slot banks' centroid
+     - 23.22 um
+     - 23.22 um
+     - at most 30 um
+   * - late groups' middle register to a spare
+     - 0.4 to 6.7 um
+     - 0.7 to 6.1 um
+     - at most 10 um
+
+The bounds against the base were set from run 031's figures, which run 034
+gave again for the base on the same DEF (``make clock-report``, ``make
+hold-compare``, ``make spare-report`` and the sign-off power of run 034).
+
+Closed in this release: the derivative level, signed off at every exit
+criterion and within every bound against the base, with its hand-off views
+read back at every corner in both modes; the scripts' second outline through
+per-level settings, with the base rebuilt to run 031's DEF; the floorplan
+stage's stop on a larger die or a ratio off 1.25, and the floorplan check on
+both levels, seen to fail on an outline one site too wide; the derivative's
+pin file from a generator that CI holds it to; the late spare groups kept out
+of the bank channels by regions; the F1 offset's written reason on each level
+with its own figures; the record without the retired ECO levels.
+
+The tree: on five trial placements of the derivative the tree builder gave
+767 to 1,260 clock buffers, 767 to 1,102 with the base's settings alone, and
+which placements gave small leaves followed no setting that was found (``runs/033-release-2.4.rst``, sections
+Cause and fix and Trials). The release settings (a 50 ps leaf aim, a 50 um
+leaf span and the F1 registers 95 ps early) meet the bounds on the release
+placement as measured in run 034, so a later change to either placement
+needs a new clock report.
+
+Still open at release 2.4, each in ``signoff/pending`` with its figure and
+cause (the base's rows, kept from release 2.3):
+
+- 1,339 hold cells against release 2.0's 1,102 in the base (run 034).
+- Sign-off reads hold up to 8.3 ps worse than the flow in the base and 7.2 ps
+  in the derivative (run 034), more than half the 9 ps margin. No end fails.
+- The base's idle ratio is 0.2 points above release 2.2's.
+- The derivative's fill bus has 248 delay cells and its F1 enables keep
+  21.9 ps of setup at SS (run 034); neither has a target.
+- No trial fix was timed on either level's spares, and scan patterns must be
+  generated from each level's own netlist.
 
 Release 2.3
 ===========
