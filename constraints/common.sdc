@@ -15,6 +15,12 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# The sensor gives READING only as valid 250 ps after CLK, which its views
+# carry at every corner. With no earliest time given, the output may change at
+# the clock edge, so its early delay is derated to 0 for hold.
+set sensor_cells [get_lib_cells */thermal_droop_sensor]
+set_timing_derate -early 0.00 -cell_delay $sensor_cells
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -6,7 +6,7 @@
 OPENROAD ?= openroad
 PATHS_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 PATHS_DIR ?= $(LEVEL_BUILD)/paths
-PATHS_RUNS ?= func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold
+PATHS_RUNS ?= func_SS_setup func_SS_hold func_FF_setup func_FF_hold shift_SS_setup shift_FF_hold
 PATHS_THREADS ?= 4
 
 .PHONY: path-report path-report-run

@@ -139,7 +139,7 @@ if {$view in {func shift shift_model}} {
   foreach sdc [list $source_dir/common.sdc $source_dir/$view.sdc] {
     set input [open $sdc]
     foreach line [split [read $input] "\n"] {
-      if {[regexp {^\s*(set_timing_derate\s|set sram_cells\s)} $line]} {
+      if {[regexp {^\s*(set_timing_derate\s|set (sram|sensor)_cells\s)} $line]} {
         lappend derates $line
       }
     }

@@ -43,7 +43,7 @@ SENSOR_HALO = 4.0
 SENSOR_BLOCKED = ("M1", "M2", "M3", "M4", "M5")
 SENSOR_SETUP = 150.0
 SENSOR_HOLD = 30.0
-SENSOR_READING = {"ss": 250.0, "tt": 250.0, "ff": 0.0}
+SENSOR_READING = 250.0
 
 TOLERANCE_UM = 0.0015
 
@@ -437,10 +437,12 @@ def check_constraints(handoff, level):
     for mode, scan_enable in MODES.items():
         sdc = f"{level}_{mode}.sdc"
         text = read_text(handoff / sdc)
-        derates = set(re.findall(r"^set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay(\s+\$sram_cells)?\s*$", text, re.M))
+        derates = set(re.findall(r"^set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay(\s+\$(?:sram|sensor)_cells)?\s*$",
+                                 text, re.M))
         expected = {("early", "0.95", "cell", ""), ("late", "1.05", "cell", ""), ("early", "0.95", "net", ""),
-                    ("late", "1.05", "net", ""), ("early", "0.90", "cell", " $sram_cells"), ("late", "1.10", "cell", " $sram_cells")}
-        check(derates == expected, f"{mode} constraints carry the 5% and the SRAMs' 10% derates",
+                    ("late", "1.05", "net", ""), ("early", "0.90", "cell", " $sram_cells"), ("late", "1.10", "cell", " $sram_cells"),
+                    ("early", "0.00", "cell", " $sensor_cells")}
+        check(derates == expected, f"{mode} constraints carry the 5% and the SRAMs' 10% derates, and the sensor's early 0",
               f"{sdc} has the derates {sorted(derates)}")
         named = len(re.findall(r"^set_driving_cell\s.*-library\s", text, re.M))
         check(named == 0, f"{mode} driving cells name no corner's library",
@@ -469,10 +471,10 @@ def check_sensor_views(handoff):
         hold = re.search(r"hold_rising;.*?values\s*\(\s*\"([-\d.]+)\"", ctrl.group(1), re.S)
         valid = re.search(r"rising_edge;.*?cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*\"([-\d.]+)\"", reading.group(1), re.S)
         figures = [float(match.group(1)) if match else None for match in (setup, hold, valid)]
-        check(figures == [SENSOR_SETUP, SENSOR_HOLD, SENSOR_READING[corner]],
+        check(figures == [SENSOR_SETUP, SENSOR_HOLD, SENSOR_READING],
               f"sensor {corner} view: setup, hold and READING valid as specified",
               f"{SENSOR}_{corner}.lib gives setup, hold and READING valid {figures}, "
-              f"expected {[SENSOR_SETUP, SENSOR_HOLD, SENSOR_READING[corner]]}")
+              f"expected {[SENSOR_SETUP, SENSOR_HOLD, SENSOR_READING]}")
 
 
 def main():

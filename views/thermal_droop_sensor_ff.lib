@@ -108,14 +108,14 @@ library (thermal_droop_sensor_FF) {
       timing () {
         related_pin : "CLK";
         timing_type : rising_edge;
+        /* The latest change. The sensor gives no earliest time, so the
+           block's constraints derate this arc to 0 ps for hold. */
         timing_sense : non_unate;
-        /* No hold time is specified for READING, so the fast view lets it
-           change at the clock edge. */
         cell_rise (scalar) {
-          values ("0");
+          values ("250");
         }
         cell_fall (scalar) {
-          values ("0");
+          values ("250");
         }
         rise_transition (sensor_load_template) {
           values ("9.22, 10.45, 12.9, 17.79, 27.58, 47.17, 86.34");

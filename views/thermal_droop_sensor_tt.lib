@@ -108,6 +108,8 @@ library (thermal_droop_sensor_TT) {
       timing () {
         related_pin : "CLK";
         timing_type : rising_edge;
+        /* The latest change. The sensor gives no earliest time, so the
+           block's constraints derate this arc to 0 ps for hold. */
         timing_sense : non_unate;
         cell_rise (scalar) {
           values ("250");
