@@ -274,8 +274,11 @@ right after the master is reached with a hop count of 0.
 A write or read request that the target accepts makes the crossing busy. The
 ring side raises its request one ring cycle after the frame's last byte, and the
 crossing is busy from that cycle until the request and its acknowledge are both
-low again on the ring side. While the core runs, a transfer takes up to about
-eight ``ring_clk`` cycles. A refused frame has no effect and is resent by the
+low again on the ring side. Outside the hold-off after a core reset, the node
+refuses a write or read request whose header it takes at ring edges t_R to
+t_R+5, where t_R is the edge that raises the request (specification, section
+Ring crossing), and serves one from t_R+6 on. In the chip the refusal can last
+to t_R+7. A refused frame has no effect and is resent by the
 master. Read results are polled with read-data frames until the valid byte
 is 1.
 
@@ -465,7 +468,9 @@ Rows that do not name DISABLE assume that it stays 0.
        A read-data frame is served.
    * - a read-data frame before the read completes
      - The valid byte is 0 and the data are those of the previous read, or
-       unknown if no read has completed since power-up.
+       unknown if no read has completed since power-up. In a frame that
+       passes while the read completes, the valid byte is 0 and each data
+       byte holds the previous or the new result.
    * - a header in the ring cycle after the last byte of a write or read
        request that the node accepted
      - A write or read request is refused. A read-data frame is served.

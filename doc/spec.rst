@@ -413,9 +413,10 @@ filled and the next miss that the fetch unit sends while that block is decoded.
 A lookup whose compare finds no valid way writes a record at the end of its T1
 unless a flush takes effect at that edge. A lookup that misses only because
 DISABLE is 1 writes none. The new record replaces the one that holds the same
-address, or else the lowest invalid record, or else the older record. This write
-takes precedence over a patch or deletion of the same record at the same edge.
-Flush and core reset invalidate both records.
+address, or else the lowest invalid record, or else the older record, by the
+order of allocation. A rewrite for the same address keeps the record's age.
+This write takes precedence over a patch or deletion of the same record at the
+same edge. Flush and core reset invalidate both records.
 
 At the end of each uncancelled install write's T2, each valid record of the same
 set gets way v's entry replaced by the new entry, and a record with the same
@@ -563,7 +564,9 @@ therefore drives only the skid buffer's registers and does not reach the
 pipeline enables in the same cycle. In a stalled cycle S0 to S6 keep their
 contents, no slot enters S0, ``fetch_ready`` and the grant are low, and no SRAM
 gets a clock edge. The frozen macros keep their read data, and no write is
-repeated. With ``op_ready`` held high one result leaves per cycle.
+repeated. The fill packer, the line queue and the head go on in a stalled
+cycle, so a head can leave NEW while the grant waits. With ``op_ready`` held
+high one result leaves per cycle.
 
 For example, if ``op_ready`` is low in cycle n while E0 holds a result, the
 result leaving S6 at the end of n goes into E1 and the pipeline is stalled from
@@ -800,10 +803,11 @@ word. Neither word has a reset. The ring side loads its word from the frame only
 while its request and the synchronized acknowledge are both low, and raises the
 request one ring cycle after the frame's last byte. The core side performs the
 access when it sees the request with its acknowledge low, loads the read word in
-that cycle for a read, and raises the acknowledge. The ring side then takes the
-read word, sets its valid flag and drops the request, and the core side drops
-the acknowledge when it sees that. Each word is therefore stable whenever the
-other side may read it.
+that cycle for a read, and raises the acknowledge. The ring side then drops the
+request, and for a read it takes the read word and sets its valid flag. A write
+leaves the flag as it was. The core side drops the acknowledge when it sees
+the request low. Each word is therefore stable whenever the other side may read
+it.
 
 The request rises at a ring edge t_R, one ring cycle after the edge that takes
 the frame's last byte and six ring cycles after the edge that takes its header.
