@@ -43,17 +43,17 @@ uop_cache_short,bench_lines_installed_per_kcycle_single_after_miss,291
 uop_cache_short,bench_lines_installed_per_kcycle_single_cold,203
 uop_cache_short,bench_lookups_per_kcycle_during_fills_double,600
 uop_cache_short,bench_lookups_per_kcycle_during_fills_single,598
-uop_cache_short,cell_area_um2,9365.68
+uop_cache_short,cell_area_um2,9365.74
 uop_cache_short,core_area_um2,49187.8
 uop_cache_short,die_area_um2,49671
 uop_cache_short,excepted_endpoints,324
 uop_cache_short,exceptions,8
 uop_cache_short,hit_gops,8.53333
-uop_cache_short,hold_slack_ns,0.005636
+uop_cache_short,hold_slack_ns,0.005032
 uop_cache_short,max_delays_ns,0.9375
 uop_cache_short,period_ns,0.9375
-uop_cache_short,power_mw,69.7654
+uop_cache_short,power_mw,69.7652
 uop_cache_short,setup_slack_ns,0.021911
 uop_cache_short,synth_cells,47773
 uop_cache_short,timed_endpoints,56380
-uop_cache_short,wire_length_um,762631
+uop_cache_short,wire_length_um,762635
