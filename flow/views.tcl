@@ -128,13 +128,14 @@ if {$view in {func shift shift_model}} {
   write_sdc $mode_sdc
 
   # The writer names the slow corner's library in every driving cell, which the other
-  # corners lack, so the name is dropped and the cell is found at any corner. It also
-  # leaves the derates out, so their lines are carried over from the mode's source
-  # constraints, in their order.
+  # corners lack, so the name is dropped and the cell is found at any corner. Its
+  # derates name each corner's sensor library too, so they are replaced by the lines
+  # of the mode's source constraints, in their order.
   set input [open $mode_sdc]
   set text [read $input]
   close $input
   regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  regsub -all -line {^set_timing_derate\s.*\n} $text {} text
   set derates {}
   foreach sdc [list $source_dir/common.sdc $source_dir/$view.sdc] {
     set input [open $sdc]

@@ -437,12 +437,15 @@ def check_constraints(handoff, level):
     for mode, scan_enable in MODES.items():
         sdc = f"{level}_{mode}.sdc"
         text = read_text(handoff / sdc)
-        derates = set(re.findall(r"^set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay(\s+\$(?:sram|sensor)_cells)?\s*$",
-                                 text, re.M))
-        expected = {("early", "0.95", "cell", ""), ("late", "1.05", "cell", ""), ("early", "0.95", "net", ""),
+        derates = []
+        for line in re.findall(r"^set_timing_derate\s.*$", text, re.M):
+            match = re.fullmatch(r"set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell|net)_delay(\s+\$(?:sram|sensor)_cells)?\s*", line)
+            derates.append((match.group(1), match.group(2), match.group(3), match.group(4) or "") if match else (line,))
+        expected = [("early", "0.95", "cell", ""), ("late", "1.05", "cell", ""), ("early", "0.95", "net", ""),
                     ("late", "1.05", "net", ""), ("early", "0.90", "cell", " $sram_cells"), ("late", "1.10", "cell", " $sram_cells"),
-                    ("early", "0.00", "cell", " $sensor_cells")}
-        check(derates == expected, f"{mode} constraints carry the 5% and the SRAMs' 10% derates, and the sensor's early 0",
+                    ("early", "0.00", "cell", " $sensor_cells")]
+        check(sorted(derates) == sorted(expected),
+              f"{mode} constraints carry the 5% and the SRAMs' 10% derates and the sensor's early 0, each once",
               f"{sdc} has the derates {sorted(derates)}")
         named = len(re.findall(r"^set_driving_cell\s.*-library\s", text, re.M))
         check(named == 0, f"{mode} driving cells name no corner's library",
