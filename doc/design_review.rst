@@ -117,9 +117,10 @@ are sign-off runs.
        ``CLK``, with the capture clock 50 ps late, fails hold while timing
        reported about +170 ps.
      - medium
-     - The hold time after ``CLK`` is taken as zero. The FF view gives
-       ``READING`` at 0 ps.
-     - hold at FF on the ``READING`` capture registers
+     - The earliest change is taken at the clock edge. Every corner's view
+       gives the 250 ps valid time, which setup takes, and the constraints
+       derate the arc's early delay to 0 for hold.
+     - setup and hold at SS and FF on the ``READING`` capture registers
    * - 8
      - A lookup one slot ahead of an install write of its set missed and
        recorded rows read before the write. A later line that used the record

@@ -16,9 +16,52 @@ Release 2.2 is release 2.1 with a metal-only fix, and its own section gives the
 figures of run 028, which builds both levels. Release 2.3, the next base layout,
 has its own section with the figures of run 031. Release 2.4 keeps release 2.3's
 ``uop_cache`` and adds ``uop_cache_short``, the same block in a shorter outline
-for a second die, with the figures of run 034 in its own section. The sections on earlier releases
+for a second die, with the figures of run 034 in its own section. Release 2.5
+changes the sensor's timing views and the constraints of both levels, with the
+figures of runs 038 and 040 in its own section. The sections on earlier releases
 give the figures of those releases, and a table or sentence that names another
 run gives that run's. Each table names the command that gives its figures.
+
+Release 2.5: the sensor's timing window
+=======================================
+
+Release 2.5 changes how the sensor's ``READING`` is timed, and nothing else
+that the chip connects to. Every corner's sensor view gives the arc the 250 ps
+valid time, the FF view included, and the block's constraints derate its early
+delay to 0, so that hold is checked against a change at the clock edge
+(section Sensor). The hand-off constraints of both modes and both levels carry
+the derate once, in the form of the block's own constraints. Ports, pins and
+their order, abstracts, outlines, macro and sensor places, supplies, bump
+points, clocks, port budgets and the scan ports are release 2.4's.
+
+.. list-table:: Hand-off views of release 2.5 against release 2.4 (``cmp`` of run 038's views with run 036's)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - abstracts and pin order
+     - none, at both levels
+   * - ``uop_cache`` timing models
+     - none, in both modes at every corner
+   * - ``uop_cache_short`` timing models
+     - moved in the last digits of some table entries, with 12 delay cells
+       on the sensor's ``READING`` paths made larger and two other hold
+       cells left out, inside the block
+   * - sensor Liberty views
+     - the 250 ps arc at every corner (the FF view had 0 ps), with a comment
+       on the early derate
+   * - mode constraints
+     - the sensor's early derate added (run 040 writes each derate once)
+   * - netlists, parasitics, GDS
+     - written again. In the base only the names of 566 hold cells and
+       their nets differ, and in the derivative 14 hold cells gave way to 12
+       others.
+
+``make -k check-views`` read the views of run 040 back at every corner in
+both modes at both levels, and every check passed. The placement, the clock
+tree and the clock arrivals at the ports' registers are release 2.4's, so the
+clock and port tables of the earlier sections still hold.
 
 Release 2.4: the short outline
 ==============================
@@ -1507,14 +1550,18 @@ the analog team's figures.
    * - ``CTRL[8:0]`` to rising ``CLK``
      - setup 150 ps, hold 30 ps
    * - ``READING[12:0]`` after rising ``CLK``
-     - valid at 250 ps in the SS and TT views, 0 ps in the FF view
+     - valid at 250 ps, earliest change at 0 ps, at every corner
    * - power
      - 0.5 mW from ``VDD_SENSOR``
 
-No hold time is given for ``READING``, so the FF view lets it change at the
-clock edge, and hold at the capture registers is checked against that earliest
-change. The simulation model answers each rising ``CLK`` with
-``READING = {CTRL, 4'b1010}``.
+Only the valid time is given for ``READING``, so it may change at the clock
+edge. Each corner's view carries the 250 ps as the arc's one delay, and the
+block's constraints derate that delay to 0 for early paths
+(``set_timing_derate -early 0.00 -cell_delay`` on the sensor's library cell,
+carried into the hand-off constraints of both modes). A chip that times the
+sensor from these views must apply the same derate, or hold at the capture
+registers is checked against the 250 ps arc. The simulation model answers each
+rising ``CLK`` with ``READING = {CTRL, 4'b1010}``.
 
 Cells the chip fills
 ====================

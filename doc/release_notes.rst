@@ -6,9 +6,87 @@ The ``uop_cache`` block had four releases at the 0.96 GHz grade (core period
 1.041667 ns), all with the ports, pin order and outline of release 1.0, and
 release 2.0, a drop-in for release 1.3 at 1.0667 GHz, release 2.1, release
 2.0 with spare cells, release 2.2, release 2.1 with a metal-only fix, release
-2.3, the next base layout with release 2.2's fix in its RTL, and release 2.4,
+2.3, the next base layout with release 2.2's fix in its RTL, release 2.4,
 which adds the short-outline derivative ``uop_cache_short`` beside release
-2.3's layout.
+2.3's layout, and release 2.5, which times the sensor's ``READING`` against
+its whole window at both levels.
+
+Release 2.5
+===========
+
+The sensor gives ``READING`` only as valid 250 ps after ``CLK``, so the output
+may change at the clock edge. Release 2.4's views gave the arc one delay for
+both sides of the window, 250 ps at SS and TT and 0 ps at FF, so hold at SS
+and TT and setup at FF were checked against a time that the sensor never gave.
+Release 2.5 gives every corner's view the 250 ps arc and derates its early
+delay to 0 in the constraints of both modes, so setup takes 250 ps and hold
+0 ps at every corner (``doc/spec.rst``, section Sensor). The hand-off
+constraints carry the derate, and a chip that times the sensor from its views
+must apply it too (``doc/integration.rst``, section Sensor). RTL, bench,
+pins, abstract, outline, placement and clock tree are release 2.4's.
+
+The figures come from run 038 (``runs/036-release-2.5.rst``), a whole ``make
+signoff SIGNOFF_FLAGS=--record`` of both levels with the path report and
+every other project check on a clean checkout of ``9075d47``. Run 039
+repeated ``make signoff`` with the record compared on ``5028d48``, and run
+040 wrote and read back the hand-off views of ``a5ce25a``, whose constraints
+hold each derate once. Run 037 timed release 2.4's layouts with the new views,
+and they passed as they stood.
+
+The placed DEFs and those after the tree are release 2.4's byte for byte. The
+route stage's hold repair now sees hold at SS against a change at the edge.
+In the base it placed the same cells at the same places under other names, so
+every sign-off figure is release 2.4's. In the derivative it put an HB4 delay
+cell on each ``READING`` path and left out two other hold cells (1,376).
+
+.. list-table:: What release 2.5 changed (run 038; release 2.4 from run 034)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``uop_cache``
+     - ``uop_cache_short``
+     - Limit
+   * - sensor ``READING`` setup, SS and FF
+     - +510.0 and +578.2 ps (+510.0 and +840.7 ps with 0 ps at FF)
+     - +492.2 and +573.7 ps (+500.1 and +839.7 ps)
+     - slack >= 0
+   * - sensor ``READING`` hold, SS and FF
+     - +46.3 and +15.5 ps (+283.8 ps at SS with 250 ps)
+     - +56.0 and +20.2 ps (+277.4 and +10.9 ps)
+     - slack >= 0
+   * - worst hold, FF
+     - +3.1 ps
+     - +5.0 ps (+5.6 ps)
+     - slack >= 0
+   * - sensor ``CTRL`` setup at SS
+     - +533.3 ps
+     - +555.5 ps (+555.3 ps)
+     - 150 ps setup
+   * - hold cells
+     - 1,339
+     - 1,376 (1,378)
+     - at most 1,472 in the derivative
+   * - block power at TT
+     - 69.48 mW
+     - 69.77 mW
+     - at most 71.57 mW in the derivative
+   * - sign-off verdict, runs 038 and 039
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+Every other figure of release 2.4's table below came out the same in run
+038, and so did the derivative's bounds against the base: 796 clock buffers
+(the same tree), a flow-to-sign-off hold difference of 7.2 ps, and the late
+groups' spares. The release 2.4 figures in brackets are run 036's, which
+rebuilt release 2.4 on this machine and gave run 034's figures again.
+
+Closed in this release: the sensor's ``READING`` timed at every corner for
+setup against 250 ps and for hold against a change at the edge, at both
+levels; the hand-off constraints with each derate once. Still open: the base's
+hold cells, hold margin and idle ratio (``signoff/pending``) and release 2.4's
+open points below.
 
 Release 2.4
 ===========

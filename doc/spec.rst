@@ -1263,12 +1263,13 @@ The project writes the sensor's views from the analog team's figures.
    * - ``CTRL`` to rising ``CLK``
      - setup 150 ps, hold 30 ps
    * - ``READING`` after rising ``CLK``
-     - valid at 250 ps (SS and TT views), 0 ps (FF view)
+     - valid at 250 ps, earliest change at 0 ps, at every corner
 
-As no hold time is given for ``READING``, the output is taken to change right
-after ``CLK``. The FF view puts it at 0 ps so that hold at the capture register
-is checked against that earliest change. The simulation model answers each
-rising ``CLK`` with ``READING = {CTRL, 4'b1010}``.
+Only the valid time is given for ``READING``, so the output may change right at
+the clock edge. Every corner's view gives the 250 ps arc, which setup takes, and
+the constraints derate the arc's early delay to 0, so that hold at the capture
+register is checked against a change at the edge. The simulation model answers
+each rising ``CLK`` with ``READING = {CTRL, 4'b1010}``.
 
 Floorplan
 =========

@@ -17,6 +17,7 @@ the source, and ``1f403fd`` (release 2.0), which opens the F1 gate on
 49,744 um2), core 175.392 x 280.800 um (49,250 um2). From release 2.4 the
 derivative ``uop_cache_short`` is built beside it in 199.530 x 248.940 um (die
 49,671 um2), core 198.450 x 247.860 um, and rows 033 to 035 give its figures.
+Rows 036 to 040 build both levels and give the base's figure first.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,54 @@ derivative ``uop_cache_short`` is built beside it in 199.530 x 248.940 um (die
      - 0
      - 9,366
      - ``4b371eb``
+   * - `036 <036-release-2.5.rst>`_
+     - release 2.4 rebuilt on this machine: both levels to GDS, sign-off's
+       slack check, path report and views, with run 034's figures
+     - +32.3 / +21.9
+     - 0
+     - +3.1 / +5.6
+     - 0
+     - 0
+     - 9,261 / 9,366
+     - ``5d4e930``
+   * - `037 <036-release-2.5.rst>`_
+     - run 036's layouts, slack check and path report with the sensor's
+       new views and constraints: all passed, ``READING`` hold at SS +46.3 /
+       +39.9 ps
+     - +32.3 / +21.9
+     - 0
+     - +3.1 / +5.6
+     - 0
+     - 0
+     - 9,261 / 9,366
+     - ``9075d47``
+   * - `038 <036-release-2.5.rst>`_
+     - SIGNOFF PASS at both levels with the record renewed, path report,
+       views and read-back, reports and selftests; release 2.5
+     - +32.3 / +21.9
+     - 0
+     - +3.1 / +5.0
+     - 0
+     - 0
+     - 9,261 / 9,366
+     - ``9075d47``
+   * - `039 <036-release-2.5.rst>`_
+     - SIGNOFF PASS at both levels with the lock and record compared (31 of
+       31 each), ``make signoff`` exit 0, views and read-back; DEFs run 038's
+     - +32.3 / +21.9
+     - 0
+     - +3.1 / +5.0
+     - 0
+     - 0
+     - 9,261 / 9,366
+     - ``5028d48``
+   * - `040 <036-release-2.5.rst>`_
+     - both levels to GDS, views, read-back at every corner and views selftest,
+       with each derate once in the hand-off constraints; DEFs run 038's
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 9,261 / 9,366
+     - ``a5ce25a``
